@@ -1,0 +1,182 @@
+#!/usr/bin/env python3
+import pathlib
+import random
+
+from lze_model import WINDOW, encode_stream
+from matchfinder import beats_from_bytes
+
+CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+WORKLOAD_SIZE = 8192
+LETTERS = "etaoinshrdlucmfwypvbgk"
+NOISE = "ABCDEFGHIJKLMNOPQRSTUVWXYZ0123456789"
+
+
+def text_data(rng, size, vocab_size=300, phrase_count=80, phrase_rate=0.5, noise=0.02, max_words=6):
+    # words of a small vocabulary, repeated phrases and stray characters
+    vocab = ["".join(rng.choice(LETTERS) for _ in range(rng.randint(2, 9))) for _ in range(vocab_size)]
+    weights = [1.0 / (k + 1) for k in range(vocab_size)]
+    phrases = [" ".join(rng.choices(vocab, weights, k=rng.randint(2, max_words))) for _ in range(phrase_count)]
+    pieces = []
+    count = 0
+    while count < size:
+        if rng.random() < phrase_rate:
+            piece = rng.choice(phrases)
+        else:
+            piece = rng.choices(vocab, weights)[0]
+        piece = "".join(c if rng.random() > noise else rng.choice(NOISE) for c in piece)
+        piece += rng.choice("    ,.\n")
+        pieces.append(piece)
+        count += len(piece)
+    return "".join(pieces).encode()[:size]
+
+
+def chunk_data(rng, size):
+    # a few short chunks repeated in random order with stray bytes
+    chunks = ["".join(rng.choice("abcdefgh") for _ in range(rng.randint(2, 6))) for _ in range(3)]
+    out = ""
+    while len(out) < size:
+        out += rng.choice(chunks) if rng.random() < 0.7 else rng.choice("xyz#")
+    return out[:size].encode()
+
+
+def run(data):
+    beats = beats_from_bytes(data)
+    result = encode_stream(beats, keep_decisions=True, events=[])
+    result.beats = beats
+    return result
+
+
+def placed(result):
+    # decisions with their start position
+    pos = 0
+    for window in result.decisions:
+        for decision in window:
+            yield pos, decision
+            pos += decision.length
+
+
+def has_literal_pairs(result):
+    items = [d for _, d in placed(result)]
+    pairs = list(zip(items, items[1:]))
+    kinds = [(a.kind, b.kind) for a, b in pairs]
+    same_context = any(a.kind == b.kind == "lit" and a.prev >> 6 == b.prev >> 6 for a, b in pairs)
+    return same_context and ("match", "match") in kinds and ("rep", "rep") in kinds
+
+
+def is_abcabc(result):
+    pos, last = list(placed(result))[-1]
+    return last.kind == "match" and last.length == result.beats[pos].cand0_len and pos + last.length == result.positions
+
+
+def has_rep1_full(result):
+    for pos, d in placed(result):
+        if d.kind != "rep" or d.rep_index != 1:
+            continue
+        beat = result.beats[pos]
+        lengths = [beat.rep0_len, beat.rep1_len, beat.cand0_len, beat.cand1_len]
+        end = pos + d.length
+        r0_start = rep_before(result.beats, pos)
+        if d.length == lengths[d.q] and end < result.positions and r0_start != d.dist:
+            return True
+    return False
+
+
+def rep_before(beats, pos):
+    r0 = 0
+    for beat in beats[:pos]:
+        if beat.cand0_len >= 2 and beat.cand0_dist != r0:
+            r0 = beat.cand0_dist
+    return r0
+
+
+def ends_in_match(result):
+    return list(placed(result))[-1][1].kind == "match"
+
+
+def has_literal_takeover(result):
+    return any(new == "lit" and old == "match" for _, _, new, old in result.events)
+
+
+def uses_rep_lengths(result):
+    return any(d.kind == "rep" and d.q == 1 for _, d in placed(result)) and any(d.q == 0 for _, d in placed(result))
+
+
+def search(name, predicate, make, seed, tries=20000):
+    rng = random.Random(seed)
+    for _ in range(tries):
+        data = make(rng)
+        if predicate(run(data)):
+            return data
+    raise SystemExit(f"{name}: no stream found with the wanted parse")
+
+
+def directed_streams():
+    window_chunks = lambda rng: chunk_data(rng, rng.randint(12, WINDOW))
+    cases = {}
+    cases["r1_literal_pairs"] = [search("r1_literal_pairs", has_literal_pairs, window_chunks, 11)]
+    cases["r4_abcabc"] = [b"abcabc"]
+    assert is_abcabc(run(b"abcabc"))
+    cases["r4_rep1_full"] = [search("r4_rep1_full", has_rep1_full, window_chunks, 12)]
+    cases["r4_end_match"] = [search("r4_end_match", ends_in_match, window_chunks, 13)]
+    cases["r5_literal_takeover"] = [search("r5_literal_takeover", has_literal_takeover, window_chunks, 14)]
+    cases["single_literal"] = [b"Z"]
+    cases["all_same"] = [b"a" * WINDOW]
+    full = lambda rng: chunk_data(rng, 320)
+    cases["r2_r3_full_buffer"] = [search("r2_r3_full_buffer", uses_rep_lengths, full, 15, tries=50)]
+    cases["r8_two_streams"] = [b"two streams, two streams, one after the other", b"and then the other one, one"]
+    return cases
+
+
+def random_streams(seed):
+    rng = random.Random(seed)
+    streams = []
+    for index in range(20):
+        streams.append(random_data(rng, rng.randint(1, 100), index % 4))
+    return streams
+
+
+def random_data(rng, size, kind):
+    if kind == 0:
+        return bytes(rng.randrange(256) for _ in range(size))
+    if kind == 1:
+        return chunk_data(rng, size)
+    if kind == 2:
+        return text_data(rng, size, vocab_size=20, phrase_count=5)
+    alphabet = bytes(rng.sample(range(256), rng.randint(1, 4)))
+    return bytes(rng.choice(alphabet) for _ in range(size))
+
+
+def write_case(name, streams):
+    beat_lines = []
+    byte_lines = []
+    info = []
+    stream_info = []
+    for data in streams:
+        beats = beats_from_bytes(data)
+        result = encode_stream(beats)
+        beat_lines += [f"{beat.pack():032x}" for beat in beats]
+        byte_lines += [f"{value:02x}" for value in result.output]
+        stream_info += [len(data), len(result.output), int(len(data) <= WINDOW), result.cycles]
+    info = [len(beat_lines), len(streams), len(byte_lines)] + stream_info
+    (CASES / f"{name}.beats.hex").write_text("\n".join(beat_lines) + "\n")
+    (CASES / f"{name}.bytes.hex").write_text("\n".join(byte_lines) + "\n")
+    (CASES / f"{name}.info.hex").write_text("\n".join(f"{word:08x}" for word in info) + "\n")
+    return info
+
+
+def main():
+    CASES.mkdir(parents=True, exist_ok=True)
+    cases = {"workload": [text_data(random.Random(1), WORKLOAD_SIZE)]}
+    cases.update(directed_streams())
+    cases["random_small"] = random_streams(16)
+    for name, streams in cases.items():
+        info = write_case(name, streams)
+        positions = sum(info[3::4])
+        total = info[2]
+        cycles = sum(info[6::4])
+        print(f"{name:22s} streams {info[1]:3d} positions {positions:6d} bytes {total:5d} "
+              f"ratio {positions / total:5.2f} cycles/byte {cycles / positions:5.2f}")
+
+
+if __name__ == "__main__":
+    main()
