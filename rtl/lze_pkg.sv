@@ -26,7 +26,7 @@ package lze_pkg;
   typedef struct packed {
     kind_t kind;
     logic [6:0] len;
-    logic [31:0] dist;
+    logic [31:0] distance;
     logic [7:0] lit;
     logic [7:0] mbyte;
     logic [7:0] prev;
