@@ -1,0 +1,62 @@
+include = "signoff/lze_engine.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/lze_engine/synth/lze_engine.v"
+def = "build/lze_engine/results/final.def"
+gds = "build/lze_engine/results/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# register-file macros, with models that have the LEF's pins
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+# scan is added in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
+
+# reset inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "pt_rst_n", "reg_rst_n"]
+reason = "each reset input is asynchronous and enters a two-flop synchronizer in its own clock domain"
+
+# mailbox handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.mbox_req"]
+to = ["u_mailbox_engine.u_req_sync.first"]
+reason = "mailbox request from the register side, taken through a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mailbox_engine.mbox_ack"]
+to = ["u_reg_port.u_ack_sync.first"]
+reason = "mailbox acknowledge from the engine, taken through a two-flop synchronizer on reg_clk"
+
+# mailbox held data
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.mbox_hold"]
+reason = "the control value is held while the request is high and is loaded only when the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mailbox_engine.snap_*"]
+reason = "the snapshot is held while the acknowledge is high and is loaded only when the synchronized acknowledge is seen"
