@@ -2,7 +2,7 @@
 import pathlib
 import random
 
-from lze_model import WINDOW, encode_stream
+from lze_model import WINDOW, Trace, encode_stream
 from matchfinder import beats_from_bytes
 
 CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -41,8 +41,10 @@ def chunk_data(rng, size):
 
 def run(data):
     beats = beats_from_bytes(data)
-    result = encode_stream(beats, keep_decisions=True, events=[])
+    trace = Trace()
+    result = encode_stream(beats, keep_decisions=True, trace=trace)
     result.beats = beats
+    result.trace = trace
     return result
 
 
@@ -93,8 +95,40 @@ def ends_in_match(result):
     return list(placed(result))[-1][1].kind == "match"
 
 
+def ends_in_short_rep(result):
+    # a short rep of length 1 at the last position, offered only because
+    # the stream ends there
+    pos, last = list(placed(result))[-1]
+    beat = result.beats[pos]
+    r0_end = rep_before(result.beats, pos + 1)
+    lengths = [beat.rep0_len, beat.rep1_len, beat.cand0_len, beat.cand1_len]
+    return last.kind == "shortrep" and lengths[last.q] == 1 and r0_end != last.dist
+
+
 def has_literal_takeover(result):
-    return any(new == "lit" and old == "match" for _, _, new, old in result.events)
+    return any(new.kind == "lit" and old.kind == "match" for _, _, new, old in result.trace.replaced)
+
+
+def order_tie(first_q):
+    # two distances tie for a node on the path and q = first_q keeps it
+    # against q = first_q + 1
+    def predicate(result):
+        chosen = {id(d) for _, d in placed(result)}
+        return any(id(kept) in chosen and kept.dist != offered.dist and kept.q == first_q
+                   and offered.q == first_q + 1 for _, _, kept, offered in result.trace.ties)
+    return predicate
+
+
+def has_short_rep_of_two(result):
+    # short rep with Ls >= 2 where the next node's R0 differs from rep 0
+    for pos, d in placed(result):
+        if d.kind != "shortrep" or pos + 1 >= result.positions:
+            continue
+        beat = result.beats[pos]
+        lengths = [beat.rep0_len, beat.rep1_len, beat.cand0_len, beat.cand1_len]
+        if lengths[d.q] >= 2 and rep_before(result.beats, pos + 1) != d.dist:
+            return True
+    return False
 
 
 def uses_rep_lengths(result):
@@ -119,6 +153,9 @@ def directed_streams():
     cases["r4_rep1_full"] = [search("r4_rep1_full", has_rep1_full, window_chunks, 12)]
     cases["r4_end_match"] = [search("r4_end_match", ends_in_match, window_chunks, 13)]
     cases["r5_literal_takeover"] = [search("r5_literal_takeover", has_literal_takeover, window_chunks, 14)]
+    cases["end_short_rep"] = [search("end_short_rep", ends_in_short_rep, window_chunks, 16)]
+    cases["order_tie"] = [search(f"order_tie q{q}", order_tie(q), window_chunks, 18 + q) for q in range(3)]
+    cases["short_rep_two"] = [search("short_rep_two", has_short_rep_of_two, window_chunks, 21)]
     cases["single_literal"] = [b"Z"]
     cases["all_same"] = [b"a" * WINDOW]
     full = lambda rng: chunk_data(rng, 320)
@@ -127,12 +164,9 @@ def directed_streams():
     return cases
 
 
-def random_streams(seed):
+def random_streams(seed, count, longest):
     rng = random.Random(seed)
-    streams = []
-    for index in range(20):
-        streams.append(random_data(rng, rng.randint(1, 100), index % 4))
-    return streams
+    return [random_data(rng, rng.randint(1, longest), index % 4) for index in range(count)]
 
 
 def random_data(rng, size, kind):
@@ -168,7 +202,8 @@ def main():
     CASES.mkdir(parents=True, exist_ok=True)
     cases = {"workload": [text_data(random.Random(1), WORKLOAD_SIZE)]}
     cases.update(directed_streams())
-    cases["random_small"] = random_streams(16)
+    cases["random_small"] = random_streams(16, 20, 100)
+    cases["random_window"] = random_streams(17, 60, WINDOW)
     for name, streams in cases.items():
         info = write_case(name, streams)
         positions = sum(info[3::4])

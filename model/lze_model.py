@@ -40,89 +40,105 @@ class StreamResult:
     cycles: int
     windows: int
     decisions: list = field(default_factory=list)
-    events: list = field(default_factory=list)
+
+
+@dataclass
+class Trace:
+    replaced: list = field(default_factory=list)
+    ties: list = field(default_factory=list)
 
 
 def saturate(cost):
     return min(cost, COST_MAX)
 
 
-def parse_window(window, start, tables, events=None):
+def literal_prices(window, tables):
+    plain = []
+    matched = []
+    prev = window.prev
+    for beat in window.beats:
+        plain.append(tables.plain_lit(beat.literal, prev))
+        matched.append(tables.matched_lit(beat.literal, prev, beat.rep0_byte))
+        prev = beat.literal
+    return plain, matched
+
+
+def offer_arcs(window, i, node, tables, plain_price, matched_price):
+    # arcs from node i in offer order, as (end node, price, entry)
+    H = window.horizon
+    s = node.state
+    reps = node.reps
+    beat = window.beats[i]
+    dists = [window.r0[i], window.r1[i], beat.cand0_dist, beat.cand1_dist]
+    lens = [beat.rep0_len, beat.rep1_len, beat.cand0_len, beat.cand1_len]
+    arcs = []
+
+    # literal
+    price = tables.lit_bits[s] + (plain_price if s < 7 else matched_price)
+    arc = Decision("lit", 1, literal=beat.literal)
+    arcs.append((i + 1, price, Node(state=lp.next_state_literal(s), reps=reps, flag=False, arc=arc)))
+
+    # short rep
+    short_q = next((q for q in range(4) if dists[q] == reps[0] and lens[q] >= 1), None)
+    if short_q is not None:
+        ls = lens[short_q]
+        at_end = window.is_last and i + 1 == H
+        if ls >= 2 or at_end or window.r0[i + 1] == reps[0]:
+            arc = Decision("shortrep", 1, dist=reps[0], literal=beat.literal, q=short_q)
+            entry = Node(state=lp.next_state_shortrep(s), reps=reps, flag=ls >= 2, arc=arc)
+            arcs.append((i + 1, tables.shortrep_bits[s], entry))
+
+    # matches and reps, every length
+    for q in range(4):
+        length_q = lens[q]
+        if length_q < 2:
+            continue
+        d = dists[q]
+        end = i + length_q
+        full = end <= H and ((window.is_last and end == H) or window.r0[end] == d)
+        lmax = min(length_q if full else length_q - 1, H - i)
+        rep_index = next((k for k in range(4) if reps[k] == d), None)
+        for length in range(2, lmax + 1):
+            if rep_index is None:
+                price = tables.match_price(s, d, length)
+                next_reps = (d,) + reps[:3]
+                arc = Decision("match", length, dist=d, q=q)
+                state = lp.next_state_match(s)
+            else:
+                price = tables.rep_price(s, rep_index, length)
+                next_reps = (d,) + reps[:rep_index] + reps[rep_index + 1:]
+                arc = Decision("rep", length, dist=d, rep_index=rep_index, q=q)
+                state = lp.next_state_rep(s)
+            entry = Node(state=state, reps=next_reps, flag=length < length_q, arc=arc)
+            arcs.append((i + length, price, entry))
+    return arcs
+
+
+def parse_window(window, start, tables, trace=None):
     # start holds node 0 (state, reps, flag); returns decisions and node H
     H = window.horizon
     beats = window.beats
     nodes = [Node() for _ in range(H + 1)]
     nodes[0] = Node(cost=0, state=start.state, reps=start.reps, flag=start.flag)
-
-    # literal prices per position
-    plain = []
-    matched = []
-    prev = window.prev
-    for beat in beats:
-        plain.append(tables.plain_lit(beat.literal, prev))
-        matched.append(tables.matched_lit(beat.literal, prev, beat.rep0_byte))
-        prev = beat.literal
+    plain, matched = literal_prices(window, tables)
 
     for i in range(H):
         node = nodes[i]
         assert node.cost < COST_MAX, "node left unreached"
-        s = node.state
-        reps = node.reps
-        beat = beats[i]
-        dists = [window.r0[i], window.r1[i], beat.cand0_dist, beat.cand1_dist]
-        lens = [beat.rep0_len, beat.rep1_len, beat.cand0_len, beat.cand1_len]
-        candidates = []
-
-        # literal
-        price = tables.lit_bits[s] + (plain[i] if s < 7 else matched[i])
-        arc = Decision("lit", 1, literal=beat.literal)
-        candidates.append((i + 1, price, Node(state=lp.next_state_literal(s), reps=reps, flag=False, arc=arc)))
-
-        # short rep
-        short_q = next((q for q in range(4) if dists[q] == reps[0] and lens[q] >= 1), None)
-        if short_q is not None:
-            ls = lens[short_q]
-            at_end = window.is_last and i + 1 == H
-            if ls >= 2 or at_end or window.r0[i + 1] == reps[0]:
-                arc = Decision("shortrep", 1, dist=reps[0], literal=beat.literal)
-                entry = Node(state=lp.next_state_shortrep(s), reps=reps, flag=ls >= 2, arc=arc)
-                candidates.append((i + 1, tables.shortrep_bits[s], entry))
-
-        # matches and reps, every length
-        for q in range(4):
-            length_q = lens[q]
-            if length_q < 2:
-                continue
-            d = dists[q]
-            end = i + length_q
-            full = end <= H and ((window.is_last and end == H) or window.r0[end] == d)
-            lmax = min(length_q if full else length_q - 1, H - i)
-            rep_index = next((k for k in range(4) if reps[k] == d), None)
-            for length in range(2, lmax + 1):
-                if rep_index is None:
-                    price = tables.match_price(s, d, length)
-                    next_reps = (d,) + reps[:3]
-                    arc = Decision("match", length, dist=d)
-                    state = lp.next_state_match(s)
-                else:
-                    price = tables.rep_price(s, rep_index, length)
-                    next_reps = (d,) + reps[:rep_index] + reps[rep_index + 1:]
-                    arc = Decision("rep", length, dist=d, rep_index=rep_index)
-                    state = lp.next_state_rep(s)
-                arc.q = q
-                entry = Node(state=state, reps=next_reps, flag=length < length_q, arc=arc)
-                candidates.append((i + length, price, entry))
+        candidates = offer_arcs(window, i, node, tables, plain[i], matched[i])
 
         # strictly cheaper replaces, in offer order
         for target, price, entry in candidates:
             cost = saturate(node.cost + price)
-            if cost < nodes[target].cost:
-                old = nodes[target].arc
-                if events is not None and old is not None:
-                    events.append((i, target, entry.arc.kind, old.kind))
+            held = nodes[target]
+            if cost < held.cost:
+                if trace is not None and held.arc is not None:
+                    trace.replaced.append((i, target, entry.arc, held.arc))
                 entry.cost = cost
                 entry.back = i
                 nodes[target] = entry
+            elif trace is not None and cost == held.cost and held.back == i:
+                trace.ties.append((i, target, held.arc, entry.arc))
 
     # backtrack
     path = []
@@ -146,7 +162,7 @@ def parse_window(window, start, tables, events=None):
     return decisions, nodes[H]
 
 
-def encode_stream(beats, keep_decisions=False, events=None):
+def encode_stream(beats, keep_decisions=False, trace=None):
     data = bytes(b.literal for b in beats)
     reps_before, r0_end = track_reps(beats)
     r0 = [r[0] for r in reps_before] + [r0_end]
@@ -154,7 +170,7 @@ def encode_stream(beats, keep_decisions=False, events=None):
     coder = StreamCoder(data)
 
     # windows 0 and 1 are priced from the initial models and window n from
-    # the models after window n-2 was coded. The hardware may see newer
+    # the models after window n-2 was coded. the hardware may see newer
     # tables, which changes only the length of a multi-window stream.
     initial = PriceTables(Models())
     snapshots = []
@@ -171,7 +187,7 @@ def encode_stream(beats, keep_decisions=False, events=None):
             is_last=last == len(beats),
         )
         tables = initial if count < 2 else PriceTables(snapshots[count - 2])
-        decisions, start = parse_window(window, start, tables, events)
+        decisions, start = parse_window(window, start, tables, trace)
         for decision in decisions:
             coder.code(decision)
         snapshots.append(coder.models.copy())
@@ -181,7 +197,7 @@ def encode_stream(beats, keep_decisions=False, events=None):
             all_decisions.append(decisions)
         count += 1
     output = coder.finish()
-    return StreamResult(len(beats), output, coder.rc.cycles, count, all_decisions, events or [])
+    return StreamResult(len(beats), output, coder.rc.cycles, count, all_decisions)
 
 
 def encode_beats(beats, keep_decisions=False):

@@ -60,8 +60,8 @@ def slot_base(slot):
     return (2 | (slot & 1)) << footer_bits, footer_bits
 
 
-# the paths below list (index, bit) pairs in coding order; literal
-# indices address the 4 x 768 literal model, all others the other model
+# paths are (index, bit) pairs in coding order. literal paths index the
+# 4 x 768 literal model and all others the other model.
 
 def literal_path(literal, prev, match_byte=None):
     base = LIT_SIZE * lit_context(prev)

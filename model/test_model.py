@@ -10,8 +10,10 @@ sys.path.insert(0, str(MODEL))
 import gen_cases
 import gen_logp
 import lzma_decode
-from beat import Beat, split_streams
-from lze_model import WINDOW, encode_stream
+from beat import Beat, split_streams, track_reps
+from lze_model import WINDOW, Node, Window, encode_stream, offer_arcs
+from prices import PriceTables
+from range_coder import Models
 from lzma_decode import DecodeError, decode, decode_with_lzma
 from matchfinder import beats_from_bytes
 
@@ -81,7 +83,8 @@ class CaseTest(unittest.TestCase):
     def test_expected_cases_present(self):
         wanted = {"workload", "r1_literal_pairs", "r4_abcabc", "r4_rep1_full", "r4_end_match",
                   "r5_literal_takeover", "single_literal", "all_same", "r2_r3_full_buffer",
-                  "r8_two_streams", "random_small"}
+                  "r8_two_streams", "random_small", "random_window", "end_short_rep", "order_tie",
+                  "short_rep_two"}
         self.assertEqual(wanted - set(case_names()), set())
 
     def test_workload_ratio(self):
@@ -111,7 +114,56 @@ class RandomStreamTest(unittest.TestCase):
                 self.assertEqual(decode_with_lzma(result.output, size), data)
 
 
+def window_of(data, is_last=True):
+    beats = beats_from_bytes(data)
+    before, r0_end = track_reps(beats)
+    return Window(beats, [r[0] for r in before] + [r0_end], [r[1] for r in before], 0, is_last)
+
+
+def arc_ends(window, i, reps=(0, 0, 0, 0)):
+    tables = PriceTables(Models())
+    arcs = offer_arcs(window, i, Node(cost=0, reps=reps), tables, 0, 0)
+    return [(entry.arc.kind, end) for end, _, entry in arcs]
+
+
+class ArcRuleTest(unittest.TestCase):
+    def test_full_length_at_stream_end(self):
+        window = window_of(b"abcabc")
+        self.assertEqual(arc_ends(window, 3), [("lit", 4), ("match", 5), ("match", 6)])
+
+    def test_full_length_needs_r0_of_end_node(self):
+        window = window_of(b"abcabc", is_last=False)
+        self.assertEqual(arc_ends(window, 3), [("lit", 4), ("match", 5), ("match", 6)])
+        window.r0[6] = 5
+        self.assertEqual(arc_ends(window, 3), [("lit", 4), ("match", 5)])
+
+    def test_short_rep_of_length_one(self):
+        window = window_of(b"aab")
+        self.assertEqual(arc_ends(window, 1), [("lit", 2), ("shortrep", 2)])
+        window.r0[2] = 7
+        self.assertEqual(arc_ends(window, 1), [("lit", 2)])
+        self.assertEqual(arc_ends(window_of(b"aa"), 1), [("lit", 2), ("shortrep", 2)])
+
+    def test_rep_index_from_node_reps(self):
+        window = window_of(b"abcabc")
+        self.assertEqual(arc_ends(window, 3, reps=(9, 2, 0, 0)), [("lit", 4), ("rep", 5), ("rep", 6)])
+
+
 class TableTest(unittest.TestCase):
+    def test_initial_tables(self):
+        tables = PriceTables(Models())
+        self.assertEqual(tables.lit_bits[0], 16)
+        self.assertEqual(tables.match_bits[0], 32)
+        self.assertEqual(tables.shortrep_bits[0], 64)
+        self.assertEqual([tables.rep_bits[k][0] for k in range(4)], [64, 64, 80, 80])
+        self.assertEqual([tables.match_len[l] for l in (2, 9, 10, 17, 18, 64)], [64, 64, 80, 80, 160, 160])
+        self.assertEqual(tables.slot_price[0][13], 96)
+        self.assertEqual(tables.slot_price[3][14], 96 + 16 * 2)
+        self.assertEqual(tables.slot_price[3][63], 96 + 16 * 26)
+        self.assertEqual(tables.special[4], 16)
+        self.assertEqual(tables.special[127], 80)
+        self.assertEqual(tables.align[5], 64)
+
     def test_logp_values(self):
         table = gen_logp.LOGP
         self.assertEqual(table[0], 112)
