@@ -1,0 +1,136 @@
+Design review
+=============
+
+The plan was reviewed for faults that can be shown with a concrete case:
+ordinary operation, limits, errors, mode changes and the budgets. A second
+review of the plan added R12 to R15. Each fix below is part of the
+specification. The last column names the test or run that covers the case, or
+says that none exists yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1. The first two bits of a literal share a model word. If the coder
+       reads the word for the second bit while the first bit's update is still
+       being written, it writes back the stale word and the update is lost, and
+       the stream decodes wrongly from the next literal in that context. The
+       length, slot and align trees collide the same way.
+     - serious
+     - The coder fetches each probability one decision ahead and forwards
+       every pending write into a later read of the same word.
+     - not yet run: bench case ``r1_literal_pairs``, checked by decoding and
+       byte for byte against the model
+   * - R2. A commit frees window buffer slots that the input refills within a
+       few cycles, while the backtrack still needs the bytes of the window just
+       parsed. Later positions' bytes are then coded.
+     - serious
+     - Slots are released only after the backtrack has written the window's
+       decisions, with their literal, match byte and previous byte, into the
+       decision FIFO.
+     - not yet run: bench run ``workload`` and case ``r2_r3_full_buffer`` with
+       the buffer kept full, checked by decoding
+   * - R3. R0 and R1 tracked where beats arrive belong to a position up to 128
+       ahead of the one being priced, so rep arcs get wrong distances.
+     - serious
+     - R0 and R1 are tracked in the window load, where beats are read for the
+       parse, and kept for each node.
+     - not yet run: case ``r2_r3_full_buffer``, checked by decoding
+   * - R4. A full-length match into a node whose match byte is unknown leaves
+       that node without a literal arc: "abcabc" ends without progress, and a
+       full-length rep 1 can leave later nodes unreachable, with unreached
+       costs that wrap.
+     - serious
+     - An arc runs to its distance's full length, and a short rep follows a
+       one-byte rep 0 match, only where the end node's R0 equals the distance
+       or the end node ends the stream. Costs saturate.
+     - not yet run: cases ``r4_abcabc``, ``r4_rep1_full`` and
+       ``r4_end_match``, byte for byte against the model
+   * - R5. A node's state can change in the cycle before it is relaxed (a
+       literal takes it over), which changes its arc prices. Resolving the rep
+       compares in the loop costs about 1.1 to 1.4 ns.
+     - serious
+     - When an entry is formed, its reps are compared with its own beat's
+       distances and the flags are stored with it. The lanes price every
+       variant, and only a select by stored flags stays in the loop.
+     - not yet run: case ``r5_literal_takeover`` against the model, and placed
+       timing of the parser loop at SS
+   * - R6. Four slot-price reads a cycle from two single-read copies, and the
+       literal gather's 14 words a position from macros the coder uses first,
+       cannot sustain one node a cycle.
+     - serious
+     - The slot prices of R0 and R1 are held in flops, each candidate reads
+       its own copy, and literal prices are gathered ahead into a queue.
+       LANES is 4.
+     - not yet run: the ``workload`` run's ``FIGURE cycles_per_byte``
+   * - R7. Macro read, wire, field select and the 21x11 multiply do not fit
+       one cycle at 900 MHz.
+     - serious
+     - Each probability is fetched a decision ahead and registered beside its
+       macro, so the coder's two stages hold only the multiply, update and
+       normalize.
+     - not yet run: placed timing of the coder at SS
+   * - R8. A reset of the engine alone leaves the match finder inside a
+       stream, so the next beats refer to history that the engine lost, and
+       the cut output stream never ends.
+     - serious
+     - After an engine reset, beats are discarded up to the next first
+       position (see R12), the cut stream is closed by an abort marker (see
+       R13), and STATUS.ABORTED is set.
+     - not yet run: bench run ``reset_engine``
+   * - R9. A ban list built from cell names misses compound cells without an
+       AO or OA prefix (A2O1A1O1Ixp25 is a five-input AND-OR).
+     - serious
+     - The ban list is built from the Liberty functions and input counts, and
+       the swap and the check share it.
+     - not yet run: the banned-cell check on a netlist holding one such cell
+   * - R10. Banning x1 SLVT cells and adding wire capacitance slows the loops
+       by up to about 140 ps, which a zero-margin closure cannot absorb on a
+       fixed placement.
+     - serious
+     - The frozen closure keeps a setup margin on ``clk`` and ``pt_clk``,
+       40 ps to start, derived again from an ECO trial on the first routed
+       database.
+     - not yet run: the ECO trial
+   * - R11. The literal macro columns block M1 to M4 over most of the west and
+       east edges, leaving few tracks for the 545-bit pass-through bus.
+     - minor
+     - The bus runs on M6 over the columns.
+     - not yet run: global-route congestion map of the first full pass
+   * - R12. An engine reset that arrives after a stream was fully accepted
+       discards the whole next stream, up to its last-position flag, and the
+       first stream after power-up is lost the same way.
+     - serious
+     - Beat bit 109 marks the first position of a stream. After every engine
+       reset, beats are discarded until one carries it, and that beat starts
+       the next stream.
+     - not yet run: bench run ``reset_engine`` (reset after a complete stream)
+   * - R13. After an abort the receiver, which is not reset, joins the cut
+       stream to the next one, since ``byte_last`` is its only delimiter.
+     - serious
+     - The first byte-stream beat after every engine reset is an abort marker
+       (``byte_keep`` 0, ``byte_last`` 1), which tells the receiver to drop
+       every byte since the previous ``byte_last``.
+     - not yet run: bench run ``reset_engine``
+   * - R14. A full-length arc from node i needs R0 of its end node, which the
+       lanes have not read yet when node i is relaxed, and rep flags formed at
+       that time would need beats not yet read.
+     - serious
+     - The window load reads every beat before relaxation and keeps R0 for
+       each node. The rep flags of node i are formed against beat i while node
+       i-1 is relaxed, for both the held entry and the literal candidate.
+     - not yet run: cases ``r4_rep1_full`` and ``r5_literal_takeover``
+   * - R15. With the registers in the engine domain, an engine reset after an
+       access was performed but before its acknowledge crossed makes the
+       access look new, so it is performed twice or the handshake hangs.
+     - serious
+     - Every register and side effect lies in the ``reg_clk`` domain. The
+       mailbox carries only values that can be sent again, held in flops
+       without reset, and the engine serves no request for 32 cycles after its
+       reset.
+     - not yet run: bench run ``reset_all`` (resets in each cycle of a
+       transfer)
