@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 import lzma
 import random
-import sys
 
 LC = 2
 PROB_INIT = 1024
@@ -182,7 +181,7 @@ def decode(data, size, strict=True):
 
 
 def decode_with_lzma(data, size):
-    # .lzma header: properties (lc=2, lp=0, pb=0), dictionary size, data size
+    # .lzma header with properties (lc=2, lp=0, pb=0), dictionary size and data size
     dict_size = max(1 << 12, 1 << max(size - 1, 1).bit_length())
     header = bytes([2]) + dict_size.to_bytes(4, "little") + size.to_bytes(8, "little")
     decoder = lzma.LZMADecompressor(format=lzma.FORMAT_ALONE)
@@ -201,7 +200,7 @@ def self_test():
         filters = [{"id": lzma.FILTER_LZMA1, "lc": 2, "lp": 0, "pb": 0, "dict_size": 1 << 16}]
         packed = lzma.compress(data, format=lzma.FORMAT_ALONE, filters=filters)
         raw = packed[13:]
-        # the lzma module writes an end marker; decoding stops before it
+        # the lzma module ends the stream with an end marker, which is not decoded
         out = decode(raw, size, strict=False)
         if out != data:
             raise SystemExit(f"self-test mismatch in trial {trial}")

@@ -14,7 +14,7 @@ from beat import Beat, split_streams, track_reps
 from lze_model import WINDOW, Node, Window, encode_stream, offer_arcs
 from prices import PriceTables
 from range_coder import Models
-from lzma_decode import DecodeError, decode, decode_with_lzma
+from lzma_decode import decode, decode_with_lzma
 from matchfinder import beats_from_bytes
 
 CASES = MODEL.parent / "tests" / "cases"
@@ -59,7 +59,7 @@ def check_case(name, flip=None):
         for decoder in (decode, decode_with_lzma):
             try:
                 decoded = decoder(chunk, len(data))
-            except (DecodeError, Exception) as error:
+            except Exception as error:
                 problems.append(f"{tag}: {decoder.__name__} failed: {error}")
                 continue
             if decoded != data:
