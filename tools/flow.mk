@@ -1,0 +1,16 @@
+SYNTH_TOOL = gatesyn
+PNR_TOOL = laypnr
+EQUIV_TOOL = eqcheck
+THREADS ?= 4
+
+# synthesis: $(call run_synth,OUT_DIR,SDC,FILES)
+run_synth = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(THREADS) $(DESIGN) $(3)
+
+# place and route: $(call run_pnr,SCRIPT,LOG)
+run_pnr = $(PNR_TOOL) -threads $(THREADS) -no_splash -exit -log $(2) $(1)
+
+# equivalence: $(call run_equiv,NETLIST,WORK_DIR)
+run_equiv = tools/eqcheck.sh $(1) $(2) $(THREADS)
+
+SYNTH_TOOL_FILES = tools/synth.tcl tools/flow.mk
+EQUIV_TOOL_FILES = tools/eqcheck.sh tools/eqcheck_job.yaml tools/flow.mk
