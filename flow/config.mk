@@ -1,0 +1,44 @@
+export DESIGN = lze_engine
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+
+# floorplan
+export CORE_UTILIZATION = 52
+export CORE_ASPECT = 1.6
+export CORE_MARGIN = 2.16
+export PLACE_SITE = asap7sc7p5t
+export ROW_HEIGHT = 0.27
+export SITE_WIDTH = 0.054
+
+# macros
+export MACRO_HALO = 1.08
+export MACRO_PIN_CHANNEL = 6.48
+export MACRO_GAP = 2.16
+export PT_STRIP = 16.2
+
+# pins
+export PIN_LAYER_HOR = M4
+export PIN_LAYER_VER = M5
+export PT_PIN_PITCH = 0.144
+export EDGE_PIN_PITCH = 0.192
+
+# power
+export PDN_PIN_LAYER = M9
+export TAP_DISTANCE = 25
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# scan
+export SCAN_MAX_CHAIN = 1000
+# chains by clock, as constraints/func.sdc times their ports
+export SCAN_CHAIN_CLOCKS = clk:0-20 pt_clk:21-22 reg_clk:23
+
+# placement
+export PLACE_DENSITY = 0.62
+export MAX_FANOUT = 24
+export PLACE_SEED = 1
+
+# checks
+export UTIL_TOLERANCE = 8

@@ -1,0 +1,14 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/fakeregfile_128x64.lef
+read_lef $platform/lef/fakeregfile_64x64.lef
+read_def $::env(PLACED_DEF)
+
+# cells, macros, keep-outs and pins, without the supply mesh
+set options {}
+foreach control {Layers/M1 Layers/M2 Layers/M3 Layers/M6 Layers/M7 Layers/M8 Layers/M9 Nets/Power Nets/Ground} {
+  lappend options -display_option [list $control false]
+}
+save_image -resolution 0.1 {*}$options $::env(PICTURE)
