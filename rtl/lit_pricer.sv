@@ -1,0 +1,414 @@
+module lit_pricer (
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 start,
+  input  logic [5:0]           win_h,
+  input  logic [31:0][7:0]     node_lit,
+  input  logic [31:0][7:0]     node_r0byte,
+  input  logic [7:0]           prev0,
+  output logic [5:0]           lp_req,
+  output logic [5:0][6:0]      lp_addr,
+  input  logic [5:0]           lp_gnt,
+  input  logic [5:0][63:0]     lit_rdata,
+  input  logic [5:0]           lp_rvalid,
+  output logic                 lp_valid,
+  output logic [9:0]           lp_plain,
+  output logic [9:0]           lp_matched,
+  input  logic                 lp_pop
+);
+
+  // every position in flight holds one entry. requests 0 to 6 fetch the
+  // plain path (request 0 serves levels 0 and 1, request L-1 level L).
+  // requests 7 to 14 fetch the matched path while its bits equal the match
+  // byte (request 7 serves level 0, and level 1 too when both sit in one
+  // word, request 8 level 1 otherwise, request L+7 level L). past the first
+  // differing bit the matched path takes the plain path's prices.
+  localparam int ENTRIES = 4;
+  localparam int REQUESTS = 15;
+  localparam int QUEUE = 8;
+  localparam int MACROS = 6;
+
+  function automatic logic [1:0] level_j(input logic [7:0] lit, input int level);
+    logic [8:0] node;
+    node = {1'b1, lit} >> (8 - level);
+    return node[1:0];
+  endfunction
+
+  function automatic logic level_bit(input logic [7:0] lit, input int level);
+    return lit[7 - level];
+  endfunction
+
+  function automatic int request_level(input int r);
+    if (r == 0 || r == 7) begin
+      return 0;
+    end else if (r == 8) begin
+      return 1;
+    end else if (r < 7) begin
+      return r + 1;
+    end else begin
+      return r - 7;
+    end
+  endfunction
+
+  // generation
+  logic gen_active;
+  logic [5:0] gen_pos;
+  logic gen_fire;
+  logic g1_valid;
+  logic [7:0] g1_lit;
+  logic [7:0] g1_mbyte;
+  logic [1:0] g1_ctx;
+  logic [7:0] prev_byte;
+  logic [2:0] head;
+  logic [2:0] tail;
+  logic [2:0] in_use;
+
+  // entries
+  logic [ENTRIES-1:0][7:0] e_lit;
+  logic [ENTRIES-1:0][1:0] e_ctx;
+  logic [ENTRIES-1:0][7:0] e_region;
+  logic [ENTRIES-1:0] e_share;
+  logic [ENTRIES-1:0][REQUESTS-1:0] e_need;
+  logic [ENTRIES-1:0][REQUESTS-1:0] e_loaded;
+  logic [ENTRIES-1:0][REQUESTS-1:0] e_done;
+  logic [ENTRIES-1:0][REQUESTS-1:0][MACROS-1:0] e_macro;
+  logic [ENTRIES-1:0][REQUESTS-1:0][4:0] e_row;
+  logic [ENTRIES-1:0][7:0][6:0] e_plain;
+  logic [ENTRIES-1:0][7:0][6:0] e_matched;
+
+  // descriptors of the generated position
+  logic [REQUESTS-1:0][7:0] d_word;
+  logic [REQUESTS-1:0][MACROS-1:0] d_macro;
+  logic [REQUESTS-1:0][4:0] d_row;
+  logic [REQUESTS-1:0] d_need;
+  logic [7:0] d_region;
+  logic d_share;
+
+  // request ports
+  logic [MACROS-1:0][2:0] ptr;
+  logic [MACROS-1:0][REQUESTS-1:0] cand;
+  logic [MACROS-1:0][REQUESTS-1:0] pick;
+  logic [MACROS-1:0][3:0] pick_r;
+  logic [MACROS-1:0] take;
+  logic [MACROS-1:0] advance;
+  logic [MACROS-1:0][1:0] req_e;
+  logic [MACROS-1:0][3:0] req_r;
+  logic [MACROS-1:0] t1_valid;
+  logic [MACROS-1:0][1:0] t1_e;
+  logic [MACROS-1:0][3:0] t1_r;
+  logic [MACROS-1:0] t2_valid;
+  logic [MACROS-1:0][1:0] t2_e;
+  logic [MACROS-1:0][3:0] t2_r;
+  logic [MACROS-1:0][1:0] t2_ja;
+  logic [MACROS-1:0][1:0] t2_jb;
+  logic [MACROS-1:0] t2_ba;
+  logic [MACROS-1:0] t2_bb;
+
+  // returned words
+  logic [MACROS-1:0] ret_valid;
+  logic [MACROS-1:0][1:0] ret_e;
+  logic [MACROS-1:0][3:0] ret_r;
+  logic [MACROS-1:0][10:0] ret_pa;
+  logic [MACROS-1:0][10:0] ret_pb;
+  logic [MACROS-1:0] ret_ba;
+  logic [MACROS-1:0] ret_bb;
+  logic [MACROS-1:0][6:0] price_a;
+  logic [MACROS-1:0][6:0] price_b;
+  logic [ENTRIES-1:0][REQUESTS-1:0] hit;
+  logic [ENTRIES-1:0][REQUESTS-1:0][6:0] hit_a;
+  logic [ENTRIES-1:0][REQUESTS-1:0][6:0] hit_b;
+
+  // completion and queue
+  logic [1:0] head_idx;
+  logic complete;
+  logic push;
+  logic [9:0] sum_plain;
+  logic [9:0] sum_matched;
+  logic [3:0] count;
+  logic [QUEUE-1:0][9:0] q_plain;
+  logic [QUEUE-1:0][9:0] q_matched;
+
+  // position select
+  assign in_use = tail - head;
+  assign gen_fire = gen_active && (gen_pos != win_h) && ({1'b0, in_use} + {3'd0, g1_valid} < 4'(ENTRIES));
+  assign prev_byte = (gen_pos == 6'd0) ? prev0 : node_lit[gen_pos[4:0] - 5'd1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gen_active <= 1'b0;
+      gen_pos <= '0;
+      g1_valid <= 1'b0;
+      g1_lit <= '0;
+      g1_mbyte <= '0;
+      g1_ctx <= '0;
+    end else begin
+      if (start) begin
+        gen_active <= 1'b1;
+        gen_pos <= '0;
+      end else if (gen_fire) begin
+        gen_pos <= gen_pos + 6'd1;
+      end else if (gen_pos == win_h) begin
+        gen_active <= 1'b0;
+      end
+      g1_valid <= gen_fire && !start;
+      if (gen_fire) begin
+        g1_lit <= node_lit[gen_pos[4:0]];
+        g1_mbyte <= node_r0byte[gen_pos[4:0]];
+        g1_ctx <= prev_byte[7:6];
+      end
+    end
+  end
+
+  // word of every request
+  always_comb begin
+    for (int level = 0; level < 8; level++) begin
+      d_region[level] = ((g1_lit ^ g1_mbyte) >> (8 - level)) == 8'd0;
+    end
+    d_share = d_region[1] && (g1_mbyte[7] == g1_mbyte[6]);
+    for (int r = 0; r < REQUESTS; r++) begin
+      logic [8:0] node;
+      int level;
+      level = request_level(r);
+      node = {1'b1, g1_lit} >> (8 - level);
+      if (r < 7) begin
+        d_word[r] = {2'b00, node[7:2]};
+        d_need[r] = 1'b1;
+      end else begin
+        d_word[r] = {g1_mbyte[7-level], ~g1_mbyte[7-level], node[7:2]};
+        d_need[r] = d_region[level];
+      end
+      d_row[r] = 5'(d_word[r] / 8'd6);
+      d_macro[r] = 6'd1 << (d_word[r] % 8'd6);
+    end
+    d_need[8] = d_region[1] && !d_share;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tail <= '0;
+      e_lit <= '0;
+      e_ctx <= '0;
+      e_region <= '0;
+      e_share <= '0;
+      e_need <= '0;
+      e_macro <= '0;
+      e_row <= '0;
+    end else if (g1_valid) begin
+      tail <= tail + 3'd1;
+      e_lit[tail[1:0]] <= g1_lit;
+      e_ctx[tail[1:0]] <= g1_ctx;
+      e_region[tail[1:0]] <= d_region;
+      e_share[tail[1:0]] <= d_share;
+      e_need[tail[1:0]] <= d_need;
+      e_macro[tail[1:0]] <= d_macro;
+      e_row[tail[1:0]] <= d_row;
+    end
+  end
+
+  // request ports
+  // every port walks the entries in order on its own, so a port that has
+  // few words in one position runs ahead into the next
+  always_comb begin
+    for (int m = 0; m < MACROS; m++) begin
+      logic [1:0] idx;
+      idx = ptr[m][1:0];
+      for (int r = 0; r < REQUESTS; r++) begin
+        cand[m][r] = (ptr[m] != tail) && e_need[idx][r] && !e_loaded[idx][r] && e_macro[idx][r][m];
+      end
+      pick[m] = cand[m] & (~cand[m] + 15'd1);
+      pick_r[m] = '0;
+      for (int r = REQUESTS - 1; r >= 0; r--) begin
+        if (cand[m][r]) begin
+          pick_r[m] = 4'(r);
+        end
+      end
+      take[m] = (cand[m] != '0) && (!lp_req[m] || lp_gnt[m]);
+      advance[m] = (ptr[m] != tail) && ((cand[m] == '0) || (take[m] && (cand[m] == pick[m])));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ptr <= '0;
+      lp_req <= '0;
+      lp_addr <= '0;
+      req_e <= '0;
+      req_r <= '0;
+      e_loaded <= '0;
+    end else begin
+      if (g1_valid) begin
+        e_loaded[tail[1:0]] <= '0;
+      end
+      for (int m = 0; m < MACROS; m++) begin
+        if (take[m]) begin
+          lp_req[m] <= 1'b1;
+          lp_addr[m] <= {e_ctx[ptr[m][1:0]], e_row[ptr[m][1:0]][pick_r[m]]};
+          req_e[m] <= ptr[m][1:0];
+          req_r[m] <= pick_r[m];
+          e_loaded[ptr[m][1:0]][pick_r[m]] <= 1'b1;
+        end else if (lp_gnt[m]) begin
+          lp_req[m] <= 1'b0;
+        end
+        if (advance[m]) begin
+          ptr[m] <= ptr[m] + 3'd1;
+        end
+      end
+    end
+  end
+
+  // read data
+  // the words come from macros at the die edges, so only a word select sits
+  // in front of the register and pricing starts in the next cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      t1_valid <= '0;
+      t1_e <= '0;
+      t1_r <= '0;
+      t2_valid <= '0;
+      t2_e <= '0;
+      t2_r <= '0;
+      t2_ja <= '0;
+      t2_jb <= '0;
+      t2_ba <= '0;
+      t2_bb <= '0;
+      ret_valid <= '0;
+      ret_e <= '0;
+      ret_r <= '0;
+      ret_pa <= '0;
+      ret_pb <= '0;
+      ret_ba <= '0;
+      ret_bb <= '0;
+    end else begin
+      for (int m = 0; m < MACROS; m++) begin
+        logic [7:0] lit;
+        int level;
+        t1_valid[m] <= lp_req[m] && lp_gnt[m];
+        t1_e[m] <= req_e[m];
+        t1_r[m] <= req_r[m];
+        lit = e_lit[t1_e[m]];
+        level = request_level(int'(t1_r[m]));
+        t2_valid[m] <= t1_valid[m];
+        t2_e[m] <= t1_e[m];
+        t2_r[m] <= t1_r[m];
+        t2_ja[m] <= level_j(lit, level);
+        t2_jb[m] <= level_j(lit, 1);
+        t2_ba[m] <= level_bit(lit, level);
+        t2_bb[m] <= level_bit(lit, 1);
+        ret_valid[m] <= t2_valid[m] && lp_rvalid[m];
+        ret_e[m] <= t2_e[m];
+        ret_r[m] <= t2_r[m];
+        ret_pa[m] <= lit_rdata[m][16*t2_ja[m] +: 11];
+        ret_pb[m] <= lit_rdata[m][16*t2_jb[m] +: 11];
+        ret_ba[m] <= t2_ba[m];
+        ret_bb[m] <= t2_bb[m];
+      end
+    end
+  end
+
+  // bit prices into the entries
+  always_comb begin
+    for (int m = 0; m < MACROS; m++) begin
+      price_a[m] = lze_logp_pkg::bit_price(ret_pa[m], ret_ba[m]);
+      price_b[m] = lze_logp_pkg::bit_price(ret_pb[m], ret_bb[m]);
+    end
+    for (int e = 0; e < ENTRIES; e++) begin
+      for (int r = 0; r < REQUESTS; r++) begin
+        hit[e][r] = 1'b0;
+        hit_a[e][r] = '0;
+        hit_b[e][r] = '0;
+        for (int m = 0; m < MACROS; m++) begin
+          if (ret_valid[m] && ret_e[m] == 2'(e) && ret_r[m] == 4'(r)) begin
+            hit[e][r] = 1'b1;
+            hit_a[e][r] = hit_a[e][r] | price_a[m];
+            hit_b[e][r] = hit_b[e][r] | price_b[m];
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      e_done <= '0;
+      e_plain <= '0;
+      e_matched <= '0;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (g1_valid && tail[1:0] == 2'(e)) begin
+          e_done[e] <= '0;
+        end else begin
+          e_done[e] <= e_done[e] | hit[e];
+        end
+        if (hit[e][0]) begin
+          e_plain[e][0] <= hit_a[e][0];
+          e_plain[e][1] <= hit_b[e][0];
+        end
+        for (int level = 2; level < 8; level++) begin
+          if (hit[e][level-1]) begin
+            e_plain[e][level] <= hit_a[e][level-1];
+          end
+          if (hit[e][level+7]) begin
+            e_matched[e][level] <= hit_a[e][level+7];
+          end
+        end
+        if (hit[e][7]) begin
+          e_matched[e][0] <= hit_a[e][7];
+        end
+        if (e_share[e] ? hit[e][7] : hit[e][8]) begin
+          e_matched[e][1] <= e_share[e] ? hit_b[e][7] : hit_a[e][8];
+        end
+      end
+    end
+  end
+
+  // path sums of the oldest position
+  assign head_idx = head[1:0];
+  assign complete = (head != tail) && ((e_done[head_idx] | ~e_need[head_idx]) == '1);
+  assign push = complete && (count < 4'(QUEUE));
+
+  always_comb begin
+    sum_plain = '0;
+    sum_matched = '0;
+    for (int level = 0; level < 8; level++) begin
+      sum_plain = sum_plain + {3'd0, e_plain[head_idx][level]};
+      if (e_region[head_idx][level]) begin
+        sum_matched = sum_matched + {3'd0, e_matched[head_idx][level]};
+      end else begin
+        sum_matched = sum_matched + {3'd0, e_plain[head_idx][level]};
+      end
+    end
+  end
+
+  // price queue
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head <= '0;
+      count <= '0;
+      q_plain <= '0;
+      q_matched <= '0;
+      lp_valid <= 1'b0;
+    end else begin
+      logic [3:0] count_next;
+      count_next = count;
+      if (lp_pop && count != 4'd0) begin
+        for (int i = 0; i < QUEUE - 1; i++) begin
+          q_plain[i] <= q_plain[i+1];
+          q_matched[i] <= q_matched[i+1];
+        end
+        count_next = count_next - 4'd1;
+      end
+      if (push) begin
+        head <= head + 3'd1;
+        q_plain[count_next[2:0]] <= sum_plain;
+        q_matched[count_next[2:0]] <= sum_matched;
+        count_next = count_next + 4'd1;
+      end
+      count <= count_next;
+      lp_valid <= count_next != 4'd0;
+    end
+  end
+
+  assign lp_plain = q_plain[0];
+  assign lp_matched = q_matched[0];
+
+endmodule
