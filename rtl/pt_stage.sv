@@ -10,6 +10,7 @@ module pt_stage #(
   output logic [WIDTH-1:0] out_data
 );
   logic gated_clk;
+  logic load;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -18,10 +19,13 @@ module pt_stage #(
       out_valid <= in_valid;
   end
 
-  // data loads only with a valid beat, no reset
+  // data loads only with a valid beat, no reset; a beat that the reset drops
+  // must not reach the outputs either
+  assign load = in_valid & ~rst;
+
   clock_gate u_gate (
     .clk     (clk),
-    .en      (in_valid),
+    .en      (load),
     .test_en (scan_en),
     .gclk    (gated_clk)
   );
