@@ -1,0 +1,428 @@
+module parser
+  import lze_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  scan_en,
+  input  logic                  init,
+  input  logic                  step,
+  input  logic [4:0]            pos,
+  input  logic [5:0]            win_h,
+  input  logic                  win_first,
+  input  logic                  win_last,
+  input  price_tables_t         tables,
+  input  logic [LITP_W-1:0]     lit_plain,
+  input  logic [LITP_W-1:0]     lit_matched,
+  input  logic [3:0][31:0]      next_dist,
+  input  logic [3:0]            next_ge1,
+  input  logic [3:0]            next_ge2,
+  input  logic [3:0]            next_r0eq,
+  input  logic [3:0][31:0]      arc_dist,
+  input  logic [3:0][6:0]       arc_len,
+  input  logic [3:0][30:0]      arc_valid,
+  input  logic [3:0][30:0][16:0] arc_match,
+  output logic [32:0][4:0]      node_src,
+  output logic [32:0][2:0]      node_kind,
+  output logic [32:0][31:0]     node_dist,
+  output logic [32:0]           node_flag,
+  output logic [32:0]           node_matched
+);
+
+  localparam int ARCS = 31;
+
+  typedef struct packed {
+    logic [COST_W-1:0] cost;
+    logic [3:0]        state;
+    logic [31:0]       distance;
+    logic [4:0]        src;
+    logic [2:0]        kind;
+    logic              flag;
+  } entry_t;
+
+  function automatic logic [3:0] lit_next(input logic [3:0] s);
+    if (s < 4'd4) begin
+      return 4'd0;
+    end else if (s < 4'd10) begin
+      return s - 4'd3;
+    end
+    return s - 4'd6;
+  endfunction
+
+  function automatic logic [BITS_W-1:0] pick_bits(input logic is_rep, input logic [1:0] k,
+                                                  input logic [BITS_W-1:0] match,
+                                                  input logic [3:0][BITS_W-1:0] rep);
+    return is_rep ? rep[k] : match;
+  endfunction
+
+  // node bank clock, on while a window is relaxed
+  logic gclk;
+
+  clock_gate u_gate (
+    .clk     (clk),
+    .en      (init | step | rst),
+    .test_en (scan_en),
+    .gclk    (gclk)
+  );
+
+  // current node
+  logic [COST_W-1:0]        cur_cost;
+  logic [3:0]               cur_state;
+  logic [3:0][31:0]         cur_reps;
+  logic [3:0]               cur_is_rep;
+  logic [3:0][1:0]          cur_index;
+  logic [3:0][BITS_W-1:0]   cur_arc_bits;
+  logic [BITS_W-1:0]        cur_lit_bits;
+  logic [BITS_W-1:0]        cur_short_bits;
+  logic                     cur_short_ok;
+  logic                     cur_short_long;
+
+  // next node, held entry with its reps
+  entry_t                   nxt;
+  logic [3:0][31:0]         nxt_reps;
+
+  // nodes i+2 to i+32
+  entry_t [ARCS-1:0]        bank;
+
+  // final entries by node
+  logic [32:0][3:0][31:0]   fin_reps;
+  logic [32:0][4:0]         fin_src;
+  logic [32:0][2:0]         fin_kind;
+  logic [32:0]              fin_flag;
+  logic [32:0]              fin_matched;
+
+  // node 0 of the next window
+  logic [3:0]               start_state;
+  logic [3:0][31:0]         start_reps;
+  logic                     start_flag;
+
+  logic [3:0]               zero_state;
+  logic [3:0][31:0]         zero_reps;
+  logic                     zero_flag;
+
+  assign zero_state = win_first ? 4'd0 : start_state;
+  assign zero_reps = win_first ? '0 : start_reps;
+  assign zero_flag = win_first ? 1'b0 : start_flag;
+
+  // literal and short rep to node i+1
+  logic [LITP_W-1:0] lit_price;
+  logic [COST_W-1:0] lit_cost;
+  logic [COST_W-1:0] short_cost;
+  logic              lit_win;
+  logic              short_win;
+
+  assign lit_price = (cur_state < 4'd7) ? lit_plain : lit_matched;
+
+  sat_add3 #(.AW(BITS_W), .BW(LITP_W)) u_lit_add (
+    .base (cur_cost),
+    .a    (cur_lit_bits),
+    .b    (lit_price),
+    .sum  (lit_cost)
+  );
+
+  sat_add3 #(.AW(BITS_W), .BW(1)) u_short_add (
+    .base (cur_cost),
+    .a    (cur_short_bits),
+    .b    (1'b0),
+    .sum  (short_cost)
+  );
+
+  assign lit_win = (lit_cost < nxt.cost) && !(cur_short_ok && short_cost < lit_cost);
+  assign short_win = cur_short_ok && (short_cost < nxt.cost) && (short_cost < lit_cost);
+
+  // rep flags of node i+1 against the next beat, for both outcomes
+  logic [3:0][31:0] cand_reps;
+  logic [3:0]       cand_state;
+  logic [3:0]       short_state;
+  logic [5:0]       next_node;
+  logic             next_at_end;
+
+  assign cand_reps = init ? zero_reps : cur_reps;
+  assign cand_state = init ? zero_state : lit_next(cur_state);
+  assign short_state = (cur_state < 4'd7) ? 4'd9 : 4'd11;
+  assign next_node = init ? 6'd0 : 6'(pos) + 6'd1;
+  assign next_at_end = win_last && (next_node + 6'd1 == win_h);
+
+  logic [3:0]      held_is_rep;
+  logic [3:0][1:0] held_index;
+  logic            held_short_ok;
+  logic            held_short_long;
+  logic [3:0]      cand_is_rep;
+  logic [3:0][1:0] cand_index;
+  logic            cand_short_ok;
+  logic            cand_short_long;
+
+  rep_match u_held_match (
+    .reps       (nxt_reps),
+    .distance       (next_dist),
+    .ge1        (next_ge1),
+    .ge2        (next_ge2),
+    .r0eq       (next_r0eq),
+    .at_end     (next_at_end),
+    .is_rep     (held_is_rep),
+    .index      (held_index),
+    .short_ok   (held_short_ok),
+    .short_long (held_short_long)
+  );
+
+  rep_match u_cand_match (
+    .reps       (cand_reps),
+    .distance       (next_dist),
+    .ge1        (next_ge1),
+    .ge2        (next_ge2),
+    .r0eq       (next_r0eq),
+    .at_end     (next_at_end),
+    .is_rep     (cand_is_rep),
+    .index      (cand_index),
+    .short_ok   (cand_short_ok),
+    .short_long (cand_short_long)
+  );
+
+  // state bit prices of node i+1, for each outcome
+  logic [BITS_W-1:0]       held_lit_bits;
+  logic [BITS_W-1:0]       held_match_bits;
+  logic [BITS_W-1:0]       held_short_bits;
+  logic [3:0][BITS_W-1:0]  held_rep_bits;
+  logic [BITS_W-1:0]       cand_lit_bits;
+  logic [BITS_W-1:0]       cand_match_bits;
+  logic [BITS_W-1:0]       cand_short_bits;
+  logic [3:0][BITS_W-1:0]  cand_rep_bits;
+  logic [BITS_W-1:0]       srep_lit_bits;
+  logic [BITS_W-1:0]       srep_match_bits;
+  logic [BITS_W-1:0]       srep_short_bits;
+  logic [3:0][BITS_W-1:0]  srep_rep_bits;
+
+  state_bits u_held_bits (
+    .state    (nxt.state),
+    .tables   (tables),
+    .lit      (held_lit_bits),
+    .match    (held_match_bits),
+    .shortrep (held_short_bits),
+    .rep      (held_rep_bits)
+  );
+
+  state_bits u_cand_bits (
+    .state    (cand_state),
+    .tables   (tables),
+    .lit      (cand_lit_bits),
+    .match    (cand_match_bits),
+    .shortrep (cand_short_bits),
+    .rep      (cand_rep_bits)
+  );
+
+  state_bits u_srep_bits (
+    .state    (short_state),
+    .tables   (tables),
+    .lit      (srep_lit_bits),
+    .match    (srep_match_bits),
+    .shortrep (srep_short_bits),
+    .rep      (srep_rep_bits)
+  );
+
+  // node i+1 final entry
+  logic                   take_lit;
+  logic                   take_short;
+  logic [COST_W-1:0]      new_cost;
+  logic [3:0]             new_state;
+  logic [3:0][31:0]       new_reps;
+  logic [4:0]             new_src;
+  logic [2:0]             new_kind;
+  logic                   new_flag;
+  logic [3:0]             new_is_rep;
+  logic [3:0][1:0]        new_index;
+  logic [3:0][BITS_W-1:0] new_arc_bits;
+  logic [BITS_W-1:0]      new_lit_bits;
+  logic [BITS_W-1:0]      new_short_bits;
+  logic                   new_short_ok;
+  logic                   new_short_long;
+
+  assign take_lit = init | lit_win;
+  assign take_short = !init & short_win;
+
+  always_comb begin
+    if (take_lit) begin
+      new_cost = init ? '0 : lit_cost;
+      new_state = cand_state;
+      new_reps = cand_reps;
+      new_src = pos;
+      new_kind = KIND_LIT;
+      new_flag = init ? zero_flag : 1'b0;
+      new_is_rep = cand_is_rep;
+      new_index = cand_index;
+      for (int q = 0; q < 4; q++) begin
+        new_arc_bits[q] = pick_bits(cand_is_rep[q], cand_index[q], cand_match_bits, cand_rep_bits);
+      end
+      new_lit_bits = cand_lit_bits;
+      new_short_bits = cand_short_bits;
+      new_short_ok = cand_short_ok;
+      new_short_long = cand_short_long;
+    end else if (take_short) begin
+      new_cost = short_cost;
+      new_state = short_state;
+      new_reps = cur_reps;
+      new_src = pos;
+      new_kind = KIND_SHORTREP;
+      new_flag = cur_short_long;
+      new_is_rep = cand_is_rep;
+      new_index = cand_index;
+      for (int q = 0; q < 4; q++) begin
+        new_arc_bits[q] = pick_bits(cand_is_rep[q], cand_index[q], srep_match_bits, srep_rep_bits);
+      end
+      new_lit_bits = srep_lit_bits;
+      new_short_bits = srep_short_bits;
+      new_short_ok = cand_short_ok;
+      new_short_long = cand_short_long;
+    end else begin
+      new_cost = nxt.cost;
+      new_state = nxt.state;
+      new_reps = nxt_reps;
+      new_src = nxt.src;
+      new_kind = nxt.kind;
+      new_flag = nxt.flag;
+      new_is_rep = held_is_rep;
+      new_index = held_index;
+      for (int q = 0; q < 4; q++) begin
+        new_arc_bits[q] = pick_bits(held_is_rep[q], held_index[q], held_match_bits, held_rep_bits);
+      end
+      new_lit_bits = held_lit_bits;
+      new_short_bits = held_short_bits;
+      new_short_ok = held_short_ok;
+      new_short_long = held_short_long;
+    end
+  end
+
+  // matches and reps to nodes i+2 to i+32
+  logic [ARCS-1:0][3:0][COST_W-1:0] arc_cost;
+  logic [ARCS-1:0][3:0]             arc_win;
+  entry_t [ARCS-1:0]                update;
+  logic [3:0]                       match_state;
+  logic [3:0]                       rep_state;
+
+  assign match_state = (cur_state < 4'd7) ? 4'd7 : 4'd10;
+  assign rep_state = (cur_state < 4'd7) ? 4'd8 : 4'd11;
+
+  for (genvar m = 0; m < ARCS; m++) begin : g_arc
+    logic [3:0][16:0] len_price;
+    logic [3:0]       below;
+    logic [3:0][3:0]  no_more;
+
+    for (genvar q = 0; q < 4; q++) begin : g_lane
+      assign len_price[q] = cur_is_rep[q] ? 17'(tables.rep_len[m]) : arc_match[q][m];
+
+      sat_add3 #(.AW(BITS_W), .BW(17)) u_add (
+        .base (cur_cost),
+        .a    (cur_arc_bits[q]),
+        .b    (len_price[q]),
+        .sum  (arc_cost[m][q])
+      );
+
+      assign below[q] = arc_valid[q][m] && (arc_cost[m][q] < bank[m].cost);
+    end
+
+    // pairwise order, ties to the lower q
+    always_comb begin
+      for (int a = 0; a < 4; a++) begin
+        for (int b = 0; b < 4; b++) begin
+          if (b < a) begin
+            no_more[a][b] = !(arc_valid[b][m] && arc_cost[m][b] <= arc_cost[m][a]);
+          end else if (b > a) begin
+            no_more[a][b] = !(arc_valid[b][m] && arc_cost[m][b] < arc_cost[m][a]);
+          end else begin
+            no_more[a][b] = 1'b1;
+          end
+        end
+        arc_win[m][a] = below[a] && (&no_more[a]);
+      end
+    end
+
+    always_comb begin
+      update[m] = bank[m];
+      for (int q = 0; q < 4; q++) begin
+        if (arc_win[m][q]) begin
+          update[m].cost = arc_cost[m][q];
+          update[m].state = cur_is_rep[q] ? rep_state : match_state;
+          update[m].distance = arc_dist[q];
+          update[m].src = pos;
+          update[m].kind = cur_is_rep[q] ? (KIND_REP0 + {1'b0, cur_index[q]}) : KIND_MATCH;
+          update[m].flag = (7'(m + 2) < arc_len[q]);
+        end
+      end
+    end
+  end
+
+  // reps of node i+2 from its source node
+  logic [3:0][31:0] base_reps;
+  logic [3:0][31:0] grow_reps;
+
+  assign base_reps = (|arc_win[0]) ? cur_reps : fin_reps[bank[0].src];
+
+  always_comb begin
+    grow_reps[0] = update[0].distance;
+    grow_reps[1] = (update[0].kind == KIND_REP0) ? base_reps[1] : base_reps[0];
+    grow_reps[2] = (update[0].kind == KIND_REP0 || update[0].kind == KIND_REP1) ? base_reps[2] : base_reps[1];
+    grow_reps[3] = (update[0].kind == KIND_MATCH || update[0].kind == KIND_REP3) ? base_reps[2] : base_reps[3];
+  end
+
+  // bank registers
+  logic [5:0] fin_index;
+
+  assign fin_index = init ? 6'd0 : 6'(pos) + 6'd1;
+
+  always_ff @(posedge gclk) begin
+    if (init || step) begin
+      cur_cost <= new_cost;
+      cur_state <= new_state;
+      cur_reps <= new_reps;
+      cur_is_rep <= new_is_rep;
+      cur_index <= new_index;
+      cur_arc_bits <= new_arc_bits;
+      cur_lit_bits <= new_lit_bits;
+      cur_short_bits <= new_short_bits;
+      cur_short_ok <= new_short_ok;
+      cur_short_long <= new_short_long;
+      fin_reps[fin_index] <= new_reps;
+      fin_src[fin_index] <= new_src;
+      fin_kind[fin_index] <= new_kind;
+      fin_flag[fin_index] <= new_flag;
+      fin_matched[fin_index] <= (new_state >= 4'd7);
+    end
+
+    if (init) begin
+      nxt.cost <= COST_MAX;
+      for (int m = 0; m < ARCS; m++) begin
+        bank[m].cost <= COST_MAX;
+      end
+    end else if (step) begin
+      nxt <= update[0];
+      nxt_reps <= grow_reps;
+      for (int m = 0; m < ARCS - 1; m++) begin
+        bank[m] <= update[m + 1];
+      end
+      bank[ARCS-1].cost <= COST_MAX;
+    end
+  end
+
+  // node H becomes node 0 of the next window
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      start_state <= '0;
+      start_reps <= '0;
+      start_flag <= 1'b0;
+    end else if (step && fin_index == win_h) begin
+      start_state <= new_state;
+      start_reps <= new_reps;
+      start_flag <= new_flag;
+    end
+  end
+
+  always_comb begin
+    for (int t = 0; t < 33; t++) begin
+      node_dist[t] = fin_reps[t][0];
+    end
+  end
+
+  assign node_src = fin_src;
+  assign node_kind = fin_kind;
+  assign node_flag = fin_flag;
+  assign node_matched = fin_matched;
+
+endmodule

@@ -1,0 +1,31 @@
+module sat_add3 #(
+  parameter int AW = 10,
+  parameter int BW = 17
+) (
+  input  logic [19:0]   base,
+  input  logic [AW-1:0] a,
+  input  logic [BW-1:0] b,
+  output logic [19:0]   sum
+);
+
+  localparam int W = 21;
+
+  logic [W-1:0] x;
+  logic [W-1:0] y;
+  logic [W-1:0] z;
+  logic [W-1:0] part;
+  logic [W-1:0] carry;
+  logic [W-1:0] total;
+
+  assign x = W'(base);
+  assign y = W'(a);
+  assign z = W'(b);
+
+  // carry-save, then one carry-propagate add
+  assign part = x ^ y ^ z;
+  assign carry = ((x & y) | (x & z) | (y & z)) << 1;
+  assign total = part + carry;
+
+  assign sum = total[20] ? '1 : total[19:0];
+
+endmodule
