@@ -1,0 +1,376 @@
+module price_refresh
+  import lze_pkg::*;
+  import price_refresh_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+  input  logic scan_en,
+
+  input  logic refresh_start,
+  output logic refresh_done,
+
+  // low-priority other-model reads
+  output logic [1:0] rf_req,
+  output logic [1:0][6:0] rf_addr,
+  input  logic [1:0] rf_gnt,
+  input  logic [1:0][63:0] oth_rdata,
+  input  logic [1:0] rf_rvalid,
+
+  output price_tables_t tables,
+
+  output logic slot0_wen,
+  output logic [5:0] slot0_waddr,
+  output logic [63:0] slot0_wdata,
+  output logic [63:0] slot0_wmask,
+  output logic slot1_wen,
+  output logic [5:0] slot1_waddr,
+  output logic [63:0] slot1_wdata,
+  output logic [63:0] slot1_wmask
+);
+
+  localparam int PORTS = 3;
+  localparam int PORT_SLOT = 0;
+  localparam int PORT_FOOTER = 1;
+  localparam int PORT_LENGTH = 2;
+
+  // pass control
+  logic pending;
+  logic busy;
+  logic start;
+  logic slot_idle;
+  logic footer_idle;
+  logic length_idle;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending <= 1'b0;
+      busy <= 1'b0;
+      start <= 1'b0;
+      refresh_done <= 1'b0;
+    end else begin
+      start <= !busy && pending;
+      refresh_done <= 1'b0;
+      if (!busy && pending) begin
+        busy <= 1'b1;
+        pending <= refresh_start;
+      end else begin
+        pending <= pending || refresh_start;
+      end
+      if (busy && !start && slot_idle && footer_idle && length_idle) begin
+        busy <= 1'b0;
+        refresh_done <= 1'b1;
+      end
+    end
+  end
+
+  // fetch units
+  logic [PORTS-1:0][1:0] want;
+  logic [PORTS-1:0][1:0][6:0] want_address;
+  logic [PORTS-1:0][1:0] claim;
+  logic [PORTS-1:0][1:0] fill;
+  logic [PORTS-1:0] beat_valid;
+  logic [PORTS-1:0][6:0] beat_index;
+  logic [PORTS-1:0][7:0][10:0] beat_prob;
+  logic [PORTS-1:0] beat_pop;
+  logic [PORTS-1:0] drained;
+
+  refresh_fetch #(.ROUTE(ROUTE_SLOT), .BEATS(SLOT_BEATS), .DEPTH(4)) u_slot_fetch (
+    .clk          (clk),
+    .rst          (rst),
+    .start        (start),
+    .run          (busy && !start),
+    .want         (want[PORT_SLOT]),
+    .want_address (want_address[PORT_SLOT]),
+    .claim        (claim[PORT_SLOT]),
+    .fill         (fill[PORT_SLOT]),
+    .fill_word    (oth_rdata),
+    .beat_valid   (beat_valid[PORT_SLOT]),
+    .beat_index   (beat_index[PORT_SLOT]),
+    .beat_prob    (beat_prob[PORT_SLOT]),
+    .pop          (beat_pop[PORT_SLOT]),
+    .drained      (drained[PORT_SLOT])
+  );
+
+  refresh_fetch #(.ROUTE(ROUTE_FOOTER), .BEATS(FOOTER_BEATS), .DEPTH(2)) u_footer_fetch (
+    .clk          (clk),
+    .rst          (rst),
+    .start        (start),
+    .run          (busy && !start),
+    .want         (want[PORT_FOOTER]),
+    .want_address (want_address[PORT_FOOTER]),
+    .claim        (claim[PORT_FOOTER]),
+    .fill         (fill[PORT_FOOTER]),
+    .fill_word    (oth_rdata),
+    .beat_valid   (beat_valid[PORT_FOOTER]),
+    .beat_index   (beat_index[PORT_FOOTER]),
+    .beat_prob    (beat_prob[PORT_FOOTER]),
+    .pop          (beat_pop[PORT_FOOTER]),
+    .drained      (drained[PORT_FOOTER])
+  );
+
+  refresh_fetch #(.ROUTE(ROUTE_LENGTH), .BEATS(LENGTH_BEATS), .DEPTH(2)) u_length_fetch (
+    .clk          (clk),
+    .rst          (rst),
+    .start        (start),
+    .run          (busy && !start),
+    .want         (want[PORT_LENGTH]),
+    .want_address (want_address[PORT_LENGTH]),
+    .claim        (claim[PORT_LENGTH]),
+    .fill         (fill[PORT_LENGTH]),
+    .fill_word    (oth_rdata),
+    .beat_valid   (beat_valid[PORT_LENGTH]),
+    .beat_index   (beat_index[PORT_LENGTH]),
+    .beat_prob    (beat_prob[PORT_LENGTH]),
+    .pop          (beat_pop[PORT_LENGTH]),
+    .drained      (drained[PORT_LENGTH])
+  );
+
+  // request per macro, held until granted; the walkers go first since they take two beats at most
+  logic [1:0][1:0] request_port;
+  logic [1:0] load;
+
+  always_comb begin
+    claim = '0;
+    for (int m = 0; m < 2; m++) begin
+      load[m] = !rf_req[m] || rf_gnt[m];
+      if (load[m]) begin
+        if (want[PORT_FOOTER][m]) begin
+          claim[PORT_FOOTER][m] = 1'b1;
+        end else if (want[PORT_LENGTH][m]) begin
+          claim[PORT_LENGTH][m] = 1'b1;
+        end else if (want[PORT_SLOT][m]) begin
+          claim[PORT_SLOT][m] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rf_req <= '0;
+      request_port <= '0;
+    end else begin
+      for (int m = 0; m < 2; m++) begin
+        if (load[m]) begin
+          rf_req[m] <= claim[PORT_SLOT][m] || claim[PORT_FOOTER][m] || claim[PORT_LENGTH][m];
+          if (claim[PORT_FOOTER][m]) begin
+            request_port[m] <= 2'(PORT_FOOTER);
+          end else if (claim[PORT_LENGTH][m]) begin
+            request_port[m] <= 2'(PORT_LENGTH);
+          end else begin
+            request_port[m] <= 2'(PORT_SLOT);
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 2; m++) begin
+      if (load[m]) begin
+        if (claim[PORT_FOOTER][m]) begin
+          rf_addr[m] <= want_address[PORT_FOOTER][m];
+        end else if (claim[PORT_LENGTH][m]) begin
+          rf_addr[m] <= want_address[PORT_LENGTH][m];
+        end else begin
+          rf_addr[m] <= want_address[PORT_SLOT][m];
+        end
+      end
+    end
+  end
+
+  // owner of each granted read, in grant order
+  logic [1:0][3:0][1:0] owner;
+  logic [1:0][1:0] owner_head;
+  logic [1:0][1:0] owner_tail;
+  logic [1:0][2:0] owner_count;
+  logic [1:0] granted;
+  logic [1:0] returned;
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      granted[m] = rf_req[m] && rf_gnt[m];
+      returned[m] = rf_rvalid[m] && (owner_count[m] != '0);
+      for (int p = 0; p < PORTS; p++) begin
+        fill[p][m] = returned[m] && (owner[m][owner_head[m]] == 2'(p));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      owner_head <= '0;
+      owner_tail <= '0;
+      owner_count <= '0;
+    end else begin
+      for (int m = 0; m < 2; m++) begin
+        if (granted[m]) begin
+          owner_tail[m] <= owner_tail[m] + 2'd1;
+        end
+        if (returned[m]) begin
+          owner_head[m] <= owner_head[m] + 2'd1;
+        end
+        owner_count[m] <= owner_count[m] + 3'(granted[m]) - 3'(returned[m]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 2; m++) begin
+      if (granted[m]) begin
+        owner[m][owner_tail[m]] <= request_port[m];
+      end
+    end
+  end
+
+  // state tables and slot words
+  logic [11:0][BITS_W-1:0] lit_bits;
+  logic [11:0][BITS_W-1:0] match_bits;
+  logic [11:0][BITS_W-1:0] shortrep_bits;
+  logic [3:0][11:0][BITS_W-1:0] rep_bits;
+  logic slot_wen;
+  logic [5:0] slot_waddr;
+  logic [63:0] slot_wdata;
+
+  state_slot_pricer u_state_slot (
+    .clk           (clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
+    .start         (start),
+    .beat_valid    (beat_valid[PORT_SLOT]),
+    .beat_index    (beat_index[PORT_SLOT]),
+    .beat_prob     (beat_prob[PORT_SLOT]),
+    .beat_pop      (beat_pop[PORT_SLOT]),
+    .drained       (drained[PORT_SLOT]),
+    .lit_bits      (lit_bits),
+    .match_bits    (match_bits),
+    .shortrep_bits (shortrep_bits),
+    .rep_bits      (rep_bits),
+    .slot_wen      (slot_wen),
+    .slot_waddr    (slot_waddr),
+    .slot_wdata    (slot_wdata),
+    .idle          (slot_idle)
+  );
+
+  assign slot0_wen = slot_wen;
+  assign slot0_waddr = slot_waddr;
+  assign slot0_wdata = slot_wdata;
+  assign slot0_wmask = '1;
+  assign slot1_wen = slot_wen;
+  assign slot1_waddr = slot_waddr;
+  assign slot1_wdata = slot_wdata;
+  assign slot1_wmask = '1;
+
+  // footer trees: special and align
+  logic [1:0] footer_write;
+  logic [1:0] footer_table;
+  logic [1:0][6:0] footer_index;
+  logic [1:0][10:0] footer_value;
+
+  tree_walker #(.ROUTE(ROUTE_FOOTER), .FIRST(OM_SPECIAL), .LAST(OM_LEN - 1), .DEPTH(16)) u_footer_walker (
+    .clk         (clk),
+    .rst         (rst),
+    .start       (start),
+    .beat_valid  (beat_valid[PORT_FOOTER]),
+    .beat_index  (beat_index[PORT_FOOTER]),
+    .beat_prob   (beat_prob[PORT_FOOTER]),
+    .beat_pop    (beat_pop[PORT_FOOTER]),
+    .drained     (drained[PORT_FOOTER]),
+    .write_en    (footer_write),
+    .write_table (footer_table),
+    .write_index (footer_index),
+    .write_value (footer_value),
+    .idle        (footer_idle)
+  );
+
+  // length coders
+  logic [1:0] length_write;
+  logic [1:0] length_table;
+  logic [1:0][6:0] length_index;
+  logic [1:0][10:0] length_value;
+
+  tree_walker #(.ROUTE(ROUTE_LENGTH), .FIRST(OM_LEN), .LAST(OM_TOTAL - 1), .DEPTH(24)) u_length_walker (
+    .clk         (clk),
+    .rst         (rst),
+    .start       (start),
+    .beat_valid  (beat_valid[PORT_LENGTH]),
+    .beat_index  (beat_index[PORT_LENGTH]),
+    .beat_prob   (beat_prob[PORT_LENGTH]),
+    .beat_pop    (beat_pop[PORT_LENGTH]),
+    .drained     (drained[PORT_LENGTH]),
+    .write_en    (length_write),
+    .write_table (length_table),
+    .write_index (length_index),
+    .write_value (length_value),
+    .idle        (length_idle)
+  );
+
+  // footer and length tables
+  logic footer_gclk;
+  logic length_gclk;
+
+  clock_gate u_footer_gate (
+    .clk     (clk),
+    .en      (|footer_write),
+    .test_en (scan_en),
+    .gclk    (footer_gclk)
+  );
+
+  clock_gate u_length_gate (
+    .clk     (clk),
+    .en      (|length_write),
+    .test_en (scan_en),
+    .gclk    (length_gclk)
+  );
+
+  logic [127:4][BITS_W-1:0] special;
+  logic [15:0][BITS_W-1:0] align;
+  logic [62:0][LEN_W-1:0] match_len;
+  logic [62:0][LEN_W-1:0] rep_len;
+
+  always_ff @(posedge footer_gclk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (footer_write[b]) begin
+        for (int d = 4; d < 128; d++) begin
+          if ((footer_table == TAB_SPECIAL) && (footer_index[b] == 7'(d))) begin
+            special[d] <= BITS_W'(footer_value[b]);
+          end
+        end
+        for (int i = 0; i < 16; i++) begin
+          if ((footer_table == TAB_ALIGN) && (footer_index[b] == 7'(i))) begin
+            align[i] <= BITS_W'(footer_value[b]);
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge length_gclk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (length_write[b]) begin
+        for (int n = 0; n < 63; n++) begin
+          if (length_index[b] == 7'(n)) begin
+            if (length_table == TAB_MATCH_LEN) begin
+              match_len[n] <= LEN_W'(length_value[b]);
+            end else begin
+              rep_len[n] <= LEN_W'(length_value[b]);
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // distances below 4 have no footer
+  assign tables = '{
+    lit_bits: lit_bits,
+    match_bits: match_bits,
+    shortrep_bits: shortrep_bits,
+    rep_bits: rep_bits,
+    match_len: match_len,
+    rep_len: rep_len,
+    special: {special, {4 * BITS_W{1'b0}}},
+    align: align
+  };
+
+endmodule

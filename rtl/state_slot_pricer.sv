@@ -1,0 +1,233 @@
+module state_slot_pricer
+  import lze_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+  input  logic scan_en,
+  input  logic start,
+
+  input  logic beat_valid,
+  input  logic [6:0] beat_index,
+  input  logic [7:0][10:0] beat_prob,
+  output logic beat_pop,
+  input  logic drained,
+
+  // state tables
+  output logic [11:0][BITS_W-1:0] lit_bits,
+  output logic [11:0][BITS_W-1:0] match_bits,
+  output logic [11:0][BITS_W-1:0] shortrep_bits,
+  output logic [3:0][11:0][BITS_W-1:0] rep_bits,
+
+  // slot price word, same for both copies
+  output logic slot_wen,
+  output logic [5:0] slot_waddr,
+  output logic [63:0] slot_wdata,
+
+  output logic idle
+);
+
+  localparam int STATE_BEATS = 9;
+
+  // bit prices of the beat in flight
+  logic step_valid;
+  logic [6:0] step_index;
+  logic [7:0][1:0][6:0] price;
+
+  logic step_go;
+  logic is_state;
+  logic [5:0] slot_step;
+  logic [1:0] group;
+  logic [3:0] phase;
+  logic is_leaf;
+  logic [1:0] tree;
+  logic [1:0] path_word;
+
+  // running path costs of one tree
+  logic [1:0][8:0] cost3;
+  logic [3:0][8:0] cost4;
+  logic [3:0][7:0][9:0] cost5;
+  logic [3:0][15:0][10:0] leaf;
+
+  // state sums still open
+  logic [11:0][8:0] state_sum0;
+  logic [11:0][8:0] state_sum1;
+
+  logic writing;
+  logic [1:0] write_group;
+  logic [3:0] write_slot;
+
+  // beat decode
+  always_comb begin
+    is_state = (step_index < 7'(STATE_BEATS));
+    slot_step = 6'(step_index - 7'(STATE_BEATS));
+    group = slot_step[5:4];
+    phase = slot_step[3:0];
+    is_leaf = !is_state && (phase >= 4'd12);
+    tree = '0;
+    path_word = '0;
+    if (is_leaf) begin
+      tree = 2'(phase - 4'd12);
+    end else begin
+      case (phase)
+        4'd0, 4'd1, 4'd2: tree = 2'd0;
+        4'd3, 4'd4, 4'd5: tree = 2'd1;
+        4'd6, 4'd7, 4'd8: tree = 2'd2;
+        default: tree = 2'd3;
+      endcase
+      case (phase)
+        4'd0, 4'd3, 4'd6, 4'd9: path_word = 2'd0;
+        4'd1, 4'd4, 4'd7, 4'd10: path_word = 2'd1;
+        default: path_word = 2'd2;
+      endcase
+    end
+    // a leaf beat waits while the previous group is still being written
+    step_go = step_valid && !(is_leaf && writing);
+    beat_pop = beat_valid && (!step_valid || step_go);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      step_valid <= 1'b0;
+    end else if (beat_pop) begin
+      step_valid <= 1'b1;
+    end else if (step_go) begin
+      step_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_pop) begin
+      step_index <= beat_index;
+      for (int lane = 0; lane < 8; lane++) begin
+        price[lane][0] <= lze_logp_pkg::bit_price(beat_prob[lane], 1'b0);
+        price[lane][1] <= lze_logp_pkg::bit_price(beat_prob[lane], 1'b1);
+      end
+    end
+  end
+
+  // slot trees, node n of a path beat sits in lane n mod 8
+  always_ff @(posedge clk) begin
+    if (step_go && !is_state) begin
+      if (is_leaf) begin
+        for (int lane = 0; lane < 8; lane++) begin
+          for (int b = 0; b < 2; b++) begin
+            leaf[tree][2 * lane + b] <= 11'(cost5[tree][lane]) + 11'(price[lane][b])
+                                        + direct_price({group, 3'(lane), 1'(b)});
+          end
+        end
+      end else if (path_word == 2'd0) begin
+        for (int b = 0; b < 2; b++) begin
+          cost3[b] <= 9'(price[1][group[1]]) + 9'(price[2 + group[1]][group[0]])
+                      + 9'(price[4 + group][b]);
+        end
+      end else if (path_word == 2'd1) begin
+        for (int j = 0; j < 4; j++) begin
+          cost4[j] <= cost3[j >> 1] + 9'(price[{group, 1'(j >> 1)}][j & 1]);
+        end
+      end else begin
+        for (int j = 0; j < 4; j++) begin
+          for (int b = 0; b < 2; b++) begin
+            cost5[tree][2 * j + b] <= 10'(cost4[j]) + 10'(price[{group[0], 2'(j)}][b]);
+          end
+        end
+      end
+    end
+  end
+
+  // slot word writes, 16 per group after its last leaf beat
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      writing <= 1'b0;
+      write_group <= '0;
+      write_slot <= '0;
+      slot_wen <= 1'b0;
+    end else begin
+      slot_wen <= writing;
+      if (step_go && is_leaf && (tree == 2'd3)) begin
+        writing <= 1'b1;
+        write_group <= group;
+        write_slot <= '0;
+      end else if (writing) begin
+        write_slot <= write_slot + 4'd1;
+        if (write_slot == 4'd15) begin
+          writing <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (writing) begin
+      slot_waddr <= {write_group, write_slot};
+      for (int c = 0; c < 4; c++) begin
+        slot_wdata[16 * c +: 16] <= 16'(leaf[c][write_slot]);
+      end
+    end
+  end
+
+  // state tables
+  logic state_gclk;
+
+  clock_gate u_state_gate (
+    .clk     (clk),
+    .en      (step_go && is_state),
+    .test_en (scan_en),
+    .gclk    (state_gclk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (step_go && is_state) begin
+      for (int s = 0; s < 12; s++) begin
+        if (step_index == 7'((OM_IS_MATCH + s) >> 3)) begin
+          state_sum0[s] <= 9'(price[(OM_IS_MATCH + s) & 7][1]);
+        end
+        if (step_index == 7'((OM_IS_REP + s) >> 3)) begin
+          state_sum0[s] <= state_sum0[s] + 9'(price[(OM_IS_REP + s) & 7][1]);
+        end
+        if (step_index == 7'((OM_IS_REP_G0 + s) >> 3)) begin
+          state_sum0[s] <= state_sum0[s] + 9'(price[(OM_IS_REP_G0 + s) & 7][0]);
+          state_sum1[s] <= state_sum0[s] + 9'(price[(OM_IS_REP_G0 + s) & 7][1]);
+        end
+        if (step_index == 7'((OM_IS_REP_G1 + s) >> 3)) begin
+          state_sum1[s] <= state_sum1[s] + 9'(price[(OM_IS_REP_G1 + s) & 7][1]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge state_gclk) begin
+    if (step_go && is_state) begin
+      for (int s = 0; s < 12; s++) begin
+        if (step_index == 7'((OM_IS_MATCH + s) >> 3)) begin
+          lit_bits[s] <= BITS_W'(price[(OM_IS_MATCH + s) & 7][0]);
+        end
+        if (step_index == 7'((OM_IS_REP + s) >> 3)) begin
+          match_bits[s] <= BITS_W'(state_sum0[s]) + BITS_W'(price[(OM_IS_REP + s) & 7][0]);
+        end
+        if (step_index == 7'((OM_IS_REP_G1 + s) >> 3)) begin
+          rep_bits[1][s] <= BITS_W'(state_sum1[s]) + BITS_W'(price[(OM_IS_REP_G1 + s) & 7][0]);
+        end
+        if (step_index == 7'((OM_IS_REP_G2 + s) >> 3)) begin
+          rep_bits[2][s] <= BITS_W'(state_sum1[s]) + BITS_W'(price[(OM_IS_REP_G2 + s) & 7][0]);
+          rep_bits[3][s] <= BITS_W'(state_sum1[s]) + BITS_W'(price[(OM_IS_REP_G2 + s) & 7][1]);
+        end
+        if (step_index == 7'((OM_IS_REP0_LONG + s) >> 3)) begin
+          shortrep_bits[s] <= BITS_W'(state_sum0[s]) + BITS_W'(price[(OM_IS_REP0_LONG + s) & 7][0]);
+          rep_bits[0][s] <= BITS_W'(state_sum0[s]) + BITS_W'(price[(OM_IS_REP0_LONG + s) & 7][1]);
+        end
+      end
+    end
+  end
+
+  assign idle = drained && !step_valid && !writing && !slot_wen;
+
+  // direct bits of slots 14 and up
+  function automatic logic [10:0] direct_price(input logic [5:0] slot);
+    if (slot >= 6'd14) begin
+      direct_price = 11'(16 * ((int'(slot) >> 1) - 5));
+    end else begin
+      direct_price = '0;
+    end
+  endfunction
+
+endmodule
