@@ -110,17 +110,28 @@ module byte_out (
   assign byte_keep = beat_keep[0];
   assign byte_last = beat_last[0];
 
-  // counters
+  // counters, one cycle behind the port to keep byte_ready off the adders
+  logic       counted;
+  logic [2:0] counted_bytes;
+  logic       counted_stream;
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      counted <= 1'b0;
       cnt_streams <= '0;
       cnt_bytes <= '0;
-    end else if (pop) begin
-      cnt_bytes <= cnt_bytes + 32'(byte_keep[0]) + 32'(byte_keep[1]) + 32'(byte_keep[2]) + 32'(byte_keep[3]);
-      if (byte_last && byte_keep[0]) begin
-        cnt_streams <= cnt_streams + 32'd1;
+    end else begin
+      counted <= pop;
+      if (counted) begin
+        cnt_bytes <= cnt_bytes + 32'(counted_bytes);
+        cnt_streams <= cnt_streams + 32'(counted_stream);
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    counted_bytes <= 3'(byte_keep[0]) + 3'(byte_keep[1]) + 3'(byte_keep[2]) + 3'(byte_keep[3]);
+    counted_stream <= byte_last & byte_keep[0];
   end
 
   assign idle = (fill == 3'd0) & (pack_count == 3'd0);
