@@ -67,6 +67,8 @@ module cand_in (
   logic [31:0] r0_before;
   logic [31:0] r1_before;
   logic r0_update;
+  logic same_r0;
+  logic same_zero;
   logic [4:0] node;
 
   // input stage
@@ -109,7 +111,9 @@ module cand_in (
   assign node = processed[4:0];
   assign r0_before = beat.first ? 32'd0 : r0;
   assign r1_before = beat.first ? 32'd0 : r1;
-  assign r0_update = (beat.cand0_len >= 7'd2) && (beat.cand0_dist != r0_before);
+  assign same_r0 = beat.cand0_dist == r0;
+  assign same_zero = beat.cand0_dist == 32'd0;
+  assign r0_update = (beat.cand0_len >= 7'd2) && !(beat.first ? same_zero : same_r0);
   assign issue = (state == LOAD) && !end_seen && (issued != 6'd32) && ({2'b00, issued} < used);
   assign drained = !load_ren && !load_rd1 && !beat_valid;
 

@@ -69,16 +69,15 @@ module lit_pricer (
   logic [ENTRIES-1:0][7:0] e_region;
   logic [ENTRIES-1:0] e_share;
   logic [ENTRIES-1:0][REQUESTS-1:0] e_need;
-  logic [ENTRIES-1:0][REQUESTS-1:0] e_loaded;
   logic [ENTRIES-1:0][REQUESTS-1:0] e_done;
-  logic [ENTRIES-1:0][REQUESTS-1:0][MACROS-1:0] e_macro;
+  logic [ENTRIES-1:0][MACROS-1:0][REQUESTS-1:0] e_pending;
   logic [ENTRIES-1:0][REQUESTS-1:0][4:0] e_row;
   logic [ENTRIES-1:0][7:0][6:0] e_plain;
   logic [ENTRIES-1:0][7:0][6:0] e_matched;
 
   // descriptors of the generated position
   logic [REQUESTS-1:0][7:0] d_word;
-  logic [REQUESTS-1:0][MACROS-1:0] d_macro;
+  logic [MACROS-1:0][REQUESTS-1:0] d_macro;
   logic [REQUESTS-1:0][4:0] d_row;
   logic [REQUESTS-1:0] d_need;
   logic [7:0] d_region;
@@ -86,9 +85,13 @@ module lit_pricer (
 
   // request ports
   logic [MACROS-1:0][2:0] ptr;
+  logic [MACROS-1:0][ENTRIES-1:0] ptr_sel;
+  logic [MACROS-1:0][4:0] pick_row_entry;
+  logic [MACROS-1:0][1:0] ptr_ctx;
   logic [MACROS-1:0][REQUESTS-1:0] cand;
   logic [MACROS-1:0][REQUESTS-1:0] pick;
   logic [MACROS-1:0][3:0] pick_r;
+  logic [MACROS-1:0][4:0] pick_row;
   logic [MACROS-1:0] take;
   logic [MACROS-1:0] advance;
   logic [MACROS-1:0][1:0] req_e;
@@ -122,8 +125,14 @@ module lit_pricer (
   logic [1:0] head_idx;
   logic complete;
   logic push;
-  logic [9:0] sum_plain;
-  logic [9:0] sum_matched;
+  logic sel_valid;
+  logic [7:0][6:0] sel_plain;
+  logic [7:0][6:0] sel_matched;
+  logic [1:0][8:0] half_plain;
+  logic [1:0][8:0] half_matched;
+  logic sum_valid;
+  logic [1:0][8:0] sum_plain;
+  logic [1:0][8:0] sum_matched;
   logic [3:0] count;
   logic [QUEUE-1:0][9:0] q_plain;
   logic [QUEUE-1:0][9:0] q_matched;
@@ -178,9 +187,13 @@ module lit_pricer (
         d_need[r] = d_region[level];
       end
       d_row[r] = 5'(d_word[r] / 8'd6);
-      d_macro[r] = 6'd1 << (d_word[r] % 8'd6);
     end
     d_need[8] = d_region[1] && !d_share;
+    for (int r = 0; r < REQUESTS; r++) begin
+      for (int m = 0; m < MACROS; m++) begin
+        d_macro[m][r] = d_need[r] && (d_word[r] % 8'd6 == 8'(m));
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -191,7 +204,6 @@ module lit_pricer (
       e_region <= '0;
       e_share <= '0;
       e_need <= '0;
-      e_macro <= '0;
       e_row <= '0;
     end else if (g1_valid) begin
       tail <= tail + 3'd1;
@@ -200,27 +212,37 @@ module lit_pricer (
       e_region[tail[1:0]] <= d_region;
       e_share[tail[1:0]] <= d_share;
       e_need[tail[1:0]] <= d_need;
-      e_macro[tail[1:0]] <= d_macro;
       e_row[tail[1:0]] <= d_row;
     end
   end
 
   // request ports
   // every port walks the entries in order on its own, so a port that has
-  // few words in one position runs ahead into the next
+  // few words in one position runs ahead into the next. the pending mask of
+  // a free entry and of every entry behind a port is zero, so the mask
+  // needs no check of the port's position. ptr_sel repeats the low bits of
+  // ptr one-hot, to keep the decode off the select path.
   always_comb begin
+    logic seen;
     for (int m = 0; m < MACROS; m++) begin
-      logic [1:0] idx;
-      idx = ptr[m][1:0];
-      for (int r = 0; r < REQUESTS; r++) begin
-        cand[m][r] = (ptr[m] != tail) && e_need[idx][r] && !e_loaded[idx][r] && e_macro[idx][r][m];
+      cand[m] = '0;
+      ptr_ctx[m] = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        cand[m] = cand[m] | (ptr_sel[m][e] ? e_pending[e][m] : '0);
+        ptr_ctx[m] = ptr_ctx[m] | (ptr_sel[m][e] ? e_ctx[e] : 2'd0);
       end
-      pick[m] = cand[m] & (~cand[m] + 15'd1);
+      seen = 1'b0;
       pick_r[m] = '0;
-      for (int r = REQUESTS - 1; r >= 0; r--) begin
-        if (cand[m][r]) begin
-          pick_r[m] = 4'(r);
+      pick_row[m] = '0;
+      for (int r = 0; r < REQUESTS; r++) begin
+        pick[m][r] = cand[m][r] && !seen;
+        seen = seen || cand[m][r];
+        pick_r[m] = pick_r[m] | (pick[m][r] ? 4'(r) : 4'd0);
+        pick_row_entry[m] = '0;
+        for (int e = 0; e < ENTRIES; e++) begin
+          pick_row_entry[m] = pick_row_entry[m] | (ptr_sel[m][e] ? e_row[e][r] : 5'd0);
         end
+        pick_row[m] = pick_row[m] | (pick[m][r] ? pick_row_entry[m] : 5'd0);
       end
       take[m] = (cand[m] != '0) && (!lp_req[m] || lp_gnt[m]);
       advance[m] = (ptr[m] != tail) && ((cand[m] == '0) || (take[m] && (cand[m] == pick[m])));
@@ -230,27 +252,31 @@ module lit_pricer (
   always_ff @(posedge clk) begin
     if (rst) begin
       ptr <= '0;
+      for (int m = 0; m < MACROS; m++) begin
+        ptr_sel[m] <= ENTRIES'(1);
+      end
       lp_req <= '0;
       lp_addr <= '0;
       req_e <= '0;
       req_r <= '0;
-      e_loaded <= '0;
+      e_pending <= '0;
     end else begin
       if (g1_valid) begin
-        e_loaded[tail[1:0]] <= '0;
+        e_pending[tail[1:0]] <= d_macro;
       end
       for (int m = 0; m < MACROS; m++) begin
         if (take[m]) begin
           lp_req[m] <= 1'b1;
-          lp_addr[m] <= {e_ctx[ptr[m][1:0]], e_row[ptr[m][1:0]][pick_r[m]]};
+          lp_addr[m] <= {ptr_ctx[m], pick_row[m]};
           req_e[m] <= ptr[m][1:0];
           req_r[m] <= pick_r[m];
-          e_loaded[ptr[m][1:0]][pick_r[m]] <= 1'b1;
+          e_pending[ptr[m][1:0]][m][pick_r[m]] <= 1'b0;
         end else if (lp_gnt[m]) begin
           lp_req[m] <= 1'b0;
         end
         if (advance[m]) begin
           ptr[m] <= ptr[m] + 3'd1;
+          ptr_sel[m] <= {ptr_sel[m][ENTRIES-2:0], ptr_sel[m][ENTRIES-1]};
         end
       end
     end
@@ -361,20 +387,44 @@ module lit_pricer (
     end
   end
 
-  // path sums of the oldest position
+  // path sums of the oldest position: select, halves, total
   assign head_idx = head[1:0];
   assign complete = (head != tail) && ((e_done[head_idx] | ~e_need[head_idx]) == '1);
-  assign push = complete && (count < 4'(QUEUE));
+  assign push = complete && ({1'b0, count} + {4'd0, sel_valid} + {4'd0, sum_valid} < 5'(QUEUE));
 
   always_comb begin
-    sum_plain = '0;
-    sum_matched = '0;
-    for (int level = 0; level < 8; level++) begin
-      sum_plain = sum_plain + {3'd0, e_plain[head_idx][level]};
-      if (e_region[head_idx][level]) begin
-        sum_matched = sum_matched + {3'd0, e_matched[head_idx][level]};
-      end else begin
-        sum_matched = sum_matched + {3'd0, e_plain[head_idx][level]};
+    for (int half = 0; half < 2; half++) begin
+      half_plain[half] = '0;
+      half_matched[half] = '0;
+      for (int level = 4 * half; level < 4 * half + 4; level++) begin
+        half_plain[half] = half_plain[half] + {2'd0, sel_plain[level]};
+        half_matched[half] = half_matched[half] + {2'd0, sel_matched[level]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head <= '0;
+      sel_valid <= 1'b0;
+      sel_plain <= '0;
+      sel_matched <= '0;
+      sum_valid <= 1'b0;
+      sum_plain <= '0;
+      sum_matched <= '0;
+    end else begin
+      sel_valid <= push;
+      if (push) begin
+        head <= head + 3'd1;
+        sel_plain <= e_plain[head_idx];
+        for (int level = 0; level < 8; level++) begin
+          sel_matched[level] <= e_region[head_idx][level] ? e_matched[head_idx][level] : e_plain[head_idx][level];
+        end
+      end
+      sum_valid <= sel_valid;
+      if (sel_valid) begin
+        sum_plain <= half_plain;
+        sum_matched <= half_matched;
       end
     end
   end
@@ -382,7 +432,6 @@ module lit_pricer (
   // price queue
   always_ff @(posedge clk) begin
     if (rst) begin
-      head <= '0;
       count <= '0;
       q_plain <= '0;
       q_matched <= '0;
@@ -397,10 +446,9 @@ module lit_pricer (
         end
         count_next = count_next - 4'd1;
       end
-      if (push) begin
-        head <= head + 3'd1;
-        q_plain[count_next[2:0]] <= sum_plain;
-        q_matched[count_next[2:0]] <= sum_matched;
+      if (sum_valid) begin
+        q_plain[count_next[2:0]] <= {1'b0, sum_plain[0]} + {1'b0, sum_plain[1]};
+        q_matched[count_next[2:0]] <= {1'b0, sum_matched[0]} + {1'b0, sum_matched[1]};
         count_next = count_next + 4'd1;
       end
       count <= count_next;

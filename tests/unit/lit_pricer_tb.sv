@@ -131,6 +131,7 @@ module lit_pricer_tb;
   int first_pop_cycle = -1;
   int last_pop_cycle = 0;
   int cycle = 0;
+  int start_cycle = 0;
 
   always @(posedge clk) begin
     cycle++;
@@ -212,6 +213,7 @@ module lit_pricer_tb;
     @(negedge clk);
     start = 1'b1;
     span = cycle;
+    start_cycle = cycle;
     @(negedge clk);
     start = 1'b0;
     while (popped < h) begin
@@ -234,10 +236,22 @@ module lit_pricer_tb;
     int total_span;
     int total_steady;
     int positions;
+    int first_latency;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
     void'($urandom(seed));
+    // the price table, against its definition
+    for (int k = 0; k < 128; k++) begin
+      real bits;
+      int expected;
+      bits = -16.0 * $ln(real'(k == 0 ? 1 : k) / 128.0) / $ln(2.0);
+      expected = int'($floor(bits + 0.5));
+      if (int'(lze_logp_pkg::logp(7'(k))) != expected) begin
+        fail($sformatf("LogP[%0d] %0d expected %0d", k, lze_logp_pkg::logp(7'(k)), expected));
+      end
+    end
+
     fill_models(1);
     repeat (4) @(negedge clk);
     rst = 1'b0;
@@ -248,14 +262,16 @@ module lit_pricer_tb;
       total_span = 0;
       total_steady = 0;
       positions = 0;
+      first_latency = 0;
       for (int w = 0; w < 40; w++) begin
         run_window(32, match_pct, span);
+        first_latency += first_pop_cycle - start_cycle;
         total_span += span;
         total_steady += last_pop_cycle - first_pop_cycle;
         positions += 32;
       end
-      $display("FIGURE cycles_per_position_match%0d %0.2f steady %0.2f", match_pct,
-               real'(total_span) / positions, real'(total_steady) / (positions - 40));
+      $display("FIGURE cycles_per_position_match%0d %0.2f steady %0.2f first price after %0.1f", match_pct,
+               real'(total_span) / positions, real'(total_steady) / (positions - 40), real'(first_latency) / 40);
     end
 
     // random grants, pops, horizons and models
