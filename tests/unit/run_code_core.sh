@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# build and run the coder group testbench, then decode its streams offline
+# build and run the coder group testbench, then check its streams against the model
 # usage: run_code_core.sh [plusargs], e.g. +seed=3
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)

@@ -862,12 +862,15 @@ module tb_code_core;
       if ($value$plusargs("dump=%s", path)) begin
         fd = $fopen(path, "w");
         for (s = 0; s < 7; s++) begin
-          if (!stream_far[s]) begin
-            $fwrite(fd, "%0d ", s);
-            for (int i = 0; i < stream_positions[s]; i++) $fwrite(fd, "%02x", data_q[stream_data_start[s] + i]);
-            $fwrite(fd, " ");
-            for (int i = out_stream_start[s]; i < out_stream_start[s + 1]; i++) $fwrite(fd, "%02x", out_q[i]);
-            $fwrite(fd, "\n");
+          $fwrite(fd, "S %0d %0d ", s, stream_far[s]);
+          for (int i = 0; i < stream_positions[s]; i++) $fwrite(fd, "%02x", data_q[stream_data_start[s] + i]);
+          $fwrite(fd, " ");
+          for (int i = out_stream_start[s]; i < out_stream_start[s + 1]; i++) $fwrite(fd, "%02x", out_q[i]);
+          $fwrite(fd, "\n");
+          for (int n = 0; n < stream_dec_count[s]; n++) begin
+            decision_t e;
+            e = all_dec[stream_first_dec[s] + n];
+            $fwrite(fd, "D %0d %0d %0d %0d %0d %0d\n", e.kind, e.len, e.distance, e.lit, e.mbyte, e.prev);
           end
         end
         $fclose(fd);
