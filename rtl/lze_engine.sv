@@ -160,9 +160,9 @@ module lze_engine #(
   logic        snap_aborted;
 
   // window start
-  logic win_valid_q;
-  logic win_rise;
-  logic first_waiting;
+  logic gather_go;
+  logic gather_started;
+  logic init_ready;
 
   // chains are stitched in the layout
   assign scan_out = '0;
@@ -356,21 +356,25 @@ module lze_engine #(
     .in_idle      (in_idle)
   );
 
-  // literal gather starts on a loaded window, a first window once its init is done
-  assign win_rise = win_valid & ~win_valid_q;
+  // literal gather starts once per loaded window, a first window only after its
+  // model init, which may end before or after the window is loaded
+  assign gather_go = win_valid & ~gather_started & (~win_first | init_ready);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      win_valid_q <= 1'b0;
-      first_waiting <= 1'b0;
+      gather_started <= 1'b0;
+      init_ready <= 1'b0;
       lp_start <= 1'b0;
     end else begin
-      win_valid_q <= win_valid;
+      lp_start <= gather_go;
+      if (~win_valid | win_done)
+        gather_started <= 1'b0;
+      else if (gather_go)
+        gather_started <= 1'b1;
       if (init_done)
-        first_waiting <= 1'b0;
-      else if (win_rise & win_first)
-        first_waiting <= 1'b1;
-      lp_start <= (win_rise & ~win_first) | (first_waiting & init_done);
+        init_ready <= 1'b1;
+      else if (gather_go & win_first)
+        init_ready <= 1'b0;
     end
   end
 
