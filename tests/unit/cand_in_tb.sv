@@ -172,21 +172,45 @@ module cand_in_tb;
   logic [31:0] ref_r1 = '0;
   logic [7:0] ref_last_lit = '0;
   int held = 0;
+  bit exp_ready = 1'b0;
+  bit exp_idle = 1'b1;
+  bit after_reset = 1'b0;
 
+  // ready and idle are registered: each is checked against what the
+  // previous edge left
   always @(posedge clk) begin
-    if (!rst && cand_valid && cand_ready) begin
-      if (!ref_synced && !cand_data[109]) begin
-        discarded++;
-      end else begin
-        ref_synced = 1'b1;
-        ref_beats.push_back(beat_t'(cand_data));
-        kept++;
-        held++;
-        if (held > 128) begin
-          fail($sformatf("%0d beats held in 128 slots", held));
+    bit dropped;
+    if (after_reset && cand_ready !== exp_ready) begin
+      fail($sformatf("cand_ready %b expected %b with %0d beats held", cand_ready, exp_ready, held));
+    end
+    if (after_reset && in_idle !== exp_idle) begin
+      fail($sformatf("in_idle %b expected %b with %0d beats held", in_idle, exp_idle, held));
+    end
+    dropped = 1'b0;
+    if (rst) begin
+      held = 0;
+    end else begin
+      if (cand_valid && cand_ready) begin
+        if (!ref_synced && !cand_data[109]) begin
+          discarded++;
+          dropped = 1'b1;
+        end else begin
+          ref_synced = 1'b1;
+          ref_beats.push_back(beat_t'(cand_data));
+          kept++;
+          held++;
         end
       end
+      if (win_valid && win_done) begin
+        held -= int'(win_h);
+      end
+      if (held > 128) begin
+        fail($sformatf("%0d beats held in 128 slots", held));
+      end
     end
+    after_reset = after_reset || rst;
+    exp_ready = !rst && cfg_valid && !hold && (held + int'(dropped) < 128);
+    exp_idle = rst || held == 0;
   end
 
   // ready rules: registered, so a condition shows one cycle later
@@ -278,6 +302,7 @@ module cand_in_tb;
   endtask
 
   bit consumer_enable = 1'b1;
+  bit init_given = 1'b0;
   int done_delay_max = 40;
   int load_start = 0;
   int cycle = 0;
@@ -298,6 +323,7 @@ module cand_in_tb;
         repeat ($urandom_range(0, 6)) @(negedge clk);
         if (rst || resets != epoch) continue;
         init_done = 1'b1;
+        init_given = 1'b1;
         @(negedge clk);
         init_done = 1'b0;
         continue;
@@ -308,6 +334,13 @@ module cand_in_tb;
         int idx_q [1];
         bit rd_q [1];
         epoch = resets;
+        if (win_first !== init_given) begin
+          fail($sformatf("window %0d offered with first %b after init_done %b", windows, win_first, init_given));
+        end
+        if (init_req) begin
+          fail("init_req still high with the window offered");
+        end
+        init_given = 1'b0;
         check_window();
         windows++;
         if (win_h == 6'd32 && !win_first && load_start != 0) begin
@@ -315,8 +348,9 @@ module cand_in_tb;
           load_positions_total += 32;
           load_count++;
         end
-        // lane reads, data two cycles after the request
-        reads = $urandom_range(0, 60);
+        // lane reads, data two cycles after the request; sometimes none, and
+        // win_done right away
+        reads = ($urandom_range(0, 9) == 0) ? -1 : $urandom_range(0, 60);
         rd_q[0] = 1'b0;
         for (int c = 0; c < reads + 1; c++) begin
           if (c < reads && $urandom_range(0, 3) != 0) begin
@@ -337,12 +371,13 @@ module cand_in_tb;
         end
         beat_rd = 1'b0;
         if (rst || resets != epoch) continue;
-        repeat ($urandom_range(0, done_delay_max)) @(negedge clk);
+        if (reads >= 0) begin
+          repeat ($urandom_range(0, done_delay_max)) @(negedge clk);
+        end
         if (rst || resets != epoch) continue;
         win_done = 1'b1;
         @(negedge clk);
         win_done = 1'b0;
-        held -= exp_h;
         released += exp_h;
         load_start = ref_beats.size() >= 32 ? cycle : 0;
         @(negedge clk);
@@ -351,6 +386,30 @@ module cand_in_tb;
         end
       end
     end
+  end
+
+  // a first window waits for init_done
+  bit init_acked = 1'b0;
+  logic win_valid_q = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      init_acked = 1'b0;
+    end else begin
+      if (win_valid && !win_valid_q) begin
+        if (win_first !== init_acked) begin
+          fail($sformatf("window offered with first %b after init_done %b", win_first, init_acked));
+        end
+        init_acked = 1'b0;
+      end
+      if (init_done) begin
+        if (!init_req) begin
+          fail("init_done without init_req");
+        end
+        init_acked = 1'b1;
+      end
+    end
+    win_valid_q <= win_valid;
   end
 
   // ports that must stay low outside their phases
@@ -373,7 +432,7 @@ module cand_in_tb;
     ref_r0 = '0;
     ref_r1 = '0;
     ref_last_lit = '0;
-    held = 0;
+    init_given = 1'b0;
     rst = 1'b0;
     repeat ($urandom_range(1, 20)) @(negedge clk);
     cfg_valid = 1'b1;

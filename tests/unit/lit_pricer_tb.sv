@@ -123,6 +123,40 @@ module lit_pricer_tb;
     return price;
   endfunction
 
+  // words a position needs, each read once
+  function automatic int words_needed(input logic [7:0] lit, input logic [7:0] mbyte);
+    int words [16];
+    int count;
+    int offs;
+    int symbol;
+    int match_byte;
+    int m;
+    m = 1;
+    for (int i = 7; i >= 0; i--) begin
+      words[7 - i] = m >> 2;
+      m = 2 * m + int'(lit[i]);
+    end
+    offs = 'h100;
+    symbol = int'(lit) | 'h100;
+    match_byte = int'(mbyte);
+    for (int i = 0; i < 8; i++) begin
+      match_byte = match_byte << 1;
+      words[8 + i] = (offs + (match_byte & offs) + (symbol >> 8)) >> 2;
+      symbol = symbol << 1;
+      offs = offs & ~(match_byte ^ symbol);
+    end
+    count = 0;
+    for (int i = 0; i < 16; i++) begin
+      bit seen;
+      seen = 1'b0;
+      for (int j = 0; j < i; j++) begin
+        seen = seen || (words[j] == words[i]);
+      end
+      count += seen ? 0 : 1;
+    end
+    return count;
+  endfunction
+
   // parser side
   int exp_plain [$];
   int exp_matched [$];
@@ -187,6 +221,9 @@ module lit_pricer_tb;
   // one window: inputs held until every price is popped
   task automatic run_window(input int h, input int match_pct, output int span);
     logic [7:0] prev;
+    int reads;
+    int grants_before;
+    reads = 0;
     win_h = 6'(h);
     prev0 = ($urandom_range(0, 3) == 0) ? 8'd0 : 8'($urandom);
     prev = prev0;
@@ -205,12 +242,14 @@ module lit_pricer_tb;
       if (i < h) begin
         exp_plain.push_back(plain_price(node_lit[i], int'(prev[7:6])));
         exp_matched.push_back(matched_price(node_lit[i], node_r0byte[i], int'(prev[7:6])));
+        reads += words_needed(node_lit[i], node_r0byte[i]);
       end
       prev = node_lit[i];
     end
     popped = 0;
     first_pop_cycle = -1;
     @(negedge clk);
+    grants_before = grants;
     start = 1'b1;
     span = cycle;
     start_cycle = cycle;
@@ -224,6 +263,9 @@ module lit_pricer_tb;
       end
     end
     span = last_pop_cycle - span;
+    if (popped == h && grants - grants_before != reads) begin
+      fail($sformatf("%0d model reads for %0d words", grants - grants_before, reads));
+    end
     repeat ($urandom_range(1, 5)) @(negedge clk);
     if (lp_valid) begin
       fail("price left over after the window");
@@ -272,6 +314,9 @@ module lit_pricer_tb;
       end
       $display("FIGURE cycles_per_position_match%0d %0.2f steady %0.2f first price after %0.1f", match_pct,
                real'(total_span) / positions, real'(total_steady) / (positions - 40), real'(first_latency) / 40);
+      if (real'(total_steady) / (positions - 40) > 3.0) begin
+        fail("gather slower than 3 cycles per position with free ports");
+      end
     end
 
     // random grants, pops, horizons and models
