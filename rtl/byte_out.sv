@@ -105,7 +105,18 @@ module byte_out (
     end
   end
 
-  assign byte_valid = (fill != 3'd0);
+  // byte_valid stays low through reset
+  logic running;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      running <= 1'b0;
+    end else begin
+      running <= 1'b1;
+    end
+  end
+
+  assign byte_valid = running & (fill != 3'd0);
   assign byte_data = beat_data[0];
   assign byte_keep = beat_keep[0];
   assign byte_last = beat_last[0];

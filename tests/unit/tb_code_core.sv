@@ -439,6 +439,7 @@ module tb_code_core;
 
   always @(posedge clk) begin
     if (rst) begin
+      if (byte_valid && cycle > 1) fail("byte_valid during reset");
       beats_since_reset <= 0;
       hold_valid <= 0;
       byte_ready <= 1'b0;
