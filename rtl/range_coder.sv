@@ -149,7 +149,6 @@ module range_coder
   logic [2:0] outstanding;
   logic       issue;
 
-  assign outstanding = queue_count + 3'(flight_valid[0]) + 3'(flight_valid[1]) + 3'(flight_valid[2]);
   assign item_ready = (outstanding < 3'(DEPTH));
   assign issue = item_valid & item_ready;
 
@@ -232,11 +231,14 @@ module range_coder
   assign pop = (code_state == CODE_RUN) & (queue_count != 3'd0) & shift_room;
   assign count_after_pop = queue_count - 3'(pop);
 
+  // items issued and not yet popped, kept as one count to shorten the issue path
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_count <= '0;
+      outstanding <= '0;
     end else begin
       queue_count <= count_after_pop + 3'(flight_valid[2]);
+      outstanding <= outstanding + 3'(issue) - 3'(pop);
     end
   end
 

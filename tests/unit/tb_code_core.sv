@@ -398,6 +398,12 @@ module tb_code_core;
     else release dut.u_coder.item_ready;
   end
 
+  always @(posedge clk) begin
+    if (!rst && dut.u_coder.outstanding != dut.u_coder.queue_count + 3'(dut.u_coder.flight_valid[0]) +
+        3'(dut.u_coder.flight_valid[1]) + 3'(dut.u_coder.flight_valid[2]))
+      fail("outstanding count differs from the items in flight and queued");
+  end
+
   // forwarding coverage
   int forward_land = 0;
   int forward_flight = 0;
