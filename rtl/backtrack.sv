@@ -41,6 +41,9 @@ module backtrack
   logic [4:0]  from;
   logic [5:0]  to;
   logic        fifo_full;
+  logic        fifo_almost_full;
+  logic        push_q;
+  decision_t   item_q;
   logic        push;
   decision_t   item;
   logic [2:0]  kind;
@@ -50,7 +53,8 @@ module backtrack
   assign to = forward[from];
   assign kind = node_kind[to];
   assign ends = (to == win_h);
-  assign push = (phase == EMIT) && !fifo_full;
+  // the decision is registered on its way into the FIFO, so leave room for it
+  assign push = (phase == EMIT) && !fifo_full && !(fifo_almost_full && push_q);
 
   always_comb begin
     item.kind = kind_t'(kind);
@@ -72,7 +76,7 @@ module backtrack
       phase <= IDLE;
       win_done <= 1'b0;
     end else begin
-      win_done <= 1'b0;
+      win_done <= push_q && item_q.last_in_window;
       case (phase)
         IDLE: begin
           if (start) begin
@@ -87,7 +91,6 @@ module backtrack
         default: begin
           if (push && ends) begin
             phase <= IDLE;
-            win_done <= 1'b1;
           end
         end
       endcase
@@ -111,18 +114,28 @@ module backtrack
     endcase
   end
 
-  assign busy = (phase != IDLE);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      push_q <= 1'b0;
+    end else begin
+      push_q <= push;
+    end
+    item_q <= item;
+  end
+
+  assign busy = (phase != IDLE) || push_q;
 
   decision_fifo #(.DEPTH(64)) u_fifo (
-    .clk       (clk),
-    .rst       (rst),
-    .push      (push),
-    .push_data (item),
-    .full      (fifo_full),
-    .empty     (fifo_empty),
-    .out_valid (dec_valid),
-    .out_data  (dec),
-    .out_ready (dec_ready)
+    .clk         (clk),
+    .rst         (rst),
+    .push        (push_q),
+    .push_data   (item_q),
+    .full        (fifo_full),
+    .almost_full (fifo_almost_full),
+    .empty       (fifo_empty),
+    .out_valid   (dec_valid),
+    .out_data    (dec),
+    .out_ready   (dec_ready)
   );
 
 endmodule

@@ -8,6 +8,7 @@ module decision_fifo
   input  logic      push,
   input  decision_t push_data,
   output logic      full,
+  output logic      almost_full,
   output logic      empty,
   output logic      out_valid,
   output decision_t out_data,
@@ -23,6 +24,7 @@ module decision_fifo
   logic                  load;
 
   assign full = (count == (AW+1)'(DEPTH));
+  assign almost_full = (count >= (AW+1)'(DEPTH - 1));
   assign empty = (count == '0);
 
   // output register refills whenever it is free or being taken

@@ -309,6 +309,6 @@ module parse_core
     .dec_ready    (dec_ready)
   );
 
-  assign core_idle = (phase == IDLE) && (lit_count == '0) && fifo_empty && !dec_valid;
+  assign core_idle = (phase == IDLE) && !trace_busy && (lit_count == '0) && fifo_empty && !dec_valid;
 
 endmodule

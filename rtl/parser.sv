@@ -64,8 +64,10 @@ module parser
     .gclk    (gclk)
   );
 
-  // current node
+  // current node; the cost is held in one copy per lane and one for node i+1,
+  // because a single register would drive 126 adders
   logic [COST_W-1:0]        cur_cost;
+  logic [3:0][COST_W-1:0]   cur_cost_lane;
   logic [3:0]               cur_state;
   logic [3:0][31:0]         cur_reps;
   logic [3:0]               cur_is_rep;
@@ -309,7 +311,7 @@ module parser
       assign len_price[q] = cur_is_rep[q] ? 17'(tables.rep_len[m]) : arc_match[q][m];
 
       sat_add3 #(.AW(BITS_W), .BW(17)) u_add (
-        .base (cur_cost),
+        .base (cur_cost_lane[q]),
         .a    (cur_arc_bits[q]),
         .b    (len_price[q]),
         .sum  (arc_cost[m][q])
@@ -349,17 +351,32 @@ module parser
     end
   end
 
-  // reps of node i+2 from its source node
-  logic [3:0][31:0] base_reps;
-  logic [3:0][31:0] grow_reps;
+  // reps of node i+2, formed per lane and for the held entry before the win is known
+  function automatic logic [3:0][31:0] grow(input logic [3:0][31:0] base, input logic [31:0] distance,
+                                            input logic [2:0] kind);
+    logic [3:0][31:0] reps;
+    reps[0] = distance;
+    reps[1] = (kind == KIND_REP0) ? base[1] : base[0];
+    reps[2] = (kind == KIND_REP0 || kind == KIND_REP1) ? base[2] : base[1];
+    reps[3] = (kind == KIND_MATCH || kind == KIND_REP3) ? base[2] : base[3];
+    return reps;
+  endfunction
 
-  assign base_reps = (|arc_win[0]) ? cur_reps : fin_reps[bank[0].src];
+  logic [3:0][3:0][31:0] lane_reps;
+  logic [3:0][31:0]      held_reps;
+  logic [3:0][31:0]      grow_reps;
+
+  assign held_reps = grow(fin_reps[bank[0].src], bank[0].distance, bank[0].kind);
 
   always_comb begin
-    grow_reps[0] = update[0].distance;
-    grow_reps[1] = (update[0].kind == KIND_REP0) ? base_reps[1] : base_reps[0];
-    grow_reps[2] = (update[0].kind == KIND_REP0 || update[0].kind == KIND_REP1) ? base_reps[2] : base_reps[1];
-    grow_reps[3] = (update[0].kind == KIND_MATCH || update[0].kind == KIND_REP3) ? base_reps[2] : base_reps[3];
+    for (int q = 0; q < 4; q++) begin
+      lane_reps[q] = grow(cur_reps, arc_dist[q],
+                          cur_is_rep[q] ? (KIND_REP0 + {1'b0, cur_index[q]}) : KIND_MATCH);
+    end
+    grow_reps = (|arc_win[0]) ? '0 : held_reps;
+    for (int q = 0; q < 4; q++) begin
+      grow_reps = grow_reps | ({128{arc_win[0][q]}} & lane_reps[q]);
+    end
   end
 
   // bank registers
@@ -370,6 +387,7 @@ module parser
   always_ff @(posedge gclk) begin
     if (init || step) begin
       cur_cost <= new_cost;
+      cur_cost_lane <= {4{new_cost}};
       cur_state <= new_state;
       cur_reps <= new_reps;
       cur_is_rep <= new_is_rep;
@@ -397,7 +415,7 @@ module parser
       for (int m = 0; m < ARCS - 1; m++) begin
         bank[m] <= update[m + 1];
       end
-      bank[ARCS-1].cost <= COST_MAX;
+      bank[ARCS-1] <= '{cost: COST_MAX, default: '0};
     end
   end
 
