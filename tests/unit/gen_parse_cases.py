@@ -113,6 +113,17 @@ def synthetic_beats(seed, count, near=NEAR, rep_rate=0.3):
     return beats
 
 
+def rep_rotation_beats():
+    # four matches fill the reps, then rep 3 twice in a row, so the second
+    # one relies on the reps of a node entered by rep 3
+    count = 24
+    beats = [Beat(literal=0x41 + p, first=int(p == 0), last=int(p == count - 1)) for p in range(count)]
+    for p, d in zip(range(1, 19, 3), [10, 20, 30, 40, 10, 20]):
+        beats[p].cand0_dist = d
+        beats[p].cand0_len = 3
+    return beats
+
+
 def main():
     sets = table_sets()
     for name, tables in sets.items():
@@ -121,7 +132,8 @@ def main():
     inputs["synthetic"] = synthetic_beats(11, 40) + synthetic_beats(12, 97) + synthetic_beats(13, 5)
     for seed in range(20, 30):
         inputs["synthetic"] += synthetic_beats(seed, 64)
-    far = [d * 37 + 128 for d in range(12)] + [0x80000000 + d for d in range(4)]
+    far = [d * 37 + 128 for d in range(12)] + [0x80000000 + d for d in range(4)] + [64 + 5 * d for d in range(13)]
+    inputs["rep_rotation"] = rep_rotation_beats()
     inputs["rotate"] = []
     for seed in range(60, 80):
         inputs["rotate"] += synthetic_beats(seed, 64, [5, 9, 17, 40, 100][:4 + seed % 2], 0.9)

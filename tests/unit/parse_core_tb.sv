@@ -132,7 +132,7 @@ module parse_core_tb;
     lp_matched = matched[lp_next[4:0]];
   end
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (lp_valid && lp_pop) lp_next <= lp_next + 1;
   end
 
@@ -146,27 +146,27 @@ module parse_core_tb;
   int        checked;
   int        errors;
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!rst && dec_valid && dec_ready) begin
       if (expected.size() == 0) begin
         $display("ERROR unexpected decision %p", dec);
-        errors <= errors + 1;
+        errors++;
       end else begin
         if (dec !== expected[0]) begin
           $display("ERROR decision %0d: got %p, expected %p", checked, dec, expected[0]);
-          errors <= errors + 1;
+          errors++;
         end
         void'(expected.pop_front());
       end
-      checked <= checked + 1;
+      checked++;
     end
   end
 
   // cycles in which the backtrack waited on a full FIFO
   int stalls;
 
-  always_ff @(posedge clk) begin
-    if (!rst && dut.u_backtrack.phase == 2'd2 && dut.u_backtrack.fifo_full) stalls <= stalls + 1;
+  always @(posedge clk) begin
+    if (!rst && dut.u_backtrack.phase == 2'd2 && dut.u_backtrack.fifo_full) stalls++;
   end
 
   // runs every window of a case file
