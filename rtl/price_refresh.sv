@@ -265,9 +265,9 @@ module price_refresh
   logic [1:0] footer_write;
   logic [1:0] footer_table;
   logic [1:0][6:0] footer_index;
-  logic [1:0][10:0] footer_value;
+  logic [1:0][9:0] footer_value;
 
-  tree_walker #(.ROUTE(ROUTE_FOOTER), .FIRST(OM_SPECIAL), .LAST(OM_LEN - 1), .DEPTH(16)) u_footer_walker (
+  tree_walker #(.ROUTE(ROUTE_FOOTER), .FIRST(OM_SPECIAL), .LAST(OM_LEN - 1), .DEPTH(16), .WIDTH(10)) u_footer_walker (
     .clk         (clk),
     .rst         (rst),
     .start       (start),
@@ -323,22 +323,43 @@ module price_refresh
     .gclk    (length_gclk)
   );
 
-  logic [127:4][BITS_W-1:0] special;
-  logic [15:0][BITS_W-1:0] align;
-  logic [62:0][LEN_W-1:0] match_len;
-  logic [62:0][LEN_W-1:0] rep_len;
+  // a sum of n bit prices needs 7 + ceil(log2 n) bits, the rest is tied low
+  logic [7:4][6:0] special_one;
+  logic [15:8][7:0] special_two;
+  logic [63:16][8:0] special_four;
+  logic [127:64][9:0] special_five;
+  logic [15:0][8:0] align;
+  logic [62:0][10:0] match_len;
+  logic [62:0][10:0] rep_len;
 
   always_ff @(posedge footer_gclk) begin
     for (int b = 0; b < 2; b++) begin
-      if (footer_write[b]) begin
-        for (int d = 4; d < 128; d++) begin
-          if ((footer_table == TAB_SPECIAL) && (footer_index[b] == 7'(d))) begin
-            special[d] <= BITS_W'(footer_value[b]);
+      if (footer_write[b] && (footer_table == TAB_SPECIAL)) begin
+        for (int d = 4; d < 8; d++) begin
+          if (footer_index[b] == 7'(d)) begin
+            special_one[d] <= 7'(footer_value[b]);
           end
         end
+        for (int d = 8; d < 16; d++) begin
+          if (footer_index[b] == 7'(d)) begin
+            special_two[d] <= 8'(footer_value[b]);
+          end
+        end
+        for (int d = 16; d < 64; d++) begin
+          if (footer_index[b] == 7'(d)) begin
+            special_four[d] <= 9'(footer_value[b]);
+          end
+        end
+        for (int d = 64; d < 128; d++) begin
+          if (footer_index[b] == 7'(d)) begin
+            special_five[d] <= footer_value[b];
+          end
+        end
+      end
+      if (footer_write[b] && (footer_table == TAB_ALIGN)) begin
         for (int i = 0; i < 16; i++) begin
-          if ((footer_table == TAB_ALIGN) && (footer_index[b] == 7'(i))) begin
-            align[i] <= BITS_W'(footer_value[b]);
+          if (footer_index[b] == 7'(i)) begin
+            align[i] <= 9'(footer_value[b]);
           end
         end
       end
@@ -351,9 +372,9 @@ module price_refresh
         for (int n = 0; n < 63; n++) begin
           if (length_index[b] == 7'(n)) begin
             if (length_table == TAB_MATCH_LEN) begin
-              match_len[n] <= LEN_W'(length_value[b]);
+              match_len[n] <= length_value[b];
             end else begin
-              rep_len[n] <= LEN_W'(length_value[b]);
+              rep_len[n] <= length_value[b];
             end
           end
         end
@@ -362,15 +383,31 @@ module price_refresh
   end
 
   // distances below 4 have no footer
-  assign tables = '{
-    lit_bits: lit_bits,
-    match_bits: match_bits,
-    shortrep_bits: shortrep_bits,
-    rep_bits: rep_bits,
-    match_len: match_len,
-    rep_len: rep_len,
-    special: {special, {4 * BITS_W{1'b0}}},
-    align: align
-  };
+  always_comb begin
+    tables.lit_bits = lit_bits;
+    tables.match_bits = match_bits;
+    tables.shortrep_bits = shortrep_bits;
+    tables.rep_bits = rep_bits;
+    for (int n = 0; n < 63; n++) begin
+      tables.match_len[n] = LEN_W'(match_len[n]);
+      tables.rep_len[n] = LEN_W'(rep_len[n]);
+    end
+    for (int d = 0; d < 128; d++) begin
+      if (d < 4) begin
+        tables.special[d] = '0;
+      end else if (d < 8) begin
+        tables.special[d] = BITS_W'(special_one[d]);
+      end else if (d < 16) begin
+        tables.special[d] = BITS_W'(special_two[d]);
+      end else if (d < 64) begin
+        tables.special[d] = BITS_W'(special_four[d]);
+      end else begin
+        tables.special[d] = special_five[d];
+      end
+    end
+    for (int i = 0; i < 16; i++) begin
+      tables.align[i] = BITS_W'(align[i]);
+    end
+  end
 
 endmodule

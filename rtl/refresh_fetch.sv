@@ -29,10 +29,15 @@ module refresh_fetch
 
   localparam int PTR_W = $clog2(DEPTH);
 
+  // a probability with the same two bit prices
+  function automatic logic [10:0] expand(input logic [7:0] stored);
+    return {stored[7:1], 3'b000, stored[0]};
+  endfunction
+
   logic [1:0][6:0] claimed;
   logic [1:0][6:0] filled;
   logic [6:0] popped;
-  logic [1:0][DEPTH-1:0][3:0][10:0] store;
+  logic [1:0][DEPTH-1:0][3:0][7:0] store;
 
   // credit per macro covers the held request, reads in flight and stored words
   always_comb begin
@@ -62,12 +67,12 @@ module refresh_fetch
     end
   end
 
-  // word store, no reset
+  // word store, no reset; a price reads only p[10:4] and whether p[3:0] is zero
   always_ff @(posedge clk) begin
     for (int m = 0; m < 2; m++) begin
       if (fill[m]) begin
         for (int j = 0; j < 4; j++) begin
-          store[m][filled[m][PTR_W-1:0]][j] <= fill_word[m][16*j +: 11];
+          store[m][filled[m][PTR_W-1:0]][j] <= {fill_word[m][16 * j + 4 +: 7], |fill_word[m][16 * j +: 4]};
         end
       end
     end
@@ -78,8 +83,8 @@ module refresh_fetch
     beat_index = popped;
     drained = (popped == 7'(BEATS));
     for (int j = 0; j < 4; j++) begin
-      beat_prob[j] = store[0][popped[PTR_W-1:0]][j];
-      beat_prob[4 + j] = store[1][popped[PTR_W-1:0]][j];
+      beat_prob[j] = expand(store[0][popped[PTR_W-1:0]][j]);
+      beat_prob[4 + j] = expand(store[1][popped[PTR_W-1:0]][j]);
     end
   end
 

@@ -35,9 +35,7 @@ module state_slot_pricer
 
   logic step_go;
   logic is_state;
-  logic [5:0] slot_step;
   logic [1:0] group;
-  logic [3:0] phase;
   logic is_leaf;
   logic [1:0] tree;
   logic [1:0] path_word;
@@ -46,7 +44,7 @@ module state_slot_pricer
   logic [1:0][8:0] cost3;
   logic [3:0][8:0] cost4;
   logic [3:0][7:0][9:0] cost5;
-  logic [3:0][15:0][10:0] leaf;
+  logic [3:0][15:0][9:0] leaf;
 
   // state sums still open
   logic [11:0][8:0] state_sum0;
@@ -56,34 +54,41 @@ module state_slot_pricer
   logic [1:0] write_group;
   logic [3:0] write_slot;
 
-  // beat decode
+  // beat decode, registered with the bit prices
+  logic next_state;
+  logic [5:0] next_slot_step;
+  logic [3:0] next_phase;
+  logic next_leaf;
+  logic [1:0] next_tree;
+  logic [1:0] next_word;
+
   always_comb begin
-    is_state = (step_index < 7'(STATE_BEATS));
-    slot_step = 6'(step_index - 7'(STATE_BEATS));
-    group = slot_step[5:4];
-    phase = slot_step[3:0];
-    is_leaf = !is_state && (phase >= 4'd12);
-    tree = '0;
-    path_word = '0;
-    if (is_leaf) begin
-      tree = 2'(phase - 4'd12);
+    next_state = (beat_index < 7'(STATE_BEATS));
+    next_slot_step = 6'(beat_index - 7'(STATE_BEATS));
+    next_phase = next_slot_step[3:0];
+    next_leaf = !next_state && (next_phase >= 4'd12);
+    next_tree = '0;
+    next_word = '0;
+    if (next_phase >= 4'd12) begin
+      next_tree = 2'(next_phase - 4'd12);
     end else begin
-      case (phase)
-        4'd0, 4'd1, 4'd2: tree = 2'd0;
-        4'd3, 4'd4, 4'd5: tree = 2'd1;
-        4'd6, 4'd7, 4'd8: tree = 2'd2;
-        default: tree = 2'd3;
+      case (next_phase)
+        4'd0, 4'd1, 4'd2: next_tree = 2'd0;
+        4'd3, 4'd4, 4'd5: next_tree = 2'd1;
+        4'd6, 4'd7, 4'd8: next_tree = 2'd2;
+        default: next_tree = 2'd3;
       endcase
-      case (phase)
-        4'd0, 4'd3, 4'd6, 4'd9: path_word = 2'd0;
-        4'd1, 4'd4, 4'd7, 4'd10: path_word = 2'd1;
-        default: path_word = 2'd2;
+      case (next_phase)
+        4'd0, 4'd3, 4'd6, 4'd9: next_word = 2'd0;
+        4'd1, 4'd4, 4'd7, 4'd10: next_word = 2'd1;
+        default: next_word = 2'd2;
       endcase
     end
-    // a leaf beat waits while the previous group is still being written
-    step_go = step_valid && !(is_leaf && writing);
-    beat_pop = beat_valid && (!step_valid || step_go);
   end
+
+  // a leaf beat waits while the previous group is still being written
+  assign step_go = step_valid && !(is_leaf && writing);
+  assign beat_pop = beat_valid && (!step_valid || step_go);
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
@@ -98,6 +103,11 @@ module state_slot_pricer
   always_ff @(posedge clk) begin
     if (beat_pop) begin
       step_index <= beat_index;
+      is_state <= next_state;
+      is_leaf <= next_leaf;
+      group <= next_slot_step[5:4];
+      tree <= next_tree;
+      path_word <= next_word;
       for (int lane = 0; lane < 8; lane++) begin
         price[lane][0] <= lze_logp_pkg::bit_price(beat_prob[lane], 1'b0);
         price[lane][1] <= lze_logp_pkg::bit_price(beat_prob[lane], 1'b1);
@@ -111,8 +121,7 @@ module state_slot_pricer
       if (is_leaf) begin
         for (int lane = 0; lane < 8; lane++) begin
           for (int b = 0; b < 2; b++) begin
-            leaf[tree][2 * lane + b] <= 11'(cost5[tree][lane]) + 11'(price[lane][b])
-                                        + direct_price({group, 3'(lane), 1'(b)});
+            leaf[tree][2 * lane + b] <= cost5[tree][lane] + 10'(price[lane][b]);
           end
         end
       end else if (path_word == 2'd0) begin
@@ -160,13 +169,30 @@ module state_slot_pricer
     if (writing) begin
       slot_waddr <= {write_group, write_slot};
       for (int c = 0; c < 4; c++) begin
-        slot_wdata[16 * c +: 16] <= 16'(leaf[c][write_slot]);
+        slot_wdata[16 * c +: 16] <= 16'(leaf[c][write_slot]) + 16'(direct_price({write_group, write_slot}));
       end
     end
   end
 
-  // state tables
+  // state tables; a sum of n bit prices needs 7 + ceil(log2 n) bits, the rest is tied low
   logic state_gclk;
+  logic [11:0][6:0] lit_price;
+  logic [11:0][7:0] match_price;
+  logic [11:0][8:0] shortrep_price;
+  logic [1:0][11:0][8:0] near_rep_price;
+  logic [1:0][11:0][9:0] far_rep_price;
+
+  always_comb begin
+    for (int s = 0; s < 12; s++) begin
+      lit_bits[s] = BITS_W'(lit_price[s]);
+      match_bits[s] = BITS_W'(match_price[s]);
+      shortrep_bits[s] = BITS_W'(shortrep_price[s]);
+      rep_bits[0][s] = BITS_W'(near_rep_price[0][s]);
+      rep_bits[1][s] = BITS_W'(near_rep_price[1][s]);
+      rep_bits[2][s] = far_rep_price[0][s];
+      rep_bits[3][s] = far_rep_price[1][s];
+    end
+  end
 
   clock_gate u_state_gate (
     .clk     (clk),
@@ -199,21 +225,21 @@ module state_slot_pricer
     if (step_go && is_state) begin
       for (int s = 0; s < 12; s++) begin
         if (step_index == 7'((OM_IS_MATCH + s) >> 3)) begin
-          lit_bits[s] <= BITS_W'(price[(OM_IS_MATCH + s) & 7][0]);
+          lit_price[s] <= price[(OM_IS_MATCH + s) & 7][0];
         end
         if (step_index == 7'((OM_IS_REP + s) >> 3)) begin
-          match_bits[s] <= BITS_W'(state_sum0[s]) + BITS_W'(price[(OM_IS_REP + s) & 7][0]);
+          match_price[s] <= 8'(state_sum0[s]) + 8'(price[(OM_IS_REP + s) & 7][0]);
         end
         if (step_index == 7'((OM_IS_REP_G1 + s) >> 3)) begin
-          rep_bits[1][s] <= BITS_W'(state_sum1[s]) + BITS_W'(price[(OM_IS_REP_G1 + s) & 7][0]);
+          near_rep_price[1][s] <= state_sum1[s] + 9'(price[(OM_IS_REP_G1 + s) & 7][0]);
         end
         if (step_index == 7'((OM_IS_REP_G2 + s) >> 3)) begin
-          rep_bits[2][s] <= BITS_W'(state_sum1[s]) + BITS_W'(price[(OM_IS_REP_G2 + s) & 7][0]);
-          rep_bits[3][s] <= BITS_W'(state_sum1[s]) + BITS_W'(price[(OM_IS_REP_G2 + s) & 7][1]);
+          far_rep_price[0][s] <= 10'(state_sum1[s]) + 10'(price[(OM_IS_REP_G2 + s) & 7][0]);
+          far_rep_price[1][s] <= 10'(state_sum1[s]) + 10'(price[(OM_IS_REP_G2 + s) & 7][1]);
         end
         if (step_index == 7'((OM_IS_REP0_LONG + s) >> 3)) begin
-          shortrep_bits[s] <= BITS_W'(state_sum0[s]) + BITS_W'(price[(OM_IS_REP0_LONG + s) & 7][0]);
-          rep_bits[0][s] <= BITS_W'(state_sum0[s]) + BITS_W'(price[(OM_IS_REP0_LONG + s) & 7][1]);
+          shortrep_price[s] <= state_sum0[s] + 9'(price[(OM_IS_REP0_LONG + s) & 7][0]);
+          near_rep_price[0][s] <= state_sum0[s] + 9'(price[(OM_IS_REP0_LONG + s) & 7][1]);
         end
       end
     end
@@ -222,9 +248,9 @@ module state_slot_pricer
   assign idle = drained && !step_valid && !writing && !slot_wen;
 
   // direct bits of slots 14 and up
-  function automatic logic [10:0] direct_price(input logic [5:0] slot);
+  function automatic logic [8:0] direct_price(input logic [5:0] slot);
     if (slot >= 6'd14) begin
-      direct_price = 11'(16 * ((int'(slot) >> 1) - 5));
+      direct_price = 9'(16 * ((int'(slot) >> 1) - 5));
     end else begin
       direct_price = '0;
     end

@@ -39,9 +39,16 @@ module tree_walker
 
   // lane pick
   logic [7:0] remaining;
+  logic [7:0] needs_after;
+  logic [7:0] needs_after_next;
+  logic popped_last;
   logic [2:0] lane;
   logic [7:0] remaining_next;
-  logic [6:0] address;
+
+  logic pick_valid;
+  logic [6:0] pick_index;
+  logic [2:0] pick_lane;
+  logic [1:0][6:0] pick_price;
 
   // node stage
   logic node_valid;
@@ -58,7 +65,6 @@ module tree_walker
   logic [1:0] push;
 
   always_comb begin
-    address = route_address(ROUTE, beat_index);
     lane = '0;
     for (int i = 7; i >= 0; i--) begin
       if (remaining[i]) begin
@@ -69,17 +75,22 @@ module tree_walker
     beat_pop = beat_valid && (remaining_next == '0);
   end
 
+  // lanes of the next two beats, looked up a cycle early
   always_ff @(posedge clk) begin
     if (rst) begin
       remaining <= '0;
-      node_valid <= 1'b0;
+      popped_last <= 1'b0;
     end else if (start) begin
-      remaining <= beat_needs(route_address(ROUTE, '0), FIRST, LAST);
-      node_valid <= 1'b0;
+      remaining <= beat_needs(route_address(ROUTE, 7'd0), FIRST, LAST);
+      needs_after <= beat_needs(route_address(ROUTE, 7'd1), FIRST, LAST);
+      needs_after_next <= beat_needs(route_address(ROUTE, 7'd2), FIRST, LAST);
+      popped_last <= 1'b0;
     end else begin
-      node_valid <= beat_valid && (remaining != '0);
+      needs_after <= beat_needs(route_address(ROUTE, beat_index + 7'd1), FIRST, LAST);
+      needs_after_next <= beat_needs(route_address(ROUTE, beat_index + 7'd2), FIRST, LAST);
+      popped_last <= beat_pop;
       if (beat_pop) begin
-        remaining <= beat_needs(route_address(ROUTE, beat_index + 7'd1), FIRST, LAST);
+        remaining <= popped_last ? needs_after_next : needs_after;
       end else if (beat_valid) begin
         remaining <= remaining_next;
       end
@@ -87,15 +98,40 @@ module tree_walker
   end
 
   always_ff @(posedge clk) begin
-    node <= node_info({address, lane});
-    node_price[0] <= lze_logp_pkg::bit_price(beat_prob[lane], 1'b0);
-    node_price[1] <= lze_logp_pkg::bit_price(beat_prob[lane], 1'b1);
+    if (rst || start) begin
+      pick_valid <= 1'b0;
+      node_valid <= 1'b0;
+    end else begin
+      pick_valid <= beat_valid && (remaining != '0);
+      node_valid <= pick_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pick_index <= beat_index;
+    pick_lane <= lane;
+    pick_price[0] <= lze_logp_pkg::bit_price(beat_prob[lane], 1'b0);
+    pick_price[1] <= lze_logp_pkg::bit_price(beat_prob[lane], 1'b1);
+    node <= node_info({route_address(ROUTE, pick_index), pick_lane});
+    node_price <= pick_price;
+  end
+
+  // head of the queue, which need not hold a power of two entries
+  logic [WIDTH-1:0] queue_head;
+
+  always_comb begin
+    queue_head = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (head == PTR_W'(i)) begin
+        queue_head = queue[i];
+      end
+    end
   end
 
   // child costs
   always_comb begin
     case (node.src)
-      SRC_QUEUE: parent_cost = queue[head];
+      SRC_QUEUE: parent_cost = queue_head;
       SRC_PREFIX: parent_cost = prefix[node.src_prefix];
       default: parent_cost = '0;
     endcase
@@ -136,6 +172,6 @@ module tree_walker
     end
   end
 
-  assign idle = drained && !node_valid;
+  assign idle = drained && !pick_valid && !node_valid;
 
 endmodule

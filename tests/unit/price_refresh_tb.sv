@@ -369,6 +369,15 @@ module price_refresh_tb;
     build_words();
   endtask
 
+  // the two ends of the range, where every bit costs the most on one side
+  task automatic fill_extreme();
+    for (int k = 0; k < 1024; k++) begin
+      prob[k] = $urandom_range(1) ? 1 : 2047;
+      pad[k] = 5'($urandom);
+    end
+    build_words();
+  endtask
+
   // one pass from a start pulse, checked when done
   task automatic run_pass(input string name, input int percent);
     int cycles;
@@ -430,6 +439,20 @@ module price_refresh_tb;
     end
     fill_random(1, 2047);
     run_pass("stall_heavy", 20);
+    for (int i = 0; i < 3; i++) begin
+      fill_extreme();
+      run_pass($sformatf("extreme%0d", i), 60);
+    end
+    for (int k = 0; k < 1024; k++) begin
+      prob[k] = 1;
+    end
+    build_words();
+    run_pass("all_low", 100);
+    for (int k = 0; k < 1024; k++) begin
+      prob[k] = 2047;
+    end
+    build_words();
+    run_pass("all_high", 100);
     fill_init();
     run_pass("init_stall", 50);
 
