@@ -64,13 +64,14 @@ module parser
     .gclk    (gclk)
   );
 
-  // current node; the cost is held in one copy per lane and one for node i+1,
-  // because a single register would drive 126 adders
+  // current node; the cost and the rep flags are held in several copies,
+  // because a single register would drive over a hundred adders
   logic [COST_W-1:0]        cur_cost;
   logic [3:0][COST_W-1:0]   cur_cost_lane;
   logic [3:0]               cur_state;
   logic [3:0][31:0]         cur_reps;
   logic [3:0]               cur_is_rep;
+  logic [3:0][3:0]          cur_is_rep_group;
   logic [3:0][1:0]          cur_index;
   logic [3:0][BITS_W-1:0]   cur_arc_bits;
   logic [BITS_W-1:0]        cur_lit_bits;
@@ -308,7 +309,7 @@ module parser
     logic [3:0][3:0]  no_more;
 
     for (genvar q = 0; q < 4; q++) begin : g_lane
-      assign len_price[q] = cur_is_rep[q] ? 17'(tables.rep_len[m]) : arc_match[q][m];
+      assign len_price[q] = cur_is_rep_group[m / 8][q] ? 17'(tables.rep_len[m]) : arc_match[q][m];
 
       sat_add3 #(.AW(BITS_W), .BW(17)) u_add (
         .base (cur_cost_lane[q]),
@@ -391,6 +392,7 @@ module parser
       cur_state <= new_state;
       cur_reps <= new_reps;
       cur_is_rep <= new_is_rep;
+      cur_is_rep_group <= {4{new_is_rep}};
       cur_index <= new_index;
       cur_arc_bits <= new_arc_bits;
       cur_lit_bits <= new_lit_bits;
