@@ -49,11 +49,24 @@
   ],
   "bench": {
     "top": "lze_tb",
-    "files": ["tb/lze_tb.sv"],
+    "files": ["tb/lzma_pkg.sv", "tb/lze_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 35,
-    "plusargs": [""]
+    "timescale": "1ns/1ps",
+    "seconds": 15,
+    "plusargs": [
+      "+test=workload",
+      "+test=directed",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=regs",
+      "+test=passthru +seed=3",
+      "+test=reset_engine +seed=4",
+      "+test=reset_pt +seed=5",
+      "+test=reset_reg +seed=6",
+      "+test=reset_all +seed=7",
+      "+test=first_flag"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/lze_model.py",
