@@ -69,7 +69,7 @@ $(PLACED).odb: $(PLACED).sha
 
 # checks of the layout
 check-floorplan: $(PLACED).odb
-	$(PYTHON) scripts/check_floorplan.py --def $(PLACED).def --config flow/config.mk \
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED).def --config flow/config.mk --netlist $(SYNTH_NETLIST) \
 	  > $(BUILD)/reports/check_floorplan.txt || { grep "^FAIL\|^check_floorplan" $(BUILD)/reports/check_floorplan.txt; exit 1; }
 	@tail -1 $(BUILD)/reports/check_floorplan.txt
 
@@ -78,6 +78,7 @@ BAD_FLOORPLAN = tests/cases/bad_floorplan
 test-check-floorplan:
 	@mkdir -p $(BUILD)
 	@$(PYTHON) scripts/check_floorplan.py --def $(BAD_FLOORPLAN)/placed.def --config $(BAD_FLOORPLAN)/config.mk \
+	  --netlist $(BAD_FLOORPLAN)/synth.v \
 	  > $(BUILD)/bad_floorplan.txt 2>&1; status=$$?; \
 	  if [ $$status -ne 1 ]; then echo "bad floorplan: exit $$status, not 1"; cat $(BUILD)/bad_floorplan.txt; exit 1; fi; \
 	  while read -r line; do grep -qF "$$line" $(BUILD)/bad_floorplan.txt || \

@@ -41,4 +41,5 @@ export MAX_FANOUT = 24
 export PLACE_SEED = 1
 
 # checks
-export UTIL_TOLERANCE = 8
+export UTIL_TOLERANCE = 0.5
+export UTIL_PLACED_MAX = 66

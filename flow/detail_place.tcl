@@ -16,7 +16,7 @@ report_checks -path_delay max -slack_max 0 -group_path_count 1000000 -endpoint_p
   -format end -digits 1 > $build/reports/place_violators.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/place_drv.rpt
 set timing [open $build/reports/place_timing.rpt w]
-foreach group [sta::path_group_names] {
+foreach group [lmap clock [all_clocks] {get_name $clock}] {
   set ends [find_timing_paths -path_delay max -path_group $group -group_path_count 1000000 \
     -endpoint_path_count 1 -slack_max 0]
   set tns 0.0

@@ -27,3 +27,5 @@ add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS

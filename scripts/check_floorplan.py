@@ -165,12 +165,26 @@ def box_of(component, masters, units):
     return (x, y, x + round(width * units), y + round(height * units))
 
 
-def check_utilization(design, masters, settings, failures):
+def netlist_area(path, masters):
+    area = 0.0
+    count = 0
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"^\s*(\w+)\s+\S+\s*\(", line)
+            if match and match.group(1) in masters:
+                width, height = masters[match.group(1)]["size"]
+                area += width * height
+                count += 1
+    if not count:
+        raise ValueError(f"{path}: no cells of the libraries")
+    return area, count
+
+
+def check_utilization(design, masters, settings, netlist, failures):
     units = design["units"]
-    core = (min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
-            max(r[0] + r[2] * r[4] for r in design["rows"]), max(r[1] + r[3] * r[5] for r in design["rows"]))
-    row_height = float(settings["ROW_HEIGHT"]) * units
-    core = (core[0], core[1], core[2], core[3] + row_height)
+    margin = round(float(settings["CORE_MARGIN"]) * units)
+    die = design["die"]
+    core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / units ** 2
     used = 0.0
     for name, component in design["components"].items():
@@ -181,13 +195,18 @@ def check_utilization(design, masters, settings, failures):
         if component["status"] is None:
             failures.fail(f"placement: {name} is not placed")
         used += master["size"][0] * master["size"][1]
-    utilization = 100.0 * used / core_area
     target = float(settings["CORE_UTILIZATION"])
-    tolerance = float(settings["UTIL_TOLERANCE"])
-    print(f"utilization {utilization:.1f}% of {core_area:.0f} um2 (start target {target:.0f}%)")
-    if not target - 1.0 <= utilization <= target + tolerance:
-        failures.fail(f"utilization {utilization:.1f}% is off the start target {target:.0f}% "
-                      f"(allowed {target - 1.0:.0f} to {target + tolerance:.0f})")
+    start_area, cells = netlist_area(netlist, masters)
+    start = 100.0 * start_area / core_area
+    placed = 100.0 * used / core_area
+    ceiling = float(settings["UTIL_PLACED_MAX"])
+    print(f"utilization at the start {start:.2f}% ({cells} synthesized cells), placed {placed:.1f}%, "
+          f"of {core_area:.0f} um2")
+    if abs(start - target) > float(settings["UTIL_TOLERANCE"]):
+        failures.fail(f"utilization: the synthesized cells fill {start:.2f}% of the core, "
+                      f"off the start target {target:.0f}%")
+    if placed > ceiling:
+        failures.fail(f"utilization: {placed:.1f}% after placement, over {ceiling:.0f}%")
     return core
 
 
@@ -462,11 +481,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="*")
     arguments = parser.parse_args()
 
     settings = read_config(arguments.config)
-    needed = ["CORE_UTILIZATION", "UTIL_TOLERANCE", "ROW_HEIGHT", "MACRO_HALO", "MACRO_PIN_CHANNEL",
+    needed = ["CORE_UTILIZATION", "UTIL_TOLERANCE", "UTIL_PLACED_MAX", "CORE_MARGIN", "MACRO_HALO", "MACRO_PIN_CHANNEL",
               "MAX_ROUTING_LAYER", "SCAN_MAX_CHAIN"]
     missing = [name for name in needed if name not in settings]
     if missing:
@@ -475,14 +495,14 @@ def main():
     lefs = arguments.lef or [os.path.join(lef_dir, name) for name in (
         "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
         "fakeregfile_128x64.lef", "fakeregfile_64x64.lef")]
-    for path in [arguments.def_path] + lefs:
+    for path in [arguments.def_path, arguments.netlist] + lefs:
         if not os.path.isfile(path):
             sys.exit(f"check_floorplan: missing {path}")
     masters = read_lef(lefs)
     design = read_def(arguments.def_path)
 
     failures = Failures()
-    core = check_utilization(design, masters, settings, failures)
+    core = check_utilization(design, masters, settings, arguments.netlist, failures)
     check_macros(design, masters, settings, core, failures)
     check_pins(design, settings, failures)
     check_layers(design, settings, failures)

@@ -32,6 +32,8 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 # scan
 export SCAN_MAX_CHAIN = 100
+# chains by clock, as constraints/func.sdc times their ports
+export SCAN_CHAIN_CLOCKS = clk:0-20 pt_clk:21-22 reg_clk:23
 
 # placement
 export PLACE_DENSITY = 0.62
@@ -39,4 +41,5 @@ export MAX_FANOUT = 24
 export PLACE_SEED = 1
 
 # checks
-export UTIL_TOLERANCE = 8
+export UTIL_TOLERANCE = 0.5
+export UTIL_PLACED_MAX = 66
