@@ -262,6 +262,9 @@ module price_refresh
   assign slot1_wmask = '1;
 
   // footer trees: special and align
+  // A walker queue holds the widest level of its trees, the 16 level-4 nodes of the slot 13 tree
+  // here and the 24 high-tree nodes 128..151 that lengths up to 64 reach in the length walker.
+  // The node order does not depend on the data, so every pass fills the queues to full depth.
   logic [1:0] footer_write;
   logic [1:0] footer_table;
   logic [1:0][6:0] footer_index;

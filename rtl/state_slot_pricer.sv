@@ -40,7 +40,7 @@ module state_slot_pricer
   logic [1:0] tree;
   logic [1:0] path_word;
 
-  // running path costs of one tree
+  // path costs of the group, per tree, and its leaves until written
   logic [1:0][8:0] cost3;
   logic [3:0][8:0] cost4;
   logic [3:0][7:0][9:0] cost5;

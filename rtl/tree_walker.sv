@@ -1,9 +1,10 @@
 module tree_walker
+  import lze_pkg::*;
   import price_refresh_pkg::*;
 #(
   parameter int ROUTE = ROUTE_FOOTER,
-  parameter int FIRST = 328,
-  parameter int LAST = 457,
+  parameter int FIRST = OM_SPECIAL,
+  parameter int LAST = OM_LEN - 1,
   parameter int DEPTH = 16,
   parameter int WIDTH = 11
 ) (

@@ -490,6 +490,29 @@ module price_refresh_tb;
       $display("PASS-RESULT restart dones=%0d", done_count - done_before);
     end
 
+    // reset in the middle of a pass, with reads in flight, then a clean pass
+    begin
+      grant_percent = 80;
+      fill_random(1, 2047);
+      @(negedge clk);
+      refresh_start = 1'b1;
+      @(negedge clk);
+      refresh_start = 1'b0;
+      repeat (60) @(negedge clk);
+      rst = 1'b1;
+      repeat (3) @(negedge clk);
+      rst = 1'b0;
+      repeat (2) @(negedge clk);
+      fill_random(1, 2047);
+      run_pass("after_reset", 80);
+    end
+
+    // open clock gates change nothing but timing
+    scan_en = 1'b1;
+    fill_random(1, 2047);
+    run_pass("gates_open", 70);
+    scan_en = 1'b0;
+
     // scan enable only opens the clock gates
     scan_en = 1'b1;
     repeat (10) @(negedge clk);
