@@ -71,7 +71,7 @@ module parser
   logic [3:0]               cur_state;
   logic [3:0][31:0]         cur_reps;
   logic [3:0]               cur_is_rep;
-  logic [3:0][3:0]          cur_is_rep_group;
+  logic [7:0][3:0]          cur_is_rep_group;
   logic [3:0][1:0]          cur_index;
   logic [3:0][BITS_W-1:0]   cur_arc_bits;
   logic [BITS_W-1:0]        cur_lit_bits;
@@ -108,29 +108,31 @@ module parser
 
   // literal and short rep to node i+1
   logic [LITP_W-1:0] lit_price;
-  logic [COST_W-1:0] lit_cost;
-  logic [COST_W-1:0] short_cost;
+  logic [COST_W:0]   lit_cost;
+  logic [COST_W:0]   short_cost;
   logic              lit_win;
   logic              short_win;
 
   assign lit_price = (cur_state < 4'd7) ? lit_plain : lit_matched;
 
-  sat_add3 #(.AW(BITS_W), .BW(LITP_W)) u_lit_add (
+  cost_add #(.AW(BITS_W), .BW(LITP_W)) u_lit_add (
     .base (cur_cost),
     .a    (cur_lit_bits),
     .b    (lit_price),
     .sum  (lit_cost)
   );
 
-  sat_add3 #(.AW(BITS_W), .BW(1)) u_short_add (
+  cost_add #(.AW(BITS_W), .BW(1)) u_short_add (
     .base (cur_cost),
     .a    (cur_short_bits),
     .b    (1'b0),
     .sum  (short_cost)
   );
 
-  assign lit_win = (lit_cost < nxt.cost) && !(cur_short_ok && short_cost < lit_cost);
-  assign short_win = cur_short_ok && (short_cost < nxt.cost) && (short_cost < lit_cost);
+  // sums are one bit wider than a cost and never wrap; only a sum below the
+  // held cost is stored, so no stored cost needs saturating
+  assign lit_win = (lit_cost < {1'b0, nxt.cost}) && !(cur_short_ok && short_cost < lit_cost);
+  assign short_win = cur_short_ok && (short_cost < {1'b0, nxt.cost}) && (short_cost < lit_cost);
 
   // rep flags of node i+1 against the next beat, for both outcomes
   logic [3:0][31:0] cand_reps;
@@ -243,7 +245,7 @@ module parser
 
   always_comb begin
     if (take_lit) begin
-      new_cost = init ? '0 : lit_cost;
+      new_cost = init ? '0 : lit_cost[COST_W-1:0];
       new_state = cand_state;
       new_reps = cand_reps;
       new_src = pos;
@@ -259,7 +261,7 @@ module parser
       new_short_ok = cand_short_ok;
       new_short_long = cand_short_long;
     end else if (take_short) begin
-      new_cost = short_cost;
+      new_cost = short_cost[COST_W-1:0];
       new_state = short_state;
       new_reps = cur_reps;
       new_src = pos;
@@ -294,7 +296,7 @@ module parser
   end
 
   // matches and reps to nodes i+2 to i+32
-  logic [ARCS-1:0][3:0][COST_W-1:0] arc_cost;
+  logic [ARCS-1:0][3:0][COST_W:0]   arc_cost;
   logic [ARCS-1:0][3:0]             arc_win;
   entry_t [ARCS-1:0]                update;
   logic [3:0]                       match_state;
@@ -309,16 +311,16 @@ module parser
     logic [3:0][3:0]  no_more;
 
     for (genvar q = 0; q < 4; q++) begin : g_lane
-      assign len_price[q] = cur_is_rep_group[m / 8][q] ? 17'(tables.rep_len[m]) : arc_match[q][m];
+      assign len_price[q] = cur_is_rep_group[m / 4][q] ? 17'(tables.rep_len[m]) : arc_match[q][m];
 
-      sat_add3 #(.AW(BITS_W), .BW(17)) u_add (
+      cost_add #(.AW(BITS_W), .BW(17)) u_add (
         .base (cur_cost_lane[q]),
         .a    (cur_arc_bits[q]),
         .b    (len_price[q]),
         .sum  (arc_cost[m][q])
       );
 
-      assign below[q] = arc_valid[q][m] && (arc_cost[m][q] < bank[m].cost);
+      assign below[q] = arc_valid[q][m] && (arc_cost[m][q] < {1'b0, bank[m].cost});
     end
 
     // pairwise order, ties to the lower q
@@ -341,7 +343,7 @@ module parser
       update[m] = bank[m];
       for (int q = 0; q < 4; q++) begin
         if (arc_win[m][q]) begin
-          update[m].cost = arc_cost[m][q];
+          update[m].cost = arc_cost[m][q][COST_W-1:0];
           update[m].state = cur_is_rep[q] ? rep_state : match_state;
           update[m].distance = arc_dist[q];
           update[m].src = pos;
@@ -392,7 +394,7 @@ module parser
       cur_state <= new_state;
       cur_reps <= new_reps;
       cur_is_rep <= new_is_rep;
-      cur_is_rep_group <= {4{new_is_rep}};
+      cur_is_rep_group <= {8{new_is_rep}};
       cur_index <= new_index;
       cur_arc_bits <= new_arc_bits;
       cur_lit_bits <= new_lit_bits;

@@ -7,7 +7,7 @@ cd "$(dirname "$0")/../.."
 out=build/p2/unit
 mkdir -p "$out"
 
-files="rtl/lze_pkg.sv models/ICGx1_ASAP7_75t_L.sv rtl/clock_gate.sv rtl/dist_slot.sv rtl/sat_add3.sv
+files="rtl/lze_pkg.sv models/ICGx1_ASAP7_75t_L.sv rtl/clock_gate.sv rtl/dist_slot.sv rtl/cost_add.sv
   rtl/state_bits.sv rtl/rep_match.sv rtl/price_lane.sv rtl/parser.sv rtl/decision_fifo.sv
   rtl/backtrack.sv rtl/parse_core.sv tests/unit/parse_core_tb.sv"
 

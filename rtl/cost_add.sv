@@ -1,11 +1,11 @@
-module sat_add3 #(
+module cost_add #(
   parameter int AW = 10,
   parameter int BW = 17
 ) (
   input  logic [19:0]   base,
   input  logic [AW-1:0] a,
   input  logic [BW-1:0] b,
-  output logic [19:0]   sum
+  output logic [20:0]   sum
 );
 
   localparam int W = 21;
@@ -15,7 +15,6 @@ module sat_add3 #(
   logic [W-1:0] z;
   logic [W-1:0] part;
   logic [W-1:0] carry;
-  logic [W-1:0] total;
 
   assign x = W'(base);
   assign y = W'(a);
@@ -24,8 +23,6 @@ module sat_add3 #(
   // carry-save, then one carry-propagate add
   assign part = x ^ y ^ z;
   assign carry = ((x & y) | (x & z) | (y & z)) << 1;
-  assign total = part + carry;
-
-  assign sum = total[20] ? '1 : total[19:0];
+  assign sum = part + carry;
 
 endmodule
