@@ -39,6 +39,14 @@ module parser
     logic              flag;
   } entry_t;
 
+  typedef struct packed {
+    logic [COST_W-1:0] cost;
+    logic [3:0]        state;
+    logic [4:0]        src;
+    logic [2:0]        kind;
+    logic              flag;
+  } held_t;
+
   function automatic logic [3:0] lit_next(input logic [3:0] s);
     if (s < 4'd4) begin
       return 4'd0;
@@ -80,7 +88,7 @@ module parser
   logic                     cur_short_long;
 
   // next node, held entry with its reps
-  entry_t                   nxt;
+  held_t                    nxt;
   logic [3:0][31:0]         nxt_reps;
 
   // nodes i+2 to i+32
@@ -414,7 +422,11 @@ module parser
         bank[m].cost <= COST_MAX;
       end
     end else if (step) begin
-      nxt <= update[0];
+      nxt.cost <= update[0].cost;
+      nxt.state <= update[0].state;
+      nxt.src <= update[0].src;
+      nxt.kind <= update[0].kind;
+      nxt.flag <= update[0].flag;
       nxt_reps <= grow_reps;
       for (int m = 0; m < ARCS - 1; m++) begin
         bank[m] <= update[m + 1];
