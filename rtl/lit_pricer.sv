@@ -24,6 +24,7 @@ module lit_pricer (
   // word, request 8 level 1 otherwise, request L+7 level L). past the first
   // differing bit the matched path takes the plain path's prices.
   localparam int ENTRIES = 4;
+  localparam int INDEX_W = $clog2(ENTRIES);
   localparam int REQUESTS = 15;
   localparam int QUEUE = 8;
   localparam int MACROS = 6;
@@ -59,9 +60,9 @@ module lit_pricer (
   logic [7:0] g1_mbyte;
   logic [1:0] g1_ctx;
   logic [7:0] prev_byte;
-  logic [2:0] head;
-  logic [2:0] tail;
-  logic [2:0] in_use;
+  logic [INDEX_W:0] head;
+  logic [INDEX_W:0] tail;
+  logic [INDEX_W:0] in_use;
 
   // entries
   logic [ENTRIES-1:0][7:0] e_lit;
@@ -84,7 +85,7 @@ module lit_pricer (
   logic d_share;
 
   // request ports
-  logic [MACROS-1:0][2:0] ptr;
+  logic [MACROS-1:0][INDEX_W:0] ptr;
   logic [MACROS-1:0][ENTRIES-1:0] ptr_sel;
   logic [MACROS-1:0][4:0] pick_row_entry;
   logic [MACROS-1:0][1:0] ptr_ctx;
@@ -94,13 +95,13 @@ module lit_pricer (
   logic [MACROS-1:0][4:0] pick_row;
   logic [MACROS-1:0] take;
   logic [MACROS-1:0] advance;
-  logic [MACROS-1:0][1:0] req_e;
+  logic [MACROS-1:0][INDEX_W-1:0] req_e;
   logic [MACROS-1:0][3:0] req_r;
   logic [MACROS-1:0] t1_valid;
-  logic [MACROS-1:0][1:0] t1_e;
+  logic [MACROS-1:0][INDEX_W-1:0] t1_e;
   logic [MACROS-1:0][3:0] t1_r;
   logic [MACROS-1:0] t2_valid;
-  logic [MACROS-1:0][1:0] t2_e;
+  logic [MACROS-1:0][INDEX_W-1:0] t2_e;
   logic [MACROS-1:0][3:0] t2_r;
   logic [MACROS-1:0][1:0] t2_ja;
   logic [MACROS-1:0][1:0] t2_jb;
@@ -109,7 +110,7 @@ module lit_pricer (
 
   // returned words
   logic [MACROS-1:0] ret_valid;
-  logic [MACROS-1:0][1:0] ret_e;
+  logic [MACROS-1:0][INDEX_W-1:0] ret_e;
   logic [MACROS-1:0][3:0] ret_r;
   logic [MACROS-1:0][10:0] ret_pa;
   logic [MACROS-1:0][10:0] ret_pb;
@@ -122,7 +123,7 @@ module lit_pricer (
   logic [ENTRIES-1:0][REQUESTS-1:0][6:0] hit_b;
 
   // completion and queue
-  logic [1:0] head_idx;
+  logic [INDEX_W-1:0] head_idx;
   logic complete;
   logic push;
   logic sel_valid;
@@ -139,7 +140,7 @@ module lit_pricer (
 
   // position select
   assign in_use = tail - head;
-  assign gen_fire = gen_active && (gen_pos != win_h) && ({1'b0, in_use} + {3'd0, g1_valid} < 4'(ENTRIES));
+  assign gen_fire = gen_active && (gen_pos != win_h) && (32'(in_use) + 32'(g1_valid) < ENTRIES);
   assign prev_byte = (gen_pos == 6'd0) ? prev0 : node_lit[gen_pos[4:0] - 5'd1];
 
   always_ff @(posedge clk) begin
@@ -206,13 +207,13 @@ module lit_pricer (
       e_need <= '0;
       e_row <= '0;
     end else if (g1_valid) begin
-      tail <= tail + 3'd1;
-      e_lit[tail[1:0]] <= g1_lit;
-      e_ctx[tail[1:0]] <= g1_ctx;
-      e_region[tail[1:0]] <= d_region;
-      e_share[tail[1:0]] <= d_share;
-      e_need[tail[1:0]] <= d_need;
-      e_row[tail[1:0]] <= d_row;
+      tail <= tail + 1'b1;
+      e_lit[tail[INDEX_W-1:0]] <= g1_lit;
+      e_ctx[tail[INDEX_W-1:0]] <= g1_ctx;
+      e_region[tail[INDEX_W-1:0]] <= d_region;
+      e_share[tail[INDEX_W-1:0]] <= d_share;
+      e_need[tail[INDEX_W-1:0]] <= d_need;
+      e_row[tail[INDEX_W-1:0]] <= d_row;
     end
   end
 
@@ -262,20 +263,20 @@ module lit_pricer (
       e_pending <= '0;
     end else begin
       if (g1_valid) begin
-        e_pending[tail[1:0]] <= d_macro;
+        e_pending[tail[INDEX_W-1:0]] <= d_macro;
       end
       for (int m = 0; m < MACROS; m++) begin
         if (take[m]) begin
           lp_req[m] <= 1'b1;
           lp_addr[m] <= {ptr_ctx[m], pick_row[m]};
-          req_e[m] <= ptr[m][1:0];
+          req_e[m] <= ptr[m][INDEX_W-1:0];
           req_r[m] <= pick_r[m];
-          e_pending[ptr[m][1:0]][m][pick_r[m]] <= 1'b0;
+          e_pending[ptr[m][INDEX_W-1:0]][m][pick_r[m]] <= 1'b0;
         end else if (lp_gnt[m]) begin
           lp_req[m] <= 1'b0;
         end
         if (advance[m]) begin
-          ptr[m] <= ptr[m] + 3'd1;
+          ptr[m] <= ptr[m] + 1'b1;
           ptr_sel[m] <= {ptr_sel[m][ENTRIES-2:0], ptr_sel[m][ENTRIES-1]};
         end
       end
@@ -343,7 +344,7 @@ module lit_pricer (
         hit_a[e][r] = '0;
         hit_b[e][r] = '0;
         for (int m = 0; m < MACROS; m++) begin
-          if (ret_valid[m] && ret_e[m] == 2'(e) && ret_r[m] == 4'(r)) begin
+          if (ret_valid[m] && ret_e[m] == INDEX_W'(e) && ret_r[m] == 4'(r)) begin
             hit[e][r] = 1'b1;
             hit_a[e][r] = hit_a[e][r] | price_a[m];
             hit_b[e][r] = hit_b[e][r] | price_b[m];
@@ -360,7 +361,7 @@ module lit_pricer (
       e_matched <= '0;
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
-        if (g1_valid && tail[1:0] == 2'(e)) begin
+        if (g1_valid && tail[INDEX_W-1:0] == INDEX_W'(e)) begin
           e_done[e] <= '0;
         end else begin
           e_done[e] <= e_done[e] | hit[e];
@@ -388,7 +389,7 @@ module lit_pricer (
   end
 
   // path sums of the oldest position: select, halves, total
-  assign head_idx = head[1:0];
+  assign head_idx = head[INDEX_W-1:0];
   assign complete = (head != tail) && ((e_done[head_idx] | ~e_need[head_idx]) == '1);
   assign push = complete && ({1'b0, count} + {4'd0, sel_valid} + {4'd0, sum_valid} < 5'(QUEUE));
 
@@ -415,7 +416,7 @@ module lit_pricer (
     end else begin
       sel_valid <= push;
       if (push) begin
-        head <= head + 3'd1;
+        head <= head + 1'b1;
         sel_plain <= e_plain[head_idx];
         for (int level = 0; level < 8; level++) begin
           sel_matched[level] <= e_region[head_idx][level] ? e_matched[head_idx][level] : e_plain[head_idx][level];
