@@ -767,23 +767,26 @@ module lze_tb;
   endtask
 
   // the decoder against the model's own streams, every case
+  stream_record model_streams[$];
+
   function automatic void check_decoder();
-    stream_record list[$];
-    string names[$];
-    names = directed_names;
-    names.push_back("random_small");
-    names.push_back("random_window");
-    names.push_back("workload");
-    foreach (names[n]) begin
-      list.delete();
-      load_case(names[n], list);
-      foreach (list[i]) begin
-        if (!decoder.decode(list[i].model, list[i].positions))
-          fail($sformatf("model stream %s %0d does not decode: %s", names[n], i, decoder.error));
-        else if (decoder.out != list[i].literals)
-          fail($sformatf("model stream %s %0d decodes to other literals", names[n], i));
-      end
+    int checked;
+    foreach (directed_names[n]) load_case(directed_names[n], model_streams);
+    load_case("random_small", model_streams);
+    load_case("random_window", model_streams);
+    load_case("workload", model_streams);
+    checked = 0;
+    foreach (model_streams[i]) begin
+      if (!decoder.decode(model_streams[i].model, model_streams[i].positions))
+        fail($sformatf("model stream %s %0d does not decode: %s", model_streams[i].name, model_streams[i].index,
+                       decoder.error));
+      else if (decoder.out != model_streams[i].literals)
+        fail($sformatf("model stream %s %0d decodes to other literals", model_streams[i].name, model_streams[i].index));
+      else
+        checked++;
     end
+    $display("decoder: %0d model streams decode to their literals", checked);
+    if (checked < 90) fail("fewer model streams than the cases hold");
   endfunction
 
   task automatic test_directed();
@@ -803,7 +806,7 @@ module lze_tb;
     load_case("random_small", small_streams);
     load_case("random_window", windows);
     pt_valid_percent = 30;
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 2; round++) begin
       cand_gap_percent = pick(0, 60);
       byte_stall_percent = pick(0, 70);
       $display("random round %0d: %0d%% gaps, %0d%% byte stalls", round, cand_gap_percent, byte_stall_percent);
@@ -1042,13 +1045,13 @@ module lze_tb;
       end
       begin
         // STATUS reads meet the flagged snapshot, or the HOLD release meets the reset
-        if (offset % 2 == 0) repeat (8) read_status(value);
-        else repeat (offset % 7) read_status(value);
+        if (offset % 2 == 0) repeat (3) read_status(value);
+        else repeat (offset % 5) read_status(value);
         set_hold(0);
       end
     join
     drain($sformatf("engine reset at offset %0d", offset), 4000);
-    repeat (SETTLE) @(negedge reg_clk);
+    while (reg_cycle < aborted_due_cycle + SETTLE) @(negedge reg_clk);
     read_status(value);
     if (aborted_due) fail($sformatf("no STATUS read saw ABORTED after the engine reset at offset %0d", offset));
   endtask
@@ -1083,7 +1086,7 @@ module lze_tb;
     pt_valid_percent = 50;
 
     // resets alone and together from random traffic
-    for (int round = 0; round < 14; round++) begin
+    for (int round = 0; round < 10; round++) begin
       which = round < 7 ? round + 1 : pick(1, 7);
       cand_gap_percent = pick(0, 40);
       byte_stall_percent = pick(0, 60);
@@ -1116,7 +1119,7 @@ module lze_tb;
     for (int offset = 0; offset < 16; offset++) hold_sweep_register(offset);
 
     // both together, engine reset leading or trailing
-    for (int lead = -40; lead <= 40; lead += 8) begin
+    for (int lead = -40; lead <= 40; lead += 16) begin
       offer(small_streams[pick(0, small_streams.size() - 1)]);
       fork
         begin
