@@ -40,20 +40,20 @@ reason = "each reset input is asynchronous and enters a two-flop synchronizer in
 # mailbox handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_port.mbox_req"]
-to = ["u_mailbox_engine.u_req_sync.first"]
+from = ["u_reg_port.mbox_req*"]
+to = ["u_mailbox_engine.u_req_sync.first*"]
 reason = "mailbox request from the register side, taken through a two-flop synchronizer on clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mailbox_engine.mbox_ack"]
-to = ["u_reg_port.u_ack_sync.first"]
+from = ["u_mailbox_engine.mbox_ack*"]
+to = ["u_reg_port.u_ack_sync.first*"]
 reason = "mailbox acknowledge from the engine, taken through a two-flop synchronizer on reg_clk"
 
 # mailbox held data
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_port.mbox_hold"]
+from = ["u_reg_port.mbox_hold*"]
 reason = "the control value is held while the request is high and is loaded only when the synchronized request is seen"
 
 [[crossing]]
