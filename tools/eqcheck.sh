@@ -30,12 +30,21 @@ rtl=$(python3 -c "import json; print(' '.join('$root/' + f for f in json.load(op
 lib_flags=()
 for lib in "${libs[@]}"; do lib_flags+=(--lib "$work/$lib"); done
 gatesyn ref --top "$DESIGN" "${lib_flags[@]}" --remove-port scan_out -o "$work/in/ref.v" \
-  --findings "$work/findings.txt" $rtl > "$work/ref.log" 2>&1
+  --findings "$work/findings.txt" $rtl > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 1; }
 
 python3 "$root/tools/eqcheck_prep.py" "$root/$netlist" "$work/in/netlist.v" scan_out
 
+# an x of the RTL (a read past an array's end, say) may take any value in the netlist
+golden_x=free
+if grep -q "^\(x\|undriven\|full_case\|parallel_case\) " "$work/findings.txt"; then
+  golden_x=dont_care
+  echo "eqcheck: the reference has x values, golden_x: dont_care"
+  grep "^\(x\|undriven\|full_case\|parallel_case\) " "$work/findings.txt" | head -20
+fi
+
 lib_list=$(printf "'%s', " "${libs[@]}")
 sed -e "s|@TOP@|$DESIGN|g" -e "s|@LIBS@|${lib_list%, }|" -e "s|@THREADS@|$threads|" \
+  -e "s|@GOLDEN_X@|$golden_x|" \
   "$root/tools/eqcheck_job.yaml" > "$work/job.yaml"
 cd "$work"
 status=0
