@@ -62,6 +62,7 @@
       "+test=regs",
       "+test=passthru +seed=3",
       "+test=reset_engine +seed=4",
+      "+test=reset_engine +seed=8",
       "+test=reset_pt +seed=5",
       "+test=reset_reg +seed=6",
       "+test=reset_all +seed=7",

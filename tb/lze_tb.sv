@@ -265,6 +265,8 @@ module lze_tb;
   // engine reset state, kept by the bench
   bit engine_in_reset = 1;
   longint engine_reset_cycle = 0;
+  longint engine_release_cycle = 0;
+  int accepted_since_reset = 0;
   int engine_resets = 0;
   bit marker_due = 1;
   bit hold_enforced = 0;
@@ -299,8 +301,13 @@ module lze_tb;
         fail("a beat was accepted while CTRL.HOLD was set");
       if (engine_in_reset && clk_cycle - engine_reset_cycle >= 4)
         fail("a beat was accepted during the engine reset");
+      // no mailbox request is served for 32 cycles after the reset, and intake waits for CTRL
+      if (clk_cycle - engine_release_cycle < 32)
+        fail($sformatf("a beat was accepted %0d cycles after the engine reset, before CTRL can arrive",
+                       clk_cycle - engine_release_cycle));
       if (first_accept_cycle < 0) first_accept_cycle = clk_cycle;
       beats_accepted++;
+      accepted_since_reset++;
       if (cand_data[109]) expected.push_back(cand_owner[0]);
       void'(cand_queue.pop_front());
       void'(cand_owner.pop_front());
@@ -425,6 +432,8 @@ module lze_tb;
     repeat (cycles) @(negedge clk);
     rst_n <= 1;
     engine_in_reset = 0;
+    engine_release_cycle = clk_cycle;
+    accepted_since_reset = 0;
     expected.delete();
     received.delete();
     byte_pending = 0;
@@ -435,6 +444,17 @@ module lze_tb;
     aborted_due = 1;
     aborted_due_cycle = reg_cycle;
   endtask
+
+  // counts of the last 64 reg_clk cycles, to bound what a snapshot may show
+  int streams_history [64];
+  int positions_history [64];
+  int bytes_history [64];
+
+  always @(posedge reg_clk) begin
+    streams_history[reg_cycle % 64] <= streams_done;
+    positions_history[reg_cycle % 64] <= positions_done;
+    bytes_history[reg_cycle % 64] <= bytes_sent;
+  end
 
   // register port
   always @(posedge reg_clk) begin
@@ -678,6 +698,7 @@ module lze_tb;
         repeat (8) @(negedge clk);
         rst_n <= 1;
         engine_in_reset = 0;
+        engine_release_cycle = clk_cycle;
         aborted_due = 1;
         aborted_due_cycle = reg_cycle;
       end
@@ -717,29 +738,56 @@ module lze_tb;
   bit polling = 0;
   bit poll_done = 0;
 
+  // a counter read must lie between the count SETTLE cycles before the read and the count now
+  function automatic void check_fresh(string name, logic [31:0] value, int low, int high);
+    if (value < low || value > high)
+      fail($sformatf("%s reads %0d while the traffic gives %0d to %0d", name, value, low, high));
+  endfunction
+
   task automatic poll_registers();
     logic [31:0] value;
+    longint cycle;
     logic [31:0] last_streams;
     logic [31:0] last_positions;
     logic [31:0] last_bytes;
     last_streams = 0;
     last_positions = 0;
     last_bytes = 0;
+    poll_done = 0;
     while (polling) begin
       reg_read(ID, value);
       if (value !== ID_VALUE) fail($sformatf("ID reads %h", value));
+      cycle = reg_cycle;
       reg_read(STREAMS, value);
       if (value < last_streams) fail("STREAMS moved back");
+      check_fresh("STREAMS", value, streams_history[(cycle - SETTLE) % 64], streams_done);
       last_streams = value;
+      cycle = reg_cycle;
       reg_read(POSITIONS, value);
       if (value < last_positions) fail("POSITIONS moved back");
+      check_fresh("POSITIONS", value, positions_history[(cycle - SETTLE) % 64], accepted_since_reset);
       last_positions = value;
+      cycle = reg_cycle;
       reg_read(BYTES, value);
       if (value < last_bytes) fail("BYTES moved back");
+      check_fresh("BYTES", value, bytes_history[(cycle - SETTLE) % 64], bytes_sent);
       last_bytes = value;
       repeat (pick(2, 20)) @(negedge reg_clk);
     end
     poll_done = 1;
+  endtask
+
+  task automatic start_polling();
+    polling = 1;
+    poll_done = 0;
+    fork
+      poll_registers();
+    join_none
+  endtask
+
+  task automatic stop_polling();
+    polling = 0;
+    while (!poll_done) @(negedge reg_clk);
   endtask
 
   task automatic test_workload();
@@ -748,21 +796,17 @@ module lze_tb;
     deadline_ns = 200000.0;
     load_case("workload", workload);
     pt_valid_percent = 50;
-    polling = 1;
-    fork
-      poll_registers();
-    join_none
+    start_polling();
     first_accept_cycle = -1;
     offer_all(workload);
     drain("workload", 60000);
-    polling = 0;
     positions = 0;
     foreach (workload[i]) positions += workload[i].positions;
     cycles_per_byte = real'(last_byte_cycle - first_accept_cycle + 1) / real'(positions);
     $display("workload: %0d positions in %0d cycles, %0d bytes against the model's %0d", positions,
              last_byte_cycle - first_accept_cycle + 1, output_bytes, model_bytes);
     $display("FIGURE cycles_per_byte %0.3f", cycles_per_byte);
-    while (!poll_done) @(negedge reg_clk);
+    stop_polling();
     check_counters();
   endtask
 
@@ -806,6 +850,7 @@ module lze_tb;
     load_case("random_small", small_streams);
     load_case("random_window", windows);
     pt_valid_percent = 30;
+    start_polling();
     for (int round = 0; round < 2; round++) begin
       cand_gap_percent = pick(0, 60);
       byte_stall_percent = pick(0, 70);
@@ -820,6 +865,7 @@ module lze_tb;
       drain("random");
       $display("random round %0d done at %0.0f ns", round, $realtime);
     end
+    stop_polling();
     cand_gap_percent = 0;
     byte_stall_percent = 0;
     check_counters();
@@ -891,7 +937,7 @@ module lze_tb;
     repeat (60) @(negedge reg_clk);
     set_hold(0);
     start = clk_cycle;
-    while (cand_queue.size() == beats_total(small_streams) && clk_cycle - start <= 20 * SETTLE) @(negedge clk);
+    while (cand_queue.size() == beats_total(small_streams) && clk_cycle - start <= 10 * SETTLE) @(negedge clk);
     if (cand_queue.size() == beats_total(small_streams))
       fail("intake did not resume after CTRL.HOLD was cleared");
     drain("after hold");
@@ -1064,7 +1110,7 @@ module lze_tb;
     fork
       register_reset(4);
       begin
-        // a read of the counters straddles the reset
+        // a read straddles the reset
         repeat (pick(0, 5)) @(negedge reg_clk);
         reg_read(ID, value);
         if (value !== ID_VALUE) fail($sformatf("ID reads %h at offset %0d", value, offset));
