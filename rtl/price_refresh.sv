@@ -231,6 +231,7 @@ module price_refresh
   logic slot_wen;
   logic [5:0] slot_waddr;
   logic [63:0] slot_wdata;
+  logic [63:0] slot_wmask;
 
   state_slot_pricer u_state_slot (
     .clk           (clk),
@@ -249,17 +250,18 @@ module price_refresh
     .slot_wen      (slot_wen),
     .slot_waddr    (slot_waddr),
     .slot_wdata    (slot_wdata),
+    .slot_wmask    (slot_wmask),
     .idle          (slot_idle)
   );
 
   assign slot0_wen = slot_wen;
   assign slot0_waddr = slot_waddr;
   assign slot0_wdata = slot_wdata;
-  assign slot0_wmask = '1;
+  assign slot0_wmask = slot_wmask;
   assign slot1_wen = slot_wen;
   assign slot1_waddr = slot_waddr;
   assign slot1_wdata = slot_wdata;
-  assign slot1_wmask = '1;
+  assign slot1_wmask = slot_wmask;
 
   // footer trees: special and align
   // A walker queue holds the widest level of its trees, the 16 level-4 nodes of the slot 13 tree
@@ -335,52 +337,77 @@ module price_refresh
   logic [62:0][10:0] match_len;
   logic [62:0][10:0] rep_len;
 
-  always_ff @(posedge footer_gclk) begin
-    for (int b = 0; b < 2; b++) begin
-      if (footer_write[b] && (footer_table == TAB_SPECIAL)) begin
-        for (int d = 4; d < 8; d++) begin
-          if (footer_index[b] == 7'(d)) begin
-            special_one[d] <= 7'(footer_value[b]);
-          end
-        end
-        for (int d = 8; d < 16; d++) begin
-          if (footer_index[b] == 7'(d)) begin
-            special_two[d] <= 8'(footer_value[b]);
-          end
-        end
-        for (int d = 16; d < 64; d++) begin
-          if (footer_index[b] == 7'(d)) begin
-            special_four[d] <= 9'(footer_value[b]);
-          end
-        end
-        for (int d = 64; d < 128; d++) begin
-          if (footer_index[b] == 7'(d)) begin
-            special_five[d] <= footer_value[b];
-          end
-        end
+  // every entry takes one child bus only: the child bit ends up as the top bit of a reversed
+  // footer offset and as the low bit of a length symbol
+  function automatic int special_bus(input int distance);
+    int top;
+    top = 0;
+    for (int i = 0; i < 7; i++) begin
+      if ((distance >> i) != 0) begin
+        top = i;
       end
-      if (footer_write[b] && (footer_table == TAB_ALIGN)) begin
-        for (int i = 0; i < 16; i++) begin
-          if (footer_index[b] == 7'(i)) begin
-            align[i] <= 9'(footer_value[b]);
-          end
-        end
+    end
+    return (distance >> (top - 2)) & 1;
+  endfunction
+
+  logic [127:0] special_load;
+  logic [15:0] align_load;
+  logic [62:0] match_len_load;
+  logic [62:0] rep_len_load;
+
+  always_comb begin
+    special_load = '0;
+    align_load = '0;
+    match_len_load = '0;
+    rep_len_load = '0;
+    for (int d = 4; d < 128; d++) begin
+      special_load[d] = footer_write[special_bus(d)] && (footer_table == TAB_SPECIAL)
+                        && (footer_index[special_bus(d)] == 7'(d));
+    end
+    for (int i = 0; i < 16; i++) begin
+      align_load[i] = footer_write[i >> 3] && (footer_table == TAB_ALIGN) && (footer_index[i >> 3] == 7'(i));
+    end
+    for (int n = 0; n < 63; n++) begin
+      match_len_load[n] = length_write[n & 1] && (length_table == TAB_MATCH_LEN) && (length_index[n & 1] == 7'(n));
+      rep_len_load[n] = length_write[n & 1] && (length_table == TAB_REP_LEN) && (length_index[n & 1] == 7'(n));
+    end
+  end
+
+  always_ff @(posedge footer_gclk) begin
+    for (int d = 4; d < 8; d++) begin
+      if (special_load[d]) begin
+        special_one[d] <= 7'(footer_value[special_bus(d)]);
+      end
+    end
+    for (int d = 8; d < 16; d++) begin
+      if (special_load[d]) begin
+        special_two[d] <= 8'(footer_value[special_bus(d)]);
+      end
+    end
+    for (int d = 16; d < 64; d++) begin
+      if (special_load[d]) begin
+        special_four[d] <= 9'(footer_value[special_bus(d)]);
+      end
+    end
+    for (int d = 64; d < 128; d++) begin
+      if (special_load[d]) begin
+        special_five[d] <= footer_value[special_bus(d)];
+      end
+    end
+    for (int i = 0; i < 16; i++) begin
+      if (align_load[i]) begin
+        align[i] <= 9'(footer_value[i >> 3]);
       end
     end
   end
 
   always_ff @(posedge length_gclk) begin
-    for (int b = 0; b < 2; b++) begin
-      if (length_write[b]) begin
-        for (int n = 0; n < 63; n++) begin
-          if (length_index[b] == 7'(n)) begin
-            if (length_table == TAB_MATCH_LEN) begin
-              match_len[n] <= length_value[b];
-            end else begin
-              rep_len[n] <= length_value[b];
-            end
-          end
-        end
+    for (int n = 0; n < 63; n++) begin
+      if (match_len_load[n]) begin
+        match_len[n] <= length_value[n & 1];
+      end
+      if (rep_len_load[n]) begin
+        rep_len[n] <= length_value[n & 1];
       end
     end
   end

@@ -84,20 +84,17 @@ package price_refresh_pkg;
     i = int'(n);
     route_address = '0;
     if (route == ROUTE_SLOT) begin
-      // state beats, then per group of 16 slots: three path beats of each tree, then its leaf beats
+      // state beats, then per group of 16 slots and per tree: three path beats and the leaf beat
       if (i < OM_SLOT / 8) begin
         route_address = 7'(i);
       end else begin
         group = (i - OM_SLOT / 8) >> 4;
         step = (i - OM_SLOT / 8) & 15;
-        if (step < 12) begin
-          tree = step / 3;
-          word = step % 3;
-          if (word == 2) begin
-            word = 2 + (group >> 1);
-          end
-        end else begin
-          tree = step - 12;
+        tree = step >> 2;
+        word = step & 3;
+        if (word == 2) begin
+          word = 2 + (group >> 1);
+        end else if (word == 3) begin
           word = 4 + group;
         end
         route_address = 7'(OM_SLOT / 8 + 8 * tree + word);

@@ -22,6 +22,7 @@ module state_slot_pricer
   output logic slot_wen,
   output logic [5:0] slot_waddr,
   output logic [63:0] slot_wdata,
+  output logic [63:0] slot_wmask,
 
   output logic idle
 );
@@ -40,19 +41,19 @@ module state_slot_pricer
   logic [1:0] tree;
   logic [1:0] path_word;
 
-  // path costs of the group, per tree, and its leaves until written
+  // path costs of the tree in flight
   logic [1:0][8:0] cost3;
   logic [3:0][8:0] cost4;
-  logic [3:0][7:0][9:0] cost5;
-  logic [3:0][15:0][9:0] leaf;
+  logic [7:0][9:0] cost5;
 
   // state sums still open
   logic [11:0][8:0] state_sum0;
   logic [11:0][8:0] state_sum1;
 
-  logic writing;
-  logic [1:0] write_group;
-  logic [3:0] write_slot;
+  logic [3:0] leaf_slot;
+  logic [10:0] leaf_value;
+  logic [1:0] write_class;
+  logic [10:0] write_value;
 
   // beat decode, registered with the bit prices
   logic next_state;
@@ -66,28 +67,13 @@ module state_slot_pricer
     next_state = (beat_index < 7'(STATE_BEATS));
     next_slot_step = 6'(beat_index - 7'(STATE_BEATS));
     next_phase = next_slot_step[3:0];
-    next_leaf = !next_state && (next_phase >= 4'd12);
-    next_tree = '0;
-    next_word = '0;
-    if (next_phase >= 4'd12) begin
-      next_tree = 2'(next_phase - 4'd12);
-    end else begin
-      case (next_phase)
-        4'd0, 4'd1, 4'd2: next_tree = 2'd0;
-        4'd3, 4'd4, 4'd5: next_tree = 2'd1;
-        4'd6, 4'd7, 4'd8: next_tree = 2'd2;
-        default: next_tree = 2'd3;
-      endcase
-      case (next_phase)
-        4'd0, 4'd3, 4'd6, 4'd9: next_word = 2'd0;
-        4'd1, 4'd4, 4'd7, 4'd10: next_word = 2'd1;
-        default: next_word = 2'd2;
-      endcase
-    end
+    next_tree = next_phase[3:2];
+    next_word = next_phase[1:0];
+    next_leaf = !next_state && (next_word == 2'd3);
   end
 
-  // a leaf beat waits while the previous group is still being written
-  assign step_go = step_valid && !(is_leaf && writing);
+  // a leaf beat stays for its 16 slot writes
+  assign step_go = step_valid && !(is_leaf && (leaf_slot != 4'd15));
   assign beat_pop = beat_valid && (!step_valid || step_go);
 
   always_ff @(posedge clk) begin
@@ -117,14 +103,8 @@ module state_slot_pricer
 
   // slot trees, node n of a path beat sits in lane n mod 8
   always_ff @(posedge clk) begin
-    if (step_go && !is_state) begin
-      if (is_leaf) begin
-        for (int lane = 0; lane < 8; lane++) begin
-          for (int b = 0; b < 2; b++) begin
-            leaf[tree][2 * lane + b] <= cost5[tree][lane] + 10'(price[lane][b]);
-          end
-        end
-      end else if (path_word == 2'd0) begin
+    if (step_go && !is_state && !is_leaf) begin
+      if (path_word == 2'd0) begin
         for (int b = 0; b < 2; b++) begin
           cost3[b] <= 9'(price[1][group[1]]) + 9'(price[2 + group[1]][group[0]])
                       + 9'(price[4 + group][b]);
@@ -136,41 +116,43 @@ module state_slot_pricer
       end else begin
         for (int j = 0; j < 4; j++) begin
           for (int b = 0; b < 2; b++) begin
-            cost5[tree][2 * j + b] <= 10'(cost4[j]) + 10'(price[{group[0], 2'(j)}][b]);
+            cost5[2 * j + b] <= 10'(cost4[j]) + 10'(price[{group[0], 2'(j)}][b]);
           end
         end
       end
     end
   end
 
-  // slot word writes, 16 per group after its last leaf beat
+  // one slot of the tree's class per cycle, through the write mask
+  always_comb begin
+    leaf_value = 11'(cost5[leaf_slot[3:1]]) + 11'(price[leaf_slot[3:1]][leaf_slot[0]])
+                 + 11'(direct_price({group, leaf_slot}));
+  end
+
   always_ff @(posedge clk) begin
     if (rst || start) begin
-      writing <= 1'b0;
-      write_group <= '0;
-      write_slot <= '0;
+      leaf_slot <= '0;
       slot_wen <= 1'b0;
     end else begin
-      slot_wen <= writing;
-      if (step_go && is_leaf && (tree == 2'd3)) begin
-        writing <= 1'b1;
-        write_group <= group;
-        write_slot <= '0;
-      end else if (writing) begin
-        write_slot <= write_slot + 4'd1;
-        if (write_slot == 4'd15) begin
-          writing <= 1'b0;
-        end
+      slot_wen <= step_valid && is_leaf;
+      if (step_valid && is_leaf) begin
+        leaf_slot <= leaf_slot + 4'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (writing) begin
-      slot_waddr <= {write_group, write_slot};
-      for (int c = 0; c < 4; c++) begin
-        slot_wdata[16 * c +: 16] <= 16'(leaf[c][write_slot]) + 16'(direct_price({write_group, write_slot}));
-      end
+    if (step_valid && is_leaf) begin
+      slot_waddr <= {group, leaf_slot};
+      write_class <= tree;
+      write_value <= leaf_value;
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      slot_wdata[16 * c +: 16] = 16'(write_value);
+      slot_wmask[16 * c +: 16] = {16{write_class == 2'(c)}};
     end
   end
 
@@ -245,7 +227,7 @@ module state_slot_pricer
     end
   end
 
-  assign idle = drained && !step_valid && !writing && !slot_wen;
+  assign idle = drained && !step_valid && !slot_wen;
 
   // direct bits of slots 14 and up
   function automatic logic [8:0] direct_price(input logic [5:0] slot);
