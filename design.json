@@ -13,7 +13,7 @@
     "rtl/lit_pricer.sv",
     "rtl/dist_slot.sv",
     "rtl/price_lane.sv",
-    "rtl/sat_add3.sv",
+    "rtl/cost_add.sv",
     "rtl/state_bits.sv",
     "rtl/rep_match.sv",
     "rtl/parser.sv",
