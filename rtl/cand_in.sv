@@ -1,6 +1,7 @@
 module cand_in (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
   input  logic                 cand_valid,
   output logic                 cand_ready,
   input  logic [127:0]         cand_data,
@@ -22,6 +23,7 @@ module cand_in (
   output logic [31:0][7:0]     node_lit,
   output logic [31:0][7:0]     node_r0byte,
   output logic [7:0]           prev0,
+  output logic [5:0]           loaded,
   input  logic                 beat_rd,
   input  logic [4:0]           beat_idx,
   output logic [127:0]         beat_data,
@@ -43,20 +45,16 @@ module cand_in (
   logic synced;
   logic [7:0] used;
   logic [7:0] used_next;
-  logic [8:0] reserved_next;
   logic [7:0] release_count;
-  logic store_next;
 
   load_state_t state;
   logic [6:0] base;
   logic [5:0] issued;
-  logic [5:0] processed;
   logic end_seen;
   logic issue;
   logic load_ren;
   logic [6:0] load_raddr;
   logic load_rd1;
-  logic beat_rd1;
   logic beat_valid;
   logic [31:0] r0;
   logic [31:0] r1;
@@ -70,45 +68,54 @@ module cand_in (
   logic same_r0;
   logic same_zero;
   logic [4:0] node;
+  logic track;
+  logic [31:0] bus_r0_first;
+  logic [31:0] bus_r0_next;
+  logic [31:0] bus_r1;
+  logic [31:0] bus_r1_next;
+  logic [7:0] bus_lit;
+  logic [7:0] bus_r0byte;
+  logic [7:0] bus_prev0;
+  logic [31:0] node_en;
+  logic [31:0] node_clk;
+  logic track_clk;
+  logic [32:0][31:0] node_r0_n;
+  logic [31:0][31:0] node_r1_n;
+  logic [31:0][7:0] node_lit_n;
+  logic [31:0][7:0] node_r0byte_n;
 
   // input stage
-  // a beat is written one cycle after it is accepted, and a slot is reserved
-  // for it when ready is raised, so the write is never refused
+  // beats go straight into the window buffer, which sits under the candidate
+  // pins. ready is raised only with a free slot for the next beat
   assign accept = cand_valid & cand_ready;
-  assign store_next = accept & (synced | cand_data[109]);
+  assign win_wen = accept & (synced | cand_data[109]);
+  assign win_wdata = cand_data;
   assign release_count = (state == READY && win_done) ? {2'b00, win_h} : 8'd0;
   assign used_next = used + {7'd0, win_wen} - release_count;
-  assign reserved_next = {1'b0, used_next} + {8'd0, accept};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       cand_ready <= 1'b0;
       synced <= 1'b0;
-      win_wen <= 1'b0;
       win_waddr <= '0;
-      win_wdata <= '0;
       used <= '0;
       in_idle <= 1'b1;
     end else begin
-      cand_ready <= cfg_valid & ~hold & (reserved_next < 9'd128);
+      cand_ready <= cfg_valid & ~hold & (used_next < 8'd128);
       if (accept && cand_data[109]) begin
         synced <= 1'b1;
-      end
-      win_wen <= store_next;
-      if (store_next) begin
-        win_wdata <= cand_data;
       end
       if (win_wen) begin
         win_waddr <= win_waddr + 7'd1;
       end
       used <= used_next;
-      in_idle <= (used_next == 8'd0) & ~store_next;
+      in_idle <= used_next == 8'd0;
     end
   end
 
   // load step
   assign beat = beat_t'(beat_data);
-  assign node = processed[4:0];
+  assign node = loaded[4:0];
   assign r0_before = beat.first ? 32'd0 : r0;
   assign r1_before = beat.first ? 32'd0 : r1;
   assign same_r0 = beat.cand0_dist == r0;
@@ -116,31 +123,23 @@ module cand_in (
   assign r0_update = (beat.cand0_len >= 7'd2) && !(beat.first ? same_zero : same_r0);
   assign issue = (state == LOAD) && !end_seen && (issued != 6'd32) && ({2'b00, issued} < used);
   assign drained = !load_ren && !load_rd1 && !beat_valid;
+  assign track = beat_valid && !end_seen;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= LOAD;
       base <= '0;
       issued <= '0;
-      processed <= '0;
+      loaded <= '0;
       end_seen <= 1'b0;
       load_ren <= 1'b0;
       load_raddr <= '0;
       load_rd1 <= 1'b0;
       beat_valid <= 1'b0;
-      r0 <= '0;
-      r1 <= '0;
-      last_lit <= '0;
       win_valid <= 1'b0;
       win_h <= '0;
-      win_first <= 1'b0;
       win_last <= 1'b0;
       init_req <= 1'b0;
-      prev0 <= '0;
-      node_r0 <= '0;
-      node_r1 <= '0;
-      node_lit <= '0;
-      node_r0byte <= '0;
     end else begin
       load_ren <= issue;
       if (issue) begin
@@ -150,23 +149,11 @@ module cand_in (
       load_rd1 <= load_ren;
       beat_valid <= load_rd1;
 
-      // beat tracking
-      if (beat_valid && !end_seen) begin
-        node_r0[node] <= r0_before;
-        node_r1[node] <= r1_before;
-        node_lit[node] <= beat.literal;
-        node_r0byte[node] <= beat.rep0_byte;
-        r0 <= r0_update ? beat.cand0_dist : r0_before;
-        r1 <= r0_update ? r0_before : r1_before;
-        last_lit <= beat.literal;
-        processed <= processed + 6'd1;
-        if (node == 5'd0) begin
-          win_first <= beat.first;
-          prev0 <= beat.first ? 8'd0 : last_lit;
-        end
+      if (track) begin
+        loaded <= loaded + 6'd1;
         if (beat.last || node == 5'd31) begin
           end_seen <= 1'b1;
-          win_h <= processed + 6'd1;
+          win_h <= loaded + 6'd1;
           win_last <= beat.last;
         end
       end
@@ -175,7 +162,6 @@ module cand_in (
       // reads issued past the stream's last beat are still in flight here,
       // so the window is offered only after they have drained
       if (state == LOAD && end_seen && drained) begin
-        node_r0[win_h] <= r0;
         if (win_first) begin
           state <= INIT;
           init_req <= 1'b1;
@@ -197,28 +183,78 @@ module cand_in (
         win_valid <= 1'b0;
         base <= base + {1'b0, win_h};
         issued <= '0;
-        processed <= '0;
+        loaded <= '0;
         end_seen <= 1'b0;
       end
     end
   end
 
+  // node write buses
+  // every node entry loads from one shared bus through its own clock gate.
+  // node n+1 takes R0 after beat n, so node H is complete with the last beat
+  assign bus_r0_first = rst ? 32'd0 : r0_before;
+  assign bus_r0_next = rst ? 32'd0 : (r0_update ? beat.cand0_dist : r0_before);
+  assign bus_r1 = rst ? 32'd0 : r1_before;
+  assign bus_r1_next = rst ? 32'd0 : (r0_update ? r0_before : r1_before);
+  assign bus_lit = rst ? 8'd0 : beat.literal;
+  assign bus_r0byte = rst ? 8'd0 : beat.rep0_byte;
+  assign bus_prev0 = (rst || beat.first) ? 8'd0 : last_lit;
+
+  // r0 and r1 tracking
+  clock_gate u_track_gate (
+    .clk     (clk),
+    .en      (rst | track),
+    .test_en (scan_en),
+    .gclk    (track_clk)
+  );
+
+  always_ff @(posedge track_clk) begin
+    r0 <= bus_r0_next;
+    r1 <= bus_r1_next;
+    last_lit <= bus_lit;
+  end
+
+  // node entries
+  // the entries hold the complement of the bus, inverted once ahead of all
+  // 32 of them, so the outputs come straight from the inverting flop outputs
+  assign node_r0 = ~node_r0_n;
+  assign node_r1 = ~node_r1_n;
+  assign node_lit = ~node_lit_n;
+  assign node_r0byte = ~node_r0byte_n;
+
+  for (genvar n = 0; n < 32; n++) begin : g_node
+    assign node_en[n] = rst | (track & (node == 5'(n)));
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (node_en[n]),
+      .test_en (scan_en),
+      .gclk    (node_clk[n])
+    );
+
+    always_ff @(posedge node_clk[n]) begin
+      node_r0_n[n+1] <= ~bus_r0_next;
+      node_r1_n[n] <= ~bus_r1;
+      node_lit_n[n] <= ~bus_lit;
+      node_r0byte_n[n] <= ~bus_r0byte;
+    end
+  end
+
+  always_ff @(posedge node_clk[0]) begin
+    node_r0_n[0] <= ~bus_r0_first;
+    prev0 <= bus_prev0;
+    win_first <= ~rst & beat.first;
+  end
+
   // read port
   // lane reads take the macro address straight from beat_idx, so that the
-  // data is registered and still arrives two cycles after beat_rd
+  // data is registered and still arrives two cycles after beat_rd. the
+  // macro holds its output between reads, so the register loads every cycle
   assign win_ren = (state == READY) ? beat_rd : load_ren;
   assign win_raddr = (state == READY) ? (base + {2'b00, beat_idx}) : load_raddr;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      beat_rd1 <= 1'b0;
-      beat_data <= '0;
-    end else begin
-      beat_rd1 <= win_ren;
-      if (beat_rd1) begin
-        beat_data <= {win_rdata_hi, win_rdata_lo};
-      end
-    end
+    beat_data <= {win_rdata_hi, win_rdata_lo};
   end
 
 endmodule

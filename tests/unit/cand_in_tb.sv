@@ -27,6 +27,8 @@ module cand_in_tb;
   logic [31:0][7:0] node_lit;
   logic [31:0][7:0] node_r0byte;
   logic [7:0] prev0;
+  logic [5:0] loaded;
+  logic scan_en = 1'b0;
   logic beat_rd = 1'b0;
   logic [4:0] beat_idx = '0;
   logic [127:0] beat_data;
@@ -179,21 +181,18 @@ module cand_in_tb;
   // ready and idle are registered: each is checked against what the
   // previous edge left
   always @(posedge clk) begin
-    bit dropped;
     if (after_reset && cand_ready !== exp_ready) begin
       fail($sformatf("cand_ready %b expected %b with %0d beats held", cand_ready, exp_ready, held));
     end
     if (after_reset && in_idle !== exp_idle) begin
       fail($sformatf("in_idle %b expected %b with %0d beats held", in_idle, exp_idle, held));
     end
-    dropped = 1'b0;
     if (rst) begin
       held = 0;
     end else begin
       if (cand_valid && cand_ready) begin
         if (!ref_synced && !cand_data[109]) begin
           discarded++;
-          dropped = 1'b1;
         end else begin
           ref_synced = 1'b1;
           ref_beats.push_back(beat_t'(cand_data));
@@ -209,7 +208,7 @@ module cand_in_tb;
       end
     end
     after_reset = after_reset || rst;
-    exp_ready = !rst && cfg_valid && !hold && (held + int'(dropped) < 128);
+    exp_ready = !rst && cfg_valid && !hold && (held < 128);
     exp_idle = rst || held == 0;
   end
 
@@ -412,6 +411,97 @@ module cand_in_tb;
     win_valid_q <= win_valid;
   end
 
+
+  // positions below loaded are complete and stay put until the release
+  int mon_loaded = 0;
+  logic [31:0] mon_r0;
+  logic [31:0] mon_r1;
+  logic [32:0][31:0] snap_r0;
+  logic [31:0][31:0] snap_r1;
+  logic [31:0][7:0] snap_lit;
+  logic [31:0][7:0] snap_r0byte;
+  logic [7:0] snap_prev0;
+  int first_load_cycle = 0;
+  int early_cycles_total = 0;
+  int early_count = 0;
+  int loaded_checks = 0;
+
+  initial begin
+    forever begin
+      @(negedge clk);
+      if (rst) begin
+        mon_loaded = 0;
+        continue;
+      end
+      if (int'(loaded) == 0) begin
+        mon_loaded = 0;
+      end else if (int'(loaded) == mon_loaded + 1) begin
+        beat_t b;
+        int k;
+        k = mon_loaded;
+        if (win_valid) begin
+          fail("loaded moved with the window offered");
+        end
+        if (ref_beats.size() <= k) begin
+          fail($sformatf("position %0d loaded before its beat was accepted", k));
+        end else begin
+          b = ref_beats[k];
+          if (k == 0) begin
+            mon_r0 = ref_r0;
+            mon_r1 = ref_r1;
+            first_load_cycle = cycle;
+            if (prev0 !== (b.first ? 8'd0 : ref_last_lit)) begin
+              fail($sformatf("prev0 %h wrong with position 0 loaded", prev0));
+            end
+            if (win_first !== b.first) begin
+              fail("first flag wrong with position 0 loaded");
+            end
+            snap_prev0 = prev0;
+          end
+          if (b.first) begin
+            mon_r0 = '0;
+            mon_r1 = '0;
+          end
+          if (node_r0[k] !== mon_r0 || node_r1[k] !== mon_r1 || node_lit[k] !== b.literal || node_r0byte[k] !== b.rep0_byte) begin
+            fail($sformatf("node %0d wrong when loaded rose to %0d", k, k + 1));
+          end
+          if (b.cand0_len >= 2 && b.cand0_dist != mon_r0) begin
+            mon_r1 = mon_r0;
+            mon_r0 = b.cand0_dist;
+          end
+          if (node_r0[k+1] !== mon_r0) begin
+            fail($sformatf("node %0d r0 %h expected %h when loaded rose to %0d", k + 1, node_r0[k+1], mon_r0, k + 1));
+          end
+          snap_r0[k] = node_r0[k];
+          snap_r0[k+1] = node_r0[k+1];
+          snap_r1[k] = node_r1[k];
+          snap_lit[k] = node_lit[k];
+          snap_r0byte[k] = node_r0byte[k];
+          loaded_checks++;
+        end
+        mon_loaded++;
+      end else if (int'(loaded) != mon_loaded) begin
+        fail($sformatf("loaded went from %0d to %0d", mon_loaded, loaded));
+        mon_loaded = int'(loaded);
+      end
+      if (mon_loaded > 0 && prev0 !== snap_prev0) begin
+        fail("prev0 changed with positions loaded");
+      end
+      for (int n = 0; n < mon_loaded; n++) begin
+        if (node_r0[n+1] !== snap_r0[n+1] || node_r1[n] !== snap_r1[n] || node_lit[n] !== snap_lit[n] || node_r0byte[n] !== snap_r0byte[n]) begin
+          fail($sformatf("node %0d changed below loaded %0d", n, mon_loaded));
+        end
+      end
+      if (win_valid && loaded !== win_h) begin
+        fail($sformatf("loaded %0d with a window of %0d offered", loaded, win_h));
+      end
+      if (win_valid && !win_valid_q && win_h == 6'd32 && !win_first) begin
+        early_cycles_total += cycle - first_load_cycle;
+        early_count++;
+      end
+    end
+  end
+
   // ports that must stay low outside their phases
   always @(posedge clk) begin
     if (!rst && win_wen && win_ren && win_waddr == win_raddr) begin
@@ -479,6 +569,13 @@ module cand_in_tb;
     end
     $display("windows %0d kept %0d discarded %0d resets %0d first %0d last %0d lane reads %0d full %0d hold %0d",
              windows, kept, discarded, resets, first_windows, last_windows, lane_checks, full_cycles, hold_cycles);
+    if (loaded_checks == 0) begin
+      fail("no loaded position seen");
+    end
+    $display("loaded positions checked %0d", loaded_checks);
+    if (early_count > 0) begin
+      $display("FIGURE first_position_lead_32 %0d", early_cycles_total / early_count);
+    end
     if (load_count > 0) begin
       $display("FIGURE load_cycles_32 %0d", load_cycles_total / load_count);
     end

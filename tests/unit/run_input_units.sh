@@ -6,7 +6,7 @@ cd "$(dirname "$0")/../.."
 unit=$1
 shift
 case $unit in
-  cand_in) files="rtl/lze_pkg.sv rtl/cand_in.sv rtl/sram_1r1w_128x64.sv models/fakeregfile_128x64.sv" ;;
+  cand_in) files="rtl/lze_pkg.sv models/ICGx1_ASAP7_75t_L.sv rtl/clock_gate.sv rtl/cand_in.sv rtl/sram_1r1w_128x64.sv models/fakeregfile_128x64.sv" ;;
   lit_pricer) files="rtl/lze_logp_pkg.sv rtl/lit_pricer.sv" ;;
   *) echo "unknown unit $unit"; exit 2 ;;
 esac
