@@ -6,6 +6,7 @@ module lit_pricer (
   input  logic [31:0][7:0]     node_lit,
   input  logic [31:0][7:0]     node_r0byte,
   input  logic [7:0]           prev0,
+  input  logic [5:0]           loaded,
   output logic [5:0]           lp_req,
   output logic [5:0][6:0]      lp_addr,
   input  logic [5:0]           lp_gnt,
@@ -139,8 +140,10 @@ module lit_pricer (
   logic [QUEUE-1:0][9:0] q_matched;
 
   // position select
+  // a position is taken once the load has passed it. the gather ends with
+  // the slot release, which takes loaded back to zero
   assign in_use = tail - head;
-  assign gen_fire = gen_active && (gen_pos != win_h) && (32'(in_use) + 32'(g1_valid) < ENTRIES);
+  assign gen_fire = gen_active && (gen_pos < loaded) && (32'(in_use) + 32'(g1_valid) < ENTRIES);
   assign prev_byte = (gen_pos == 6'd0) ? prev0 : node_lit[gen_pos[4:0] - 5'd1];
 
   always_ff @(posedge clk) begin
@@ -157,7 +160,7 @@ module lit_pricer (
         gen_pos <= '0;
       end else if (gen_fire) begin
         gen_pos <= gen_pos + 6'd1;
-      end else if (gen_pos == win_h) begin
+      end else if (loaded == 6'd0) begin
         gen_active <= 1'b0;
       end
       g1_valid <= gen_fire && !start;

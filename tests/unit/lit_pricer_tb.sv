@@ -9,6 +9,7 @@ module lit_pricer_tb;
   logic [31:0][7:0] node_lit = '0;
   logic [31:0][7:0] node_r0byte = '0;
   logic [7:0] prev0 = '0;
+  logic [5:0] loaded = '0;
   logic [5:0] lp_req;
   logic [5:0][6:0] lp_addr;
   logic [5:0] lp_gnt;
@@ -218,33 +219,57 @@ module lit_pricer_tb;
     end
   end
 
-  // one window: inputs held until every price is popped
-  task automatic run_window(input int h, input int match_pct, output int span);
+  // one window: positions are loaded all before the start (load 0), one a
+  // cycle from the start on (load 1) or at a random pace (load 2). entries
+  // at and above loaded hold junk, and loaded falls to zero after the window
+  logic [31:0][7:0] real_lit;
+  logic [31:0][7:0] real_r0byte;
+  logic [7:0] real_prev0;
+  int load_pct = 100;
+
+  task automatic load_position();
+    if (loaded == 6'd0) begin
+      prev0 = real_prev0;
+    end
+    node_lit[loaded[4:0]] = real_lit[loaded[4:0]];
+    node_r0byte[loaded[4:0]] = real_r0byte[loaded[4:0]];
+    loaded = loaded + 6'd1;
+  endtask
+
+  task automatic run_window(input int h, input int match_pct, input int load_mode, output int span);
     logic [7:0] prev;
     int reads;
     int grants_before;
     reads = 0;
-    win_h = 6'(h);
-    prev0 = ($urandom_range(0, 3) == 0) ? 8'd0 : 8'($urandom);
-    prev = prev0;
+    win_h = 6'($urandom);
+    real_prev0 = ($urandom_range(0, 3) == 0) ? 8'd0 : 8'($urandom);
+    prev = real_prev0;
     for (int i = 0; i < 32; i++) begin
-      node_lit[i] = 8'($urandom);
+      real_lit[i] = 8'($urandom);
       case ($urandom_range(0, 2))
-        0: node_r0byte[i] = 8'($urandom);
-        1: node_r0byte[i] = node_lit[i] ^ (8'd1 << $urandom_range(0, 7));
-        default: node_r0byte[i] = node_lit[i];
+        0: real_r0byte[i] = 8'($urandom);
+        1: real_r0byte[i] = real_lit[i] ^ (8'd1 << $urandom_range(0, 7));
+        default: real_r0byte[i] = real_lit[i];
       endcase
       if ($urandom_range(0, 99) >= match_pct) begin
-        node_r0byte[i] = 8'($urandom);
+        real_r0byte[i] = 8'($urandom);
       end else if ($urandom_range(0, 1) == 0) begin
-        node_r0byte[i] = node_lit[i];
+        real_r0byte[i] = real_lit[i];
       end
       if (i < h) begin
-        exp_plain.push_back(plain_price(node_lit[i], int'(prev[7:6])));
-        exp_matched.push_back(matched_price(node_lit[i], node_r0byte[i], int'(prev[7:6])));
-        reads += words_needed(node_lit[i], node_r0byte[i]);
+        exp_plain.push_back(plain_price(real_lit[i], int'(prev[7:6])));
+        exp_matched.push_back(matched_price(real_lit[i], real_r0byte[i], int'(prev[7:6])));
+        reads += words_needed(real_lit[i], real_r0byte[i]);
       end
-      prev = node_lit[i];
+      prev = real_lit[i];
+      node_lit[i] = 8'($urandom);
+      node_r0byte[i] = 8'($urandom);
+    end
+    prev0 = 8'($urandom);
+    load_pct = (load_mode == 1) ? 100 : $urandom_range(20, 100);
+    load_position();
+    while (load_mode == 0 && int'(loaded) < h) begin
+      load_position();
     end
     popped = 0;
     first_pop_cycle = -1;
@@ -256,6 +281,9 @@ module lit_pricer_tb;
     @(negedge clk);
     start = 1'b0;
     while (popped < h) begin
+      if (int'(loaded) < h && $urandom_range(0, 99) < load_pct) begin
+        load_position();
+      end
       @(negedge clk);
       if (cycle - span > 2000) begin
         fail("window stalled");
@@ -270,6 +298,11 @@ module lit_pricer_tb;
     if (lp_valid) begin
       fail("price left over after the window");
     end
+    if (lp_req != '0) begin
+      fail("model read requested after the window");
+    end
+    loaded = '0;
+    repeat ($urandom_range(0, 3)) @(negedge clk);
   endtask
 
   initial begin
@@ -306,7 +339,7 @@ module lit_pricer_tb;
       positions = 0;
       first_latency = 0;
       for (int w = 0; w < 40; w++) begin
-        run_window(32, match_pct, span);
+        run_window(32, match_pct, 0, span);
         first_latency += first_pop_cycle - start_cycle;
         total_span += span;
         total_steady += last_pop_cycle - first_pop_cycle;
@@ -319,6 +352,14 @@ module lit_pricer_tb;
       end
     end
 
+    // free ports, positions loaded one a cycle from the start on
+    total_span = 0;
+    for (int w = 0; w < 40; w++) begin
+      run_window(32, 50, 1, span);
+      total_span += span;
+    end
+    $display("FIGURE cycles_per_window_overlapped %0.1f", real'(total_span) / 40);
+
     // random grants, pops, horizons and models
     for (int w = 0; w < 600; w++) begin
       if (w % 50 == 0) begin
@@ -326,16 +367,16 @@ module lit_pricer_tb;
       end
       grant_bias = $urandom_range(10, 100);
       pop_bias = $urandom_range(5, 100);
-      run_window($urandom_range(1, 32), $urandom_range(0, 100), span);
+      run_window($urandom_range(1, 32), $urandom_range(0, 100), 2, span);
     end
     grant_bias = 100;
     pop_bias = 100;
 
     // reset in the middle of a window
     reset_at = cycle + 12;
-    run_window(32, 50, span);
+    run_window(32, 50, 1, span);
     repeat (4) @(negedge clk);
-    run_window(17, 50, span);
+    run_window(17, 50, 1, span);
 
     $display("grants %0d", grants);
     if (errors == 0) begin
