@@ -41,7 +41,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 floorplan: $(FLOORPLAN).odb
 $(FLOORPLAN).sha: $(SYNTH_NETLIST) FORCE
 	@$(STAMP) $@ $(SYNTH_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
-	  flow/pdn.tcl flow/scan_swap.tcl tools/flow.mk
+	  flow/pdn.tcl flow/scan_swap.tcl flow/regions.tcl tools/flow.mk
 $(FLOORPLAN).odb: $(FLOORPLAN).sha
 	/usr/bin/time -f "floorplan %e s %M kB" $(call run_pnr,flow/floorplan.tcl,$(FLOORPLAN).log) > /dev/null
 

@@ -15,6 +15,13 @@ export MACRO_PIN_CHANNEL = 6.48
 export MACRO_GAP = 2.16
 export PT_STRIP = 16.2
 
+# pass-through stages
+export PT_WEST_CELLS = u_pt_pipe.u_west.
+export PT_EAST_CELLS = u_pt_pipe.u_east.
+export PT_REGION_WIDTH = 10.8
+export PT_REGION_MARGIN = 5.4
+export PT_REGION_TYPE = INCLUSIVE
+
 # pins
 export PIN_LAYER_HOR = M4
 export PIN_LAYER_VER = M5

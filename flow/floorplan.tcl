@@ -42,6 +42,7 @@ tapcell -distance $::env(TAP_DISTANCE) \
 
 source flow/pdn.tcl
 source flow/scan_swap.tcl
+source flow/regions.tcl
 
 # flops by clock fix the number of scan chains
 file mkdir $build/reports

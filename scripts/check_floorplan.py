@@ -299,6 +299,27 @@ def check_macros(design, masters, settings, core, failures):
         failures.fail(f"keep-out: {intruders} cells inside a macro's halo")
 
 
+def check_stages(design, masters, settings, core, failures):
+    units = design["units"]
+    width = float(settings["PT_REGION_WIDTH"]) * units
+    for prefix, edge in ((settings["PT_WEST_CELLS"], "west"), (settings["PT_EAST_CELLS"], "east")):
+        members = [(name, c) for name, c in design["components"].items()
+                   if name.startswith(prefix) and c["at"] is not None]
+        if not members:
+            failures.fail(f"pass-through: no placed cell starts with {prefix}")
+            continue
+        outside = []
+        for name, component in members:
+            x0 = component["at"][0]
+            x1 = x0 + masters[component["master"]]["size"][0] * units
+            if (edge == "west" and x1 > core[0] + width) or (edge == "east" and x0 < core[2] - width):
+                outside.append(name)
+        print(f"pass-through {edge}: {len(members)} cells, {len(outside)} outside the edge strip")
+        if outside:
+            failures.fail(f"pass-through: {len(outside)} cells of {prefix} lie over "
+                          f"{width / units} um from the {edge} core edge, first {outside[0]}")
+
+
 def pin_side(at, die):
     distances = {"west": at[0] - die[0], "east": die[2] - at[0], "south": at[1] - die[1], "north": die[3] - at[1]}
     return min(distances, key=distances.get)
@@ -487,7 +508,8 @@ def main():
 
     settings = read_config(arguments.config)
     needed = ["CORE_UTILIZATION", "UTIL_TOLERANCE", "UTIL_PLACED_MAX", "CORE_MARGIN", "MACRO_HALO", "MACRO_PIN_CHANNEL",
-              "MAX_ROUTING_LAYER", "SCAN_MAX_CHAIN"]
+              "MAX_ROUTING_LAYER", "SCAN_MAX_CHAIN",
+              "PT_WEST_CELLS", "PT_EAST_CELLS", "PT_REGION_WIDTH"]
     missing = [name for name in needed if name not in settings]
     if missing:
         sys.exit(f"check_floorplan: {arguments.config} lacks {', '.join(missing)}")
@@ -504,6 +526,7 @@ def main():
     failures = Failures()
     core = check_utilization(design, masters, settings, arguments.netlist, failures)
     check_macros(design, masters, settings, core, failures)
+    check_stages(design, masters, settings, core, failures)
     check_pins(design, settings, failures)
     check_layers(design, settings, failures)
     check_scan(design, masters, settings, failures)
