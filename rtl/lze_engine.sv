@@ -66,6 +66,7 @@ module lze_engine #(
   logic [5:0]       win_h;
   logic             win_first;
   logic             win_last;
+  logic [5:0]       loaded;
   logic [32:0][31:0] node_r0;
   logic [31:0][31:0] node_r1;
   logic [31:0][7:0] node_lit;
@@ -326,6 +327,7 @@ module lze_engine #(
   cand_in u_cand_in (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .cand_valid   (cand_valid),
     .cand_ready   (cand_ready),
     .cand_data    (cand_data),
@@ -347,6 +349,7 @@ module lze_engine #(
     .node_lit     (node_lit),
     .node_r0byte  (node_r0byte),
     .prev0        (prev0),
+    .loaded       (loaded),
     .beat_rd      (beat_rd),
     .beat_idx     (beat_idx),
     .beat_data    (beat_data),
@@ -356,9 +359,10 @@ module lze_engine #(
     .in_idle      (in_idle)
   );
 
-  // literal gather starts once per loaded window, a first window only after its
-  // model init, which may end before or after the window is loaded
-  assign gather_go = win_valid & ~gather_started & (~win_first | init_ready);
+  // literal gather starts once per window with its first loaded position, a
+  // first window only after its model init, which may end before or after
+  // the window is loaded
+  assign gather_go = (win_first ? win_valid : (loaded != 6'd0)) & ~gather_started & (~win_first | init_ready);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -367,7 +371,7 @@ module lze_engine #(
       lp_start <= 1'b0;
     end else begin
       lp_start <= gather_go;
-      if (~win_valid | win_done)
+      if (win_done)
         gather_started <= 1'b0;
       else if (gather_go)
         gather_started <= 1'b1;
@@ -386,6 +390,7 @@ module lze_engine #(
     .node_lit    (node_lit),
     .node_r0byte (node_r0byte),
     .prev0       (prev0),
+    .loaded      (loaded),
     .lp_req      (lp_req),
     .lp_addr     (lp_addr),
     .lp_gnt      (lp_gnt),
