@@ -80,3 +80,9 @@ put_row $north $ver north [centered [llength $north] $pitch $mid_x] $pitch
 set south [bits_of {reg_clk reg_rst_n reg_req reg_write reg_addr reg_wdata reg_ack reg_rdata
   scan_en scan_in clk rst_n byte_valid byte_ready byte_last byte_keep byte_data scan_out}]
 put_row $south $ver south [centered [llength $south] $pitch $mid_x] $pitch
+
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    error "port [$bterm getName] has no planned edge"
+  }
+}
