@@ -23,11 +23,12 @@ module lit_pricer (
   // requests 7 to 14 fetch the matched path while its bits equal the match
   // byte (request 7 serves level 0, and level 1 too when both sit in one
   // word, request 8 level 1 otherwise, request L+7 level L). past the first
-  // differing bit the matched path takes the plain path's prices.
+  // differing bit the matched path takes the plain path's prices. each
+  // returned word adds its prices to the two path sums of its entry.
   localparam int ENTRIES = 4;
   localparam int INDEX_W = $clog2(ENTRIES);
   localparam int REQUESTS = 15;
-  localparam int QUEUE = 8;
+  localparam int QUEUE = 2;
   localparam int MACROS = 6;
 
   function automatic logic [1:0] level_j(input logic [7:0] lit, input int level);
@@ -37,7 +38,9 @@ module lit_pricer (
   endfunction
 
   function automatic logic level_bit(input logic [7:0] lit, input int level);
-    return lit[7 - level];
+    logic [7:0] shifted;
+    shifted = lit << level;
+    return shifted[7];
   endfunction
 
   function automatic int request_level(input int r);
@@ -67,29 +70,28 @@ module lit_pricer (
 
   // entries
   logic [ENTRIES-1:0][7:0] e_lit;
+  logic [ENTRIES-1:0][7:0] e_mbyte;
   logic [ENTRIES-1:0][1:0] e_ctx;
   logic [ENTRIES-1:0][7:0] e_region;
   logic [ENTRIES-1:0] e_share;
-  logic [ENTRIES-1:0][REQUESTS-1:0] e_need;
-  logic [ENTRIES-1:0][REQUESTS-1:0] e_done;
-  logic [ENTRIES-1:0][MACROS-1:0][REQUESTS-1:0] e_pending;
-  logic [ENTRIES-1:0][REQUESTS-1:0][4:0] e_row;
-  logic [ENTRIES-1:0][7:0][6:0] e_plain;
-  logic [ENTRIES-1:0][7:0][6:0] e_matched;
+  logic [ENTRIES-1:0][3:0] e_left;
+  logic [ENTRIES-1:0][9:0] e_plain;
+  logic [ENTRIES-1:0][9:0] e_matched;
 
   // descriptors of the generated position
-  logic [REQUESTS-1:0][7:0] d_word;
-  logic [MACROS-1:0][REQUESTS-1:0] d_macro;
-  logic [REQUESTS-1:0][4:0] d_row;
   logic [REQUESTS-1:0] d_need;
   logic [7:0] d_region;
   logic d_share;
+  logic [3:0] d_words;
 
   // request ports
   logic [MACROS-1:0][INDEX_W:0] ptr;
   logic [MACROS-1:0][ENTRIES-1:0] ptr_sel;
-  logic [MACROS-1:0][4:0] pick_row_entry;
   logic [MACROS-1:0][1:0] ptr_ctx;
+  logic [MACROS-1:0][7:0] ptr_lit;
+  logic [MACROS-1:0][7:0] ptr_mbyte;
+  logic [MACROS-1:0][7:0] pick_word;
+  logic [MACROS-1:0][3:0] next_r;
   logic [MACROS-1:0][REQUESTS-1:0] cand;
   logic [MACROS-1:0][REQUESTS-1:0] pick;
   logic [MACROS-1:0][3:0] pick_r;
@@ -103,39 +105,37 @@ module lit_pricer (
   logic [MACROS-1:0][3:0] t1_r;
   logic [MACROS-1:0] t2_valid;
   logic [MACROS-1:0][INDEX_W-1:0] t2_e;
-  logic [MACROS-1:0][3:0] t2_r;
   logic [MACROS-1:0][1:0] t2_ja;
   logic [MACROS-1:0][1:0] t2_jb;
   logic [MACROS-1:0] t2_ba;
   logic [MACROS-1:0] t2_bb;
+  logic [MACROS-1:0][3:0] t2_to;
 
-  // returned words
+  // returned words: prices and where they go (plain a, matched a, plain b, matched b)
   logic [MACROS-1:0] ret_valid;
   logic [MACROS-1:0][INDEX_W-1:0] ret_e;
-  logic [MACROS-1:0][3:0] ret_r;
   logic [MACROS-1:0][10:0] ret_pa;
   logic [MACROS-1:0][10:0] ret_pb;
   logic [MACROS-1:0] ret_ba;
   logic [MACROS-1:0] ret_bb;
+  logic [MACROS-1:0][3:0] ret_to;
   logic [MACROS-1:0][6:0] price_a;
   logic [MACROS-1:0][6:0] price_b;
-  logic [ENTRIES-1:0][REQUESTS-1:0] hit;
-  logic [ENTRIES-1:0][REQUESTS-1:0][6:0] hit_a;
-  logic [ENTRIES-1:0][REQUESTS-1:0][6:0] hit_b;
+  logic [MACROS-1:0] add_valid;
+  logic [MACROS-1:0][INDEX_W-1:0] add_e;
+  logic [MACROS-1:0][7:0] add_plain;
+  logic [MACROS-1:0][7:0] add_matched;
+  logic [ENTRIES-1:0][9:0] sum_plain;
+  logic [ENTRIES-1:0][9:0] sum_matched;
+  logic [ENTRIES-1:0][3:0] returned;
 
   // completion and queue
   logic [INDEX_W-1:0] head_idx;
   logic complete;
   logic push;
-  logic sel_valid;
-  logic [7:0][6:0] sel_plain;
-  logic [7:0][6:0] sel_matched;
-  logic [1:0][8:0] half_plain;
-  logic [1:0][8:0] half_matched;
-  logic sum_valid;
-  logic [1:0][8:0] sum_plain;
-  logic [1:0][8:0] sum_matched;
-  logic [3:0] count;
+  logic push_q;
+  logic [INDEX_W-1:0] push_e;
+  logic [2:0] count;
   logic [QUEUE-1:0][9:0] q_plain;
   logic [QUEUE-1:0][9:0] q_matched;
 
@@ -172,31 +172,19 @@ module lit_pricer (
     end
   end
 
-  // word of every request
+  // words of the generated position
   always_comb begin
     for (int level = 0; level < 8; level++) begin
       d_region[level] = ((g1_lit ^ g1_mbyte) >> (8 - level)) == 8'd0;
     end
     d_share = d_region[1] && (g1_mbyte[7] == g1_mbyte[6]);
     for (int r = 0; r < REQUESTS; r++) begin
-      logic [8:0] node;
-      int level;
-      level = request_level(r);
-      node = {1'b1, g1_lit} >> (8 - level);
-      if (r < 7) begin
-        d_word[r] = {2'b00, node[7:2]};
-        d_need[r] = 1'b1;
-      end else begin
-        d_word[r] = {g1_mbyte[7-level], ~g1_mbyte[7-level], node[7:2]};
-        d_need[r] = d_region[level];
-      end
-      d_row[r] = 5'(d_word[r] / 8'd6);
+      d_need[r] = (r < 7) ? 1'b1 : d_region[request_level(r)];
     end
     d_need[8] = d_region[1] && !d_share;
+    d_words = '0;
     for (int r = 0; r < REQUESTS; r++) begin
-      for (int m = 0; m < MACROS; m++) begin
-        d_macro[m][r] = d_need[r] && (d_word[r] % 8'd6 == 8'(m));
-      end
+      d_words = d_words + {3'd0, d_need[r]};
     end
   end
 
@@ -204,50 +192,68 @@ module lit_pricer (
     if (rst) begin
       tail <= '0;
       e_lit <= '0;
+      e_mbyte <= '0;
       e_ctx <= '0;
       e_region <= '0;
       e_share <= '0;
-      e_need <= '0;
-      e_row <= '0;
     end else if (g1_valid) begin
       tail <= tail + 1'b1;
       e_lit[tail[INDEX_W-1:0]] <= g1_lit;
+      e_mbyte[tail[INDEX_W-1:0]] <= g1_mbyte;
       e_ctx[tail[INDEX_W-1:0]] <= g1_ctx;
       e_region[tail[INDEX_W-1:0]] <= d_region;
       e_share[tail[INDEX_W-1:0]] <= d_share;
-      e_need[tail[INDEX_W-1:0]] <= d_need;
-      e_row[tail[INDEX_W-1:0]] <= d_row;
     end
   end
 
   // request ports
   // every port walks the entries in order on its own, so a port that has
-  // few words in one position runs ahead into the next. the pending mask of
-  // a free entry and of every entry behind a port is zero, so the mask
-  // needs no check of the port's position. ptr_sel repeats the low bits of
-  // ptr one-hot, to keep the decode off the select path.
+  // few words in one position runs ahead into the next.
+  // ptr_sel repeats the low bits of ptr one-hot, to keep the decode off the
+  // select path. the words of the entry under a port are formed again from
+  // its literal and match byte, and next_r skips those already taken.
   always_comb begin
     logic seen;
+    logic [7:0] region;
     for (int m = 0; m < MACROS; m++) begin
-      cand[m] = '0;
       ptr_ctx[m] = '0;
+      ptr_lit[m] = '0;
+      ptr_mbyte[m] = '0;
       for (int e = 0; e < ENTRIES; e++) begin
-        cand[m] = cand[m] | (ptr_sel[m][e] ? e_pending[e][m] : '0);
         ptr_ctx[m] = ptr_ctx[m] | (ptr_sel[m][e] ? e_ctx[e] : 2'd0);
+        ptr_lit[m] = ptr_lit[m] | (ptr_sel[m][e] ? e_lit[e] : 8'd0);
+        ptr_mbyte[m] = ptr_mbyte[m] | (ptr_sel[m][e] ? e_mbyte[e] : 8'd0);
+      end
+      for (int level = 0; level < 8; level++) begin
+        region[level] = ((ptr_lit[m] ^ ptr_mbyte[m]) >> (8 - level)) == 8'd0;
       end
       seen = 1'b0;
       pick_r[m] = '0;
-      pick_row[m] = '0;
+      pick_word[m] = '0;
       for (int r = 0; r < REQUESTS; r++) begin
+        logic [8:0] node;
+        int level;
+        logic [7:0] word;
+        logic need;
+        level = request_level(r);
+        node = {1'b1, ptr_lit[m]} >> (8 - level);
+        if (r < 7) begin
+          word = {2'b00, node[7:2]};
+          need = 1'b1;
+        end else begin
+          word = {ptr_mbyte[m][7-level], ~ptr_mbyte[m][7-level], node[7:2]};
+          need = region[level];
+        end
+        if (r == 8) begin
+          need = region[1] && (ptr_mbyte[m][7] != ptr_mbyte[m][6]);
+        end
+        cand[m][r] = (ptr[m] != tail) && need && (word % 8'd6 == 8'(m)) && (4'(r) >= next_r[m]);
         pick[m][r] = cand[m][r] && !seen;
         seen = seen || cand[m][r];
         pick_r[m] = pick_r[m] | (pick[m][r] ? 4'(r) : 4'd0);
-        pick_row_entry[m] = '0;
-        for (int e = 0; e < ENTRIES; e++) begin
-          pick_row_entry[m] = pick_row_entry[m] | (ptr_sel[m][e] ? e_row[e][r] : 5'd0);
-        end
-        pick_row[m] = pick_row[m] | (pick[m][r] ? pick_row_entry[m] : 5'd0);
+        pick_word[m] = pick_word[m] | (pick[m][r] ? word : 8'd0);
       end
+      pick_row[m] = 5'(pick_word[m] / 8'd6);
       take[m] = (cand[m] != '0) && (!lp_req[m] || lp_gnt[m]);
       advance[m] = (ptr[m] != tail) && ((cand[m] == '0) || (take[m] && (cand[m] == pick[m])));
     end
@@ -256,6 +262,7 @@ module lit_pricer (
   always_ff @(posedge clk) begin
     if (rst) begin
       ptr <= '0;
+      next_r <= '0;
       for (int m = 0; m < MACROS; m++) begin
         ptr_sel[m] <= ENTRIES'(1);
       end
@@ -263,20 +270,20 @@ module lit_pricer (
       lp_addr <= '0;
       req_e <= '0;
       req_r <= '0;
-      e_pending <= '0;
     end else begin
-      if (g1_valid) begin
-        e_pending[tail[INDEX_W-1:0]] <= d_macro;
-      end
       for (int m = 0; m < MACROS; m++) begin
         if (take[m]) begin
           lp_req[m] <= 1'b1;
           lp_addr[m] <= {ptr_ctx[m], pick_row[m]};
           req_e[m] <= ptr[m][INDEX_W-1:0];
           req_r[m] <= pick_r[m];
-          e_pending[ptr[m][INDEX_W-1:0]][m][pick_r[m]] <= 1'b0;
         end else if (lp_gnt[m]) begin
           lp_req[m] <= 1'b0;
+        end
+        if (advance[m]) begin
+          next_r[m] <= '0;
+        end else if (take[m]) begin
+          next_r[m] <= pick_r[m] + 4'd1;
         end
         if (advance[m]) begin
           ptr[m] <= ptr[m] + 1'b1;
@@ -296,62 +303,93 @@ module lit_pricer (
       t1_r <= '0;
       t2_valid <= '0;
       t2_e <= '0;
-      t2_r <= '0;
       t2_ja <= '0;
       t2_jb <= '0;
       t2_ba <= '0;
       t2_bb <= '0;
+      t2_to <= '0;
       ret_valid <= '0;
       ret_e <= '0;
-      ret_r <= '0;
       ret_pa <= '0;
       ret_pb <= '0;
       ret_ba <= '0;
       ret_bb <= '0;
+      ret_to <= '0;
     end else begin
       for (int m = 0; m < MACROS; m++) begin
         logic [7:0] lit;
+        logic [7:0] region;
+        logic [7:0] region_at;
         int level;
         t1_valid[m] <= lp_req[m] && lp_gnt[m];
         t1_e[m] <= req_e[m];
         t1_r[m] <= req_r[m];
         lit = e_lit[t1_e[m]];
+        region = e_region[t1_e[m]];
         level = request_level(int'(t1_r[m]));
+        region_at = region >> level;
         t2_valid[m] <= t1_valid[m];
         t2_e[m] <= t1_e[m];
-        t2_r[m] <= t1_r[m];
         t2_ja[m] <= level_j(lit, level);
         t2_jb[m] <= level_j(lit, 1);
         t2_ba[m] <= level_bit(lit, level);
         t2_bb[m] <= level_bit(lit, 1);
+        t2_to[m][0] <= t1_r[m] < 4'd7;
+        t2_to[m][1] <= (t1_r[m] >= 4'd7) || !region_at[0];
+        t2_to[m][2] <= t1_r[m] == 4'd0;
+        t2_to[m][3] <= ((t1_r[m] == 4'd0) && !region[1]) || ((t1_r[m] == 4'd7) && e_share[t1_e[m]]);
         ret_valid[m] <= t2_valid[m] && lp_rvalid[m];
         ret_e[m] <= t2_e[m];
-        ret_r[m] <= t2_r[m];
         ret_pa[m] <= lit_rdata[m][16*t2_ja[m] +: 11];
         ret_pb[m] <= lit_rdata[m][16*t2_jb[m] +: 11];
         ret_ba[m] <= t2_ba[m];
         ret_bb[m] <= t2_bb[m];
+        ret_to[m] <= t2_to[m];
       end
     end
   end
 
-  // bit prices into the entries
+  // bit prices of each word
+  // a second price is taken only from word 0 of a context (macro 0) and the
+  // first matched word (macro 2 or 4), so the odd macros have none
   always_comb begin
     for (int m = 0; m < MACROS; m++) begin
       price_a[m] = lze_logp_pkg::bit_price(ret_pa[m], ret_ba[m]);
-      price_b[m] = lze_logp_pkg::bit_price(ret_pb[m], ret_bb[m]);
+      price_b[m] = (m % 2 == 0) ? lze_logp_pkg::bit_price(ret_pb[m], ret_bb[m]) : 7'd0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      add_valid <= '0;
+      add_e <= '0;
+      add_plain <= '0;
+      add_matched <= '0;
+    end else begin
+      for (int m = 0; m < MACROS; m++) begin
+        add_valid[m] <= ret_valid[m];
+        add_e[m] <= ret_e[m];
+        add_plain[m] <= (ret_to[m][0] ? {1'b0, price_a[m]} : 8'd0) + (ret_to[m][2] ? {1'b0, price_b[m]} : 8'd0);
+        add_matched[m] <= (ret_to[m][1] ? {1'b0, price_a[m]} : 8'd0) + (ret_to[m][3] ? {1'b0, price_b[m]} : 8'd0);
+      end
+    end
+  end
+
+  // path sums of the entries
+  // words are counted off as they return, one cycle ahead of their prices,
+  // so the queue takes the sums a cycle after the entry completes
+  always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      for (int r = 0; r < REQUESTS; r++) begin
-        hit[e][r] = 1'b0;
-        hit_a[e][r] = '0;
-        hit_b[e][r] = '0;
-        for (int m = 0; m < MACROS; m++) begin
-          if (ret_valid[m] && ret_e[m] == INDEX_W'(e) && ret_r[m] == 4'(r)) begin
-            hit[e][r] = 1'b1;
-            hit_a[e][r] = hit_a[e][r] | price_a[m];
-            hit_b[e][r] = hit_b[e][r] | price_b[m];
-          end
+      sum_plain[e] = e_plain[e];
+      sum_matched[e] = e_matched[e];
+      returned[e] = '0;
+      for (int m = 0; m < MACROS; m++) begin
+        if (add_valid[m] && add_e[m] == INDEX_W'(e)) begin
+          sum_plain[e] = sum_plain[e] + {2'd0, add_plain[m]};
+          sum_matched[e] = sum_matched[e] + {2'd0, add_matched[m]};
+        end
+        if (ret_valid[m] && ret_e[m] == INDEX_W'(e)) begin
+          returned[e] = returned[e] + 4'd1;
         end
       end
     end
@@ -359,76 +397,39 @@ module lit_pricer (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      e_done <= '0;
+      e_left <= '0;
       e_plain <= '0;
       e_matched <= '0;
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
         if (g1_valid && tail[INDEX_W-1:0] == INDEX_W'(e)) begin
-          e_done[e] <= '0;
+          e_left[e] <= d_words;
+          e_plain[e] <= '0;
+          e_matched[e] <= '0;
         end else begin
-          e_done[e] <= e_done[e] | hit[e];
-        end
-        if (hit[e][0]) begin
-          e_plain[e][0] <= hit_a[e][0];
-          e_plain[e][1] <= hit_b[e][0];
-        end
-        for (int level = 2; level < 8; level++) begin
-          if (hit[e][level-1]) begin
-            e_plain[e][level] <= hit_a[e][level-1];
-          end
-          if (hit[e][level+7]) begin
-            e_matched[e][level] <= hit_a[e][level+7];
-          end
-        end
-        if (hit[e][7]) begin
-          e_matched[e][0] <= hit_a[e][7];
-        end
-        if (e_share[e] ? hit[e][7] : hit[e][8]) begin
-          e_matched[e][1] <= e_share[e] ? hit_b[e][7] : hit_a[e][8];
+          e_left[e] <= e_left[e] - returned[e];
+          e_plain[e] <= sum_plain[e];
+          e_matched[e] <= sum_matched[e];
         end
       end
     end
   end
 
-  // path sums of the oldest position: select, halves, total
+  // oldest position into the queue
   assign head_idx = head[INDEX_W-1:0];
-  assign complete = (head != tail) && ((e_done[head_idx] | ~e_need[head_idx]) == '1);
-  assign push = complete && ({1'b0, count} + {4'd0, sel_valid} + {4'd0, sum_valid} < 5'(QUEUE));
-
-  always_comb begin
-    for (int half = 0; half < 2; half++) begin
-      half_plain[half] = '0;
-      half_matched[half] = '0;
-      for (int level = 4 * half; level < 4 * half + 4; level++) begin
-        half_plain[half] = half_plain[half] + {2'd0, sel_plain[level]};
-        half_matched[half] = half_matched[half] + {2'd0, sel_matched[level]};
-      end
-    end
-  end
+  assign complete = (head != tail) && (e_left[head_idx] == 4'd0);
+  assign push = complete && ({1'b0, count} + {3'd0, push_q} < 4'(QUEUE));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       head <= '0;
-      sel_valid <= 1'b0;
-      sel_plain <= '0;
-      sel_matched <= '0;
-      sum_valid <= 1'b0;
-      sum_plain <= '0;
-      sum_matched <= '0;
+      push_q <= 1'b0;
+      push_e <= '0;
     end else begin
-      sel_valid <= push;
+      push_q <= push;
+      push_e <= head_idx;
       if (push) begin
         head <= head + 1'b1;
-        sel_plain <= e_plain[head_idx];
-        for (int level = 0; level < 8; level++) begin
-          sel_matched[level] <= e_region[head_idx][level] ? e_matched[head_idx][level] : e_plain[head_idx][level];
-        end
-      end
-      sum_valid <= sel_valid;
-      if (sel_valid) begin
-        sum_plain <= half_plain;
-        sum_matched <= half_matched;
       end
     end
   end
@@ -441,22 +442,22 @@ module lit_pricer (
       q_matched <= '0;
       lp_valid <= 1'b0;
     end else begin
-      logic [3:0] count_next;
+      logic [2:0] count_next;
       count_next = count;
-      if (lp_pop && count != 4'd0) begin
+      if (lp_pop && count != 3'd0) begin
         for (int i = 0; i < QUEUE - 1; i++) begin
           q_plain[i] <= q_plain[i+1];
           q_matched[i] <= q_matched[i+1];
         end
-        count_next = count_next - 4'd1;
+        count_next = count_next - 3'd1;
       end
-      if (sum_valid) begin
-        q_plain[count_next[2:0]] <= {1'b0, sum_plain[0]} + {1'b0, sum_plain[1]};
-        q_matched[count_next[2:0]] <= {1'b0, sum_matched[0]} + {1'b0, sum_matched[1]};
-        count_next = count_next + 4'd1;
+      if (push_q) begin
+        q_plain[count_next[0]] <= e_plain[push_e];
+        q_matched[count_next[0]] <= e_matched[push_e];
+        count_next = count_next + 3'd1;
       end
       count <= count_next;
-      lp_valid <= count_next != 4'd0;
+      lp_valid <= count_next != 3'd0;
     end
   end
 
