@@ -28,18 +28,16 @@ module price_refresh
   output logic [63:0] slot1_wmask
 );
 
-  localparam int PORTS = 3;
+  localparam int PORTS = 2;
   localparam int PORT_SLOT = 0;
-  localparam int PORT_FOOTER = 1;
-  localparam int PORT_LENGTH = 2;
+  localparam int PORT_TREE = 1;
 
   // pass control
   logic pending;
   logic busy;
   logic start;
   logic slot_idle;
-  logic footer_idle;
-  logic length_idle;
+  logic tree_idle;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -56,7 +54,7 @@ module price_refresh
       end else begin
         pending <= pending || refresh_start;
       end
-      if (busy && !start && slot_idle && footer_idle && length_idle) begin
+      if (busy && !start && slot_idle && tree_idle) begin
         busy <= 1'b0;
         refresh_done <= 1'b1;
       end
@@ -91,42 +89,25 @@ module price_refresh
     .drained      (drained[PORT_SLOT])
   );
 
-  refresh_fetch #(.ROUTE(ROUTE_FOOTER), .BEATS(FOOTER_BEATS), .DEPTH(2)) u_footer_fetch (
+  refresh_fetch #(.ROUTE(ROUTE_TREE), .BEATS(TREE_BEATS), .DEPTH(2)) u_tree_fetch (
     .clk          (clk),
     .rst          (rst),
     .start        (start),
     .run          (busy && !start),
-    .want         (want[PORT_FOOTER]),
-    .want_address (want_address[PORT_FOOTER]),
-    .claim        (claim[PORT_FOOTER]),
-    .fill         (fill[PORT_FOOTER]),
+    .want         (want[PORT_TREE]),
+    .want_address (want_address[PORT_TREE]),
+    .claim        (claim[PORT_TREE]),
+    .fill         (fill[PORT_TREE]),
     .fill_word    (oth_rdata),
-    .beat_valid   (beat_valid[PORT_FOOTER]),
-    .beat_index   (beat_index[PORT_FOOTER]),
-    .beat_prob    (beat_prob[PORT_FOOTER]),
-    .pop          (beat_pop[PORT_FOOTER]),
-    .drained      (drained[PORT_FOOTER])
+    .beat_valid   (beat_valid[PORT_TREE]),
+    .beat_index   (beat_index[PORT_TREE]),
+    .beat_prob    (beat_prob[PORT_TREE]),
+    .pop          (beat_pop[PORT_TREE]),
+    .drained      (drained[PORT_TREE])
   );
 
-  refresh_fetch #(.ROUTE(ROUTE_LENGTH), .BEATS(LENGTH_BEATS), .DEPTH(2)) u_length_fetch (
-    .clk          (clk),
-    .rst          (rst),
-    .start        (start),
-    .run          (busy && !start),
-    .want         (want[PORT_LENGTH]),
-    .want_address (want_address[PORT_LENGTH]),
-    .claim        (claim[PORT_LENGTH]),
-    .fill         (fill[PORT_LENGTH]),
-    .fill_word    (oth_rdata),
-    .beat_valid   (beat_valid[PORT_LENGTH]),
-    .beat_index   (beat_index[PORT_LENGTH]),
-    .beat_prob    (beat_prob[PORT_LENGTH]),
-    .pop          (beat_pop[PORT_LENGTH]),
-    .drained      (drained[PORT_LENGTH])
-  );
-
-  // request per macro, held until granted; the walkers go first since they take two beats at most
-  logic [1:0][1:0] request_port;
+  // request per macro, held until granted; the walker goes first since it takes two beats at most
+  logic [1:0] request_port;
   logic [1:0] load;
 
   always_comb begin
@@ -134,10 +115,8 @@ module price_refresh
     for (int m = 0; m < 2; m++) begin
       load[m] = !rf_req[m] || rf_gnt[m];
       if (load[m]) begin
-        if (want[PORT_FOOTER][m]) begin
-          claim[PORT_FOOTER][m] = 1'b1;
-        end else if (want[PORT_LENGTH][m]) begin
-          claim[PORT_LENGTH][m] = 1'b1;
+        if (want[PORT_TREE][m]) begin
+          claim[PORT_TREE][m] = 1'b1;
         end else if (want[PORT_SLOT][m]) begin
           claim[PORT_SLOT][m] = 1'b1;
         end
@@ -152,14 +131,8 @@ module price_refresh
     end else begin
       for (int m = 0; m < 2; m++) begin
         if (load[m]) begin
-          rf_req[m] <= claim[PORT_SLOT][m] || claim[PORT_FOOTER][m] || claim[PORT_LENGTH][m];
-          if (claim[PORT_FOOTER][m]) begin
-            request_port[m] <= 2'(PORT_FOOTER);
-          end else if (claim[PORT_LENGTH][m]) begin
-            request_port[m] <= 2'(PORT_LENGTH);
-          end else begin
-            request_port[m] <= 2'(PORT_SLOT);
-          end
+          rf_req[m] <= claim[PORT_SLOT][m] || claim[PORT_TREE][m];
+          request_port[m] <= claim[PORT_TREE][m];
         end
       end
     end
@@ -168,10 +141,8 @@ module price_refresh
   always_ff @(posedge clk) begin
     for (int m = 0; m < 2; m++) begin
       if (load[m]) begin
-        if (claim[PORT_FOOTER][m]) begin
-          rf_addr[m] <= want_address[PORT_FOOTER][m];
-        end else if (claim[PORT_LENGTH][m]) begin
-          rf_addr[m] <= want_address[PORT_LENGTH][m];
+        if (claim[PORT_TREE][m]) begin
+          rf_addr[m] <= want_address[PORT_TREE][m];
         end else begin
           rf_addr[m] <= want_address[PORT_SLOT][m];
         end
@@ -180,7 +151,7 @@ module price_refresh
   end
 
   // owner of each granted read, in grant order
-  logic [1:0][3:0][1:0] owner;
+  logic [1:0][3:0] owner;
   logic [1:0][1:0] owner_head;
   logic [1:0][1:0] owner_tail;
   logic [1:0][2:0] owner_count;
@@ -192,7 +163,7 @@ module price_refresh
       granted[m] = rf_req[m] && rf_gnt[m];
       returned[m] = rf_rvalid[m] && (owner_count[m] != '0);
       for (int p = 0; p < PORTS; p++) begin
-        fill[p][m] = returned[m] && (owner[m][owner_head[m]] == 2'(p));
+        fill[p][m] = returned[m] && (owner[m][owner_head[m]] == 1'(p));
       end
     end
   end
@@ -263,67 +234,47 @@ module price_refresh
   assign slot1_wdata = slot_wdata;
   assign slot1_wmask = slot_wmask;
 
-  // footer trees: special and align
-  // A walker queue holds the widest level of its trees, the 16 level-4 nodes of the slot 13 tree
-  // here and the 24 high-tree nodes 128..151 that lengths up to 64 reach in the length walker.
-  // The node order does not depend on the data, so every pass fills the queues to full depth.
-  logic [1:0] footer_write;
-  logic [1:0] footer_table;
-  logic [1:0][6:0] footer_index;
-  logic [1:0][9:0] footer_value;
+  // footer, align and length trees
+  // The walker queue holds the widest level of a tree, the 24 high-tree nodes 128..151 that lengths up
+  // to 64 reach. The node order does not depend on the data, so every pass fills the queue to full depth.
+  logic [1:0] tree_write;
+  logic [1:0] tree_table;
+  logic [1:0][6:0] tree_index;
+  logic [1:0][10:0] tree_value;
 
-  tree_walker #(.ROUTE(ROUTE_FOOTER), .FIRST(OM_SPECIAL), .LAST(OM_LEN - 1), .DEPTH(16), .WIDTH(10)) u_footer_walker (
+  tree_walker #(.ROUTE(ROUTE_TREE), .FIRST(OM_SPECIAL), .LAST(OM_TOTAL - 1), .DEPTH(24)) u_tree_walker (
     .clk         (clk),
     .rst         (rst),
     .start       (start),
-    .beat_valid  (beat_valid[PORT_FOOTER]),
-    .beat_index  (beat_index[PORT_FOOTER]),
-    .beat_prob   (beat_prob[PORT_FOOTER]),
-    .beat_pop    (beat_pop[PORT_FOOTER]),
-    .drained     (drained[PORT_FOOTER]),
-    .write_en    (footer_write),
-    .write_table (footer_table),
-    .write_index (footer_index),
-    .write_value (footer_value),
-    .idle        (footer_idle)
-  );
-
-  // length coders
-  logic [1:0] length_write;
-  logic [1:0] length_table;
-  logic [1:0][6:0] length_index;
-  logic [1:0][10:0] length_value;
-
-  tree_walker #(.ROUTE(ROUTE_LENGTH), .FIRST(OM_LEN), .LAST(OM_TOTAL - 1), .DEPTH(24)) u_length_walker (
-    .clk         (clk),
-    .rst         (rst),
-    .start       (start),
-    .beat_valid  (beat_valid[PORT_LENGTH]),
-    .beat_index  (beat_index[PORT_LENGTH]),
-    .beat_prob   (beat_prob[PORT_LENGTH]),
-    .beat_pop    (beat_pop[PORT_LENGTH]),
-    .drained     (drained[PORT_LENGTH]),
-    .write_en    (length_write),
-    .write_table (length_table),
-    .write_index (length_index),
-    .write_value (length_value),
-    .idle        (length_idle)
+    .beat_valid  (beat_valid[PORT_TREE]),
+    .beat_index  (beat_index[PORT_TREE]),
+    .beat_prob   (beat_prob[PORT_TREE]),
+    .beat_pop    (beat_pop[PORT_TREE]),
+    .drained     (drained[PORT_TREE]),
+    .write_en    (tree_write),
+    .write_table (tree_table),
+    .write_index (tree_index),
+    .write_value (tree_value),
+    .idle        (tree_idle)
   );
 
   // footer and length tables
+  logic footer_table;
   logic footer_gclk;
   logic length_gclk;
 
+  assign footer_table = (tree_table == TAB_SPECIAL) || (tree_table == TAB_ALIGN);
+
   clock_gate u_footer_gate (
     .clk     (clk),
-    .en      (|footer_write),
+    .en      ((|tree_write) && footer_table),
     .test_en (scan_en),
     .gclk    (footer_gclk)
   );
 
   clock_gate u_length_gate (
     .clk     (clk),
-    .en      (|length_write),
+    .en      ((|tree_write) && !footer_table),
     .test_en (scan_en),
     .gclk    (length_gclk)
   );
@@ -361,42 +312,42 @@ module price_refresh
     match_len_load = '0;
     rep_len_load = '0;
     for (int d = 4; d < 128; d++) begin
-      special_load[d] = footer_write[special_bus(d)] && (footer_table == TAB_SPECIAL)
-                        && (footer_index[special_bus(d)] == 7'(d));
+      special_load[d] = tree_write[special_bus(d)] && (tree_table == TAB_SPECIAL)
+                        && (tree_index[special_bus(d)] == 7'(d));
     end
     for (int i = 0; i < 16; i++) begin
-      align_load[i] = footer_write[i >> 3] && (footer_table == TAB_ALIGN) && (footer_index[i >> 3] == 7'(i));
+      align_load[i] = tree_write[i >> 3] && (tree_table == TAB_ALIGN) && (tree_index[i >> 3] == 7'(i));
     end
     for (int n = 0; n < 63; n++) begin
-      match_len_load[n] = length_write[n & 1] && (length_table == TAB_MATCH_LEN) && (length_index[n & 1] == 7'(n));
-      rep_len_load[n] = length_write[n & 1] && (length_table == TAB_REP_LEN) && (length_index[n & 1] == 7'(n));
+      match_len_load[n] = tree_write[n & 1] && (tree_table == TAB_MATCH_LEN) && (tree_index[n & 1] == 7'(n));
+      rep_len_load[n] = tree_write[n & 1] && (tree_table == TAB_REP_LEN) && (tree_index[n & 1] == 7'(n));
     end
   end
 
   always_ff @(posedge footer_gclk) begin
     for (int d = 4; d < 8; d++) begin
       if (special_load[d]) begin
-        special_one[d] <= 7'(footer_value[special_bus(d)]);
+        special_one[d] <= 7'(tree_value[special_bus(d)]);
       end
     end
     for (int d = 8; d < 16; d++) begin
       if (special_load[d]) begin
-        special_two[d] <= 8'(footer_value[special_bus(d)]);
+        special_two[d] <= 8'(tree_value[special_bus(d)]);
       end
     end
     for (int d = 16; d < 64; d++) begin
       if (special_load[d]) begin
-        special_four[d] <= 9'(footer_value[special_bus(d)]);
+        special_four[d] <= 9'(tree_value[special_bus(d)]);
       end
     end
     for (int d = 64; d < 128; d++) begin
       if (special_load[d]) begin
-        special_five[d] <= footer_value[special_bus(d)];
+        special_five[d] <= 10'(tree_value[special_bus(d)]);
       end
     end
     for (int i = 0; i < 16; i++) begin
       if (align_load[i]) begin
-        align[i] <= 9'(footer_value[i >> 3]);
+        align[i] <= 9'(tree_value[i >> 3]);
       end
     end
   end
@@ -404,10 +355,10 @@ module price_refresh
   always_ff @(posedge length_gclk) begin
     for (int n = 0; n < 63; n++) begin
       if (match_len_load[n]) begin
-        match_len[n] <= length_value[n & 1];
+        match_len[n] <= tree_value[n & 1];
       end
       if (rep_len_load[n]) begin
-        rep_len[n] <= length_value[n & 1];
+        rep_len[n] <= tree_value[n & 1];
       end
     end
   end

@@ -4,12 +4,10 @@ package price_refresh_pkg;
 
   // read routes, one per consumer
   localparam int ROUTE_SLOT = 0;
-  localparam int ROUTE_FOOTER = 1;
-  localparam int ROUTE_LENGTH = 2;
+  localparam int ROUTE_TREE = 1;
 
   localparam int SLOT_BEATS = 73;
-  localparam int FOOTER_BEATS = 17;
-  localparam int LENGTH_BEATS = 28;
+  localparam int TREE_BEATS = 44;
 
   // node sources and child destinations of the tree walkers
   localparam logic [1:0] SRC_ZERO = 2'd0;
@@ -99,37 +97,38 @@ package price_refresh_pkg;
         end
         route_address = 7'(OM_SLOT / 8 + 8 * tree + word);
       end
-    end else if (route == ROUTE_FOOTER) begin
+    end else if (i < 16) begin
+      // footer and align trees, then the beats of the length coders that lengths up to 64 reach
       route_address = 7'(OM_SPECIAL / 8 + i);
     end else begin
       case (i)
-        0: route_address = 7'd57;
-        1: route_address = 7'd58;
-        2: route_address = 7'd59;
-        3: route_address = 7'd60;
-        4: route_address = 7'd61;
-        5: route_address = 7'd63;
-        6: route_address = 7'd64;
-        7: route_address = 7'd67;
-        8: route_address = 7'd68;
-        9: route_address = 7'd75;
-        10: route_address = 7'd76;
-        11: route_address = 7'd77;
-        12: route_address = 7'd78;
-        13: route_address = 7'd91;
-        14: route_address = 7'd92;
-        15: route_address = 7'd93;
-        16: route_address = 7'd94;
-        17: route_address = 7'd95;
-        18: route_address = 7'd96;
-        19: route_address = 7'd97;
-        20: route_address = 7'd98;
-        21: route_address = 7'd101;
-        22: route_address = 7'd102;
-        23: route_address = 7'd103;
-        24: route_address = 7'd109;
-        25: route_address = 7'd110;
-        26: route_address = 7'd111;
+        16: route_address = 7'd57;
+        17: route_address = 7'd58;
+        18: route_address = 7'd59;
+        19: route_address = 7'd60;
+        20: route_address = 7'd61;
+        21: route_address = 7'd63;
+        22: route_address = 7'd64;
+        23: route_address = 7'd67;
+        24: route_address = 7'd68;
+        25: route_address = 7'd75;
+        26: route_address = 7'd76;
+        27: route_address = 7'd77;
+        28: route_address = 7'd78;
+        29: route_address = 7'd91;
+        30: route_address = 7'd92;
+        31: route_address = 7'd93;
+        32: route_address = 7'd94;
+        33: route_address = 7'd95;
+        34: route_address = 7'd96;
+        35: route_address = 7'd97;
+        36: route_address = 7'd98;
+        37: route_address = 7'd101;
+        38: route_address = 7'd102;
+        39: route_address = 7'd103;
+        40: route_address = 7'd109;
+        41: route_address = 7'd110;
+        42: route_address = 7'd111;
         default: route_address = 7'd112;
       endcase
     end

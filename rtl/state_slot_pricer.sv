@@ -18,7 +18,7 @@ module state_slot_pricer
   output logic [11:0][BITS_W-1:0] shortrep_bits,
   output logic [3:0][11:0][BITS_W-1:0] rep_bits,
 
-  // slot price word, same for both copies
+  // slot price writes, one class field at a time
   output logic slot_wen,
   output logic [5:0] slot_waddr,
   output logic [63:0] slot_wdata,
@@ -29,123 +29,240 @@ module state_slot_pricer
 
   localparam int STATE_BEATS = 9;
 
-  // bit prices of the beat in flight
-  logic step_valid;
-  logic [6:0] step_index;
-  logic [7:0][1:0][6:0] price;
+  localparam logic [2:0] OP_STATE = 3'd0;
+  localparam logic [2:0] OP_ROOT = 3'd1;
+  localparam logic [2:0] OP_LEVEL3 = 3'd2;
+  localparam logic [2:0] OP_LEVEL4 = 3'd3;
+  localparam logic [2:0] OP_LEVEL5 = 3'd4;
+  localparam logic [2:0] OP_LEAF = 3'd5;
 
-  logic step_go;
+  // beat decode
   logic is_state;
+  logic [5:0] slot_step;
   logic [1:0] group;
-  logic is_leaf;
   logic [1:0] tree;
-  logic [1:0] path_word;
+  logic [1:0] word;
+  logic [3:0] step;
+  logic [3:0] last_step;
+  logic [2:0] lane;
+  logic [2:0] kind;
 
-  // path costs of the tree in flight
+  always_comb begin
+    is_state = (beat_index < 7'(STATE_BEATS));
+    slot_step = 6'(beat_index - 7'(STATE_BEATS));
+    group = slot_step[5:4];
+    tree = slot_step[3:2];
+    word = slot_step[1:0];
+    lane = step[2:0];
+    if (is_state) begin
+      kind = OP_STATE;
+      last_step = 4'd7;
+    end else begin
+      case (word)
+        2'd0: begin
+          kind = (step == 4'd2) ? OP_LEVEL3 : OP_ROOT;
+          last_step = 4'd2;
+          case (step[1:0])
+            2'd0: lane = 3'd1;
+            2'd1: lane = {2'b01, group[1]};
+            default: lane = {1'b1, group};
+          endcase
+        end
+        2'd1: begin
+          kind = OP_LEVEL4;
+          last_step = 4'd1;
+          lane = {group, step[0]};
+        end
+        2'd2: begin
+          kind = OP_LEVEL5;
+          last_step = 4'd3;
+          lane = {group[0], step[1:0]};
+        end
+        default: begin
+          kind = OP_LEAF;
+          last_step = 4'd0;
+        end
+      endcase
+    end
+  end
+
+  // one probability per cycle, bit prices registered; a leaf beat waits for the leaf writer
+  logic leaf_busy;
+  logic [3:0] leaf_slot;
+  logic issue;
+
+  assign issue = beat_valid && !((kind == OP_LEAF) && leaf_busy && (leaf_slot != 4'd15));
+  assign beat_pop = issue && (step == last_step);
+
+  logic op_valid;
+  logic [2:0] op_kind;
+  logic [3:0] op_step;
+  logic [1:0] op_group;
+  logic [1:0] op_tree;
+  logic [6:0] op_price0;
+  logic [6:0] op_price1;
+  logic [2:0] state_kind;
+  logic [3:0] state_index;
+  logic [2:0] op_state_kind;
+  logic [3:0] op_state_index;
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      step <= '0;
+      op_valid <= 1'b0;
+      state_kind <= '0;
+      state_index <= '0;
+    end else begin
+      op_valid <= issue;
+      if (issue) begin
+        step <= beat_pop ? 4'd0 : step + 4'd1;
+      end
+      if (issue && is_state) begin
+        if (state_index == 4'd11) begin
+          state_index <= '0;
+          state_kind <= state_kind + 3'd1;
+        end else begin
+          state_index <= state_index + 4'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      op_kind <= kind;
+      op_step <= step;
+      op_group <= group;
+      op_tree <= tree;
+      op_state_kind <= state_kind;
+      op_state_index <= state_index;
+      op_price0 <= lze_logp_pkg::bit_price(beat_prob[lane], 1'b0);
+      op_price1 <= lze_logp_pkg::bit_price(beat_prob[lane], 1'b1);
+    end
+  end
+
+  // path costs of the tree in flight and state sums still open
+  logic [7:0] root_cost;
   logic [1:0][8:0] cost3;
   logic [3:0][8:0] cost4;
   logic [7:0][9:0] cost5;
-
-  // state sums still open
   logic [11:0][8:0] state_sum0;
   logic [11:0][8:0] state_sum1;
 
-  logic [3:0] leaf_slot;
-  logic [10:0] leaf_value;
+  // shared parent cost and the two child sums
+  logic [9:0] base;
+  logic [9:0] child0;
+  logic [9:0] child1;
+
+  always_comb begin
+    base = '0;
+    case (op_kind)
+      OP_STATE: begin
+        case (op_state_kind)
+          3'd1, 3'd2, 3'd5: base = 10'(state_sum0[op_state_index]);
+          3'd3, 3'd4: base = 10'(state_sum1[op_state_index]);
+          default: base = '0;
+        endcase
+      end
+      OP_ROOT: base = (op_step[1:0] == 2'd0) ? 10'd0 : 10'(root_cost);
+      OP_LEVEL3: base = 10'(root_cost);
+      OP_LEVEL4: base = 10'(cost3[op_step[0]]);
+      OP_LEVEL5: base = 10'(cost4[op_step[1:0]]);
+      default: base = '0;
+    endcase
+    child0 = base + 10'(op_price0);
+    child1 = base + 10'(op_price1);
+  end
+
+  // slot trees
+  always_ff @(posedge clk) begin
+    if (op_valid) begin
+      case (op_kind)
+        OP_ROOT: root_cost <= 8'((op_step[1:0] == 2'd0 ? op_group[1] : op_group[0]) ? child1 : child0);
+        OP_LEVEL3: begin
+          cost3[0] <= 9'(child0);
+          cost3[1] <= 9'(child1);
+        end
+        OP_LEVEL4: begin
+          cost4[{op_step[0], 1'b0}] <= 9'(child0);
+          cost4[{op_step[0], 1'b1}] <= 9'(child1);
+        end
+        OP_LEVEL5: begin
+          cost5[{op_step[1:0], 1'b0}] <= child0;
+          cost5[{op_step[1:0], 1'b1}] <= child1;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // leaf writer: one slot of the tree's class per cycle, through the write mask, while the next
+  // tree's path runs; it keeps its own copy of the leaf beat and of the level 5 costs
+  logic [7:0][7:0] leaf_prob;
+  logic [7:0][9:0] leaf_cost;
+  logic [1:0] leaf_group;
+  logic [1:0] leaf_tree;
+  logic leaf_start;
+  logic price_valid;
+  logic [5:0] price_slot;
+  logic [1:0] price_class;
+  logic [6:0] leaf_price;
+  logic [9:0] leaf_base;
   logic [1:0] write_class;
   logic [10:0] write_value;
+  logic [10:0] leaf_prob_full;
 
-  // beat decode, registered with the bit prices
-  logic next_state;
-  logic [5:0] next_slot_step;
-  logic [3:0] next_phase;
-  logic next_leaf;
-  logic [1:0] next_tree;
-  logic [1:0] next_word;
-
-  always_comb begin
-    next_state = (beat_index < 7'(STATE_BEATS));
-    next_slot_step = 6'(beat_index - 7'(STATE_BEATS));
-    next_phase = next_slot_step[3:0];
-    next_tree = next_phase[3:2];
-    next_word = next_phase[1:0];
-    next_leaf = !next_state && (next_word == 2'd3);
-  end
-
-  // a leaf beat stays for its 16 slot writes
-  assign step_go = step_valid && !(is_leaf && (leaf_slot != 4'd15));
-  assign beat_pop = beat_valid && (!step_valid || step_go);
+  assign leaf_start = op_valid && (op_kind == OP_LEAF);
 
   always_ff @(posedge clk) begin
-    if (rst || start) begin
-      step_valid <= 1'b0;
-    end else if (beat_pop) begin
-      step_valid <= 1'b1;
-    end else if (step_go) begin
-      step_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (beat_pop) begin
-      step_index <= beat_index;
-      is_state <= next_state;
-      is_leaf <= next_leaf;
-      group <= next_slot_step[5:4];
-      tree <= next_tree;
-      path_word <= next_word;
-      for (int lane = 0; lane < 8; lane++) begin
-        price[lane][0] <= lze_logp_pkg::bit_price(beat_prob[lane], 1'b0);
-        price[lane][1] <= lze_logp_pkg::bit_price(beat_prob[lane], 1'b1);
+    if (issue && (kind == OP_LEAF)) begin
+      for (int j = 0; j < 8; j++) begin
+        leaf_prob[j] <= {beat_prob[j][10:4], beat_prob[j][0]};
       end
     end
-  end
-
-  // slot trees, node n of a path beat sits in lane n mod 8
-  always_ff @(posedge clk) begin
-    if (step_go && !is_state && !is_leaf) begin
-      if (path_word == 2'd0) begin
-        for (int b = 0; b < 2; b++) begin
-          cost3[b] <= 9'(price[1][group[1]]) + 9'(price[2 + group[1]][group[0]])
-                      + 9'(price[4 + group][b]);
-        end
-      end else if (path_word == 2'd1) begin
-        for (int j = 0; j < 4; j++) begin
-          cost4[j] <= cost3[j >> 1] + 9'(price[{group, 1'(j >> 1)}][j & 1]);
-        end
-      end else begin
-        for (int j = 0; j < 4; j++) begin
-          for (int b = 0; b < 2; b++) begin
-            cost5[2 * j + b] <= 10'(cost4[j]) + 10'(price[{group[0], 2'(j)}][b]);
-          end
-        end
-      end
+    if (leaf_start) begin
+      leaf_cost <= cost5;
+      leaf_group <= op_group;
+      leaf_tree <= op_tree;
     end
-  end
-
-  // one slot of the tree's class per cycle, through the write mask
-  always_comb begin
-    leaf_value = 11'(cost5[leaf_slot[3:1]]) + 11'(price[leaf_slot[3:1]][leaf_slot[0]])
-                 + 11'(direct_price({group, leaf_slot}));
   end
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
+      leaf_busy <= 1'b0;
       leaf_slot <= '0;
+      price_valid <= 1'b0;
       slot_wen <= 1'b0;
     end else begin
-      slot_wen <= step_valid && is_leaf;
-      if (step_valid && is_leaf) begin
+      if (leaf_start) begin
+        leaf_busy <= 1'b1;
+      end else if (leaf_slot == 4'd15) begin
+        leaf_busy <= 1'b0;
+      end
+      if (leaf_busy) begin
         leaf_slot <= leaf_slot + 4'd1;
       end
+      price_valid <= leaf_busy;
+      slot_wen <= price_valid;
     end
   end
 
+  always_comb begin
+    leaf_prob_full = {leaf_prob[leaf_slot[3:1]][7:1], 3'b000, leaf_prob[leaf_slot[3:1]][0]};
+  end
+
   always_ff @(posedge clk) begin
-    if (step_valid && is_leaf) begin
-      slot_waddr <= {group, leaf_slot};
-      write_class <= tree;
-      write_value <= leaf_value;
+    if (leaf_busy) begin
+      price_slot <= {leaf_group, leaf_slot};
+      price_class <= leaf_tree;
+      leaf_price <= lze_logp_pkg::bit_price(leaf_prob_full, leaf_slot[0]);
+      leaf_base <= leaf_cost[leaf_slot[3:1]];
+    end
+    if (price_valid) begin
+      slot_waddr <= price_slot;
+      write_class <= price_class;
+      write_value <= 11'(leaf_base) + 11'(leaf_price) + 11'(direct_price(price_slot));
     end
   end
 
@@ -153,6 +270,30 @@ module state_slot_pricer
     for (int c = 0; c < 4; c++) begin
       slot_wdata[16 * c +: 16] = 16'(write_value);
       slot_wmask[16 * c +: 16] = {16{write_class == 2'(c)}};
+    end
+  end
+
+  // state sums
+  logic state_write;
+
+  assign state_write = op_valid && (op_kind == OP_STATE);
+
+  always_ff @(posedge clk) begin
+    if (state_write) begin
+      for (int s = 0; s < 12; s++) begin
+        if (op_state_index == 4'(s)) begin
+          case (op_state_kind)
+            3'd0, 3'd1: state_sum0[s] <= 9'(child1);
+            3'd2: begin
+              state_sum0[s] <= 9'(child0);
+              state_sum1[s] <= 9'(child1);
+            end
+            3'd3: state_sum1[s] <= 9'(child1);
+            default: begin
+            end
+          endcase
+        end
+      end
     end
   end
 
@@ -178,56 +319,34 @@ module state_slot_pricer
 
   clock_gate u_state_gate (
     .clk     (clk),
-    .en      (step_go && is_state),
+    .en      (state_write),
     .test_en (scan_en),
     .gclk    (state_gclk)
   );
 
-  always_ff @(posedge clk) begin
-    if (step_go && is_state) begin
-      for (int s = 0; s < 12; s++) begin
-        if (step_index == 7'((OM_IS_MATCH + s) >> 3)) begin
-          state_sum0[s] <= 9'(price[(OM_IS_MATCH + s) & 7][1]);
-        end
-        if (step_index == 7'((OM_IS_REP + s) >> 3)) begin
-          state_sum0[s] <= state_sum0[s] + 9'(price[(OM_IS_REP + s) & 7][1]);
-        end
-        if (step_index == 7'((OM_IS_REP_G0 + s) >> 3)) begin
-          state_sum0[s] <= state_sum0[s] + 9'(price[(OM_IS_REP_G0 + s) & 7][0]);
-          state_sum1[s] <= state_sum0[s] + 9'(price[(OM_IS_REP_G0 + s) & 7][1]);
-        end
-        if (step_index == 7'((OM_IS_REP_G1 + s) >> 3)) begin
-          state_sum1[s] <= state_sum1[s] + 9'(price[(OM_IS_REP_G1 + s) & 7][1]);
-        end
-      end
-    end
-  end
-
   always_ff @(posedge state_gclk) begin
-    if (step_go && is_state) begin
-      for (int s = 0; s < 12; s++) begin
-        if (step_index == 7'((OM_IS_MATCH + s) >> 3)) begin
-          lit_price[s] <= price[(OM_IS_MATCH + s) & 7][0];
-        end
-        if (step_index == 7'((OM_IS_REP + s) >> 3)) begin
-          match_price[s] <= 8'(state_sum0[s]) + 8'(price[(OM_IS_REP + s) & 7][0]);
-        end
-        if (step_index == 7'((OM_IS_REP_G1 + s) >> 3)) begin
-          near_rep_price[1][s] <= state_sum1[s] + 9'(price[(OM_IS_REP_G1 + s) & 7][0]);
-        end
-        if (step_index == 7'((OM_IS_REP_G2 + s) >> 3)) begin
-          far_rep_price[0][s] <= 10'(state_sum1[s]) + 10'(price[(OM_IS_REP_G2 + s) & 7][0]);
-          far_rep_price[1][s] <= 10'(state_sum1[s]) + 10'(price[(OM_IS_REP_G2 + s) & 7][1]);
-        end
-        if (step_index == 7'((OM_IS_REP0_LONG + s) >> 3)) begin
-          shortrep_price[s] <= state_sum0[s] + 9'(price[(OM_IS_REP0_LONG + s) & 7][0]);
-          near_rep_price[0][s] <= state_sum0[s] + 9'(price[(OM_IS_REP0_LONG + s) & 7][1]);
-        end
+    for (int s = 0; s < 12; s++) begin
+      if (state_write && (op_state_index == 4'(s))) begin
+        case (op_state_kind)
+          3'd0: lit_price[s] <= 7'(child0);
+          3'd1: match_price[s] <= 8'(child0);
+          3'd3: near_rep_price[1][s] <= 9'(child0);
+          3'd4: begin
+            far_rep_price[0][s] <= child0;
+            far_rep_price[1][s] <= child1;
+          end
+          3'd5: begin
+            shortrep_price[s] <= 9'(child0);
+            near_rep_price[0][s] <= 9'(child1);
+          end
+          default: begin
+          end
+        endcase
       end
     end
   end
 
-  assign idle = drained && !step_valid && !slot_wen;
+  assign idle = drained && !op_valid && !leaf_busy && !price_valid && !slot_wen;
 
   // direct bits of slots 14 and up
   function automatic logic [8:0] direct_price(input logic [5:0] slot);

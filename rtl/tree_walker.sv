@@ -2,10 +2,10 @@ module tree_walker
   import lze_pkg::*;
   import price_refresh_pkg::*;
 #(
-  parameter int ROUTE = ROUTE_FOOTER,
+  parameter int ROUTE = ROUTE_TREE,
   parameter int FIRST = OM_SPECIAL,
-  parameter int LAST = OM_LEN - 1,
-  parameter int DEPTH = 16,
+  parameter int LAST = OM_TOTAL - 1,
+  parameter int DEPTH = 24,
   parameter int WIDTH = 11
 ) (
   input  logic clk,
