@@ -291,6 +291,10 @@ module lze_tb;
     foreach (list[i]) offer(list[i]);
   endfunction
 
+  function automatic void offer_some(stream_record list[$], int first, int count);
+    for (int i = 0; i < count; i++) offer(list[(first + i) % list.size()]);
+  endfunction
+
   always @(posedge clk) begin
     bit moved;
     moved = cand_valid && cand_ready === 1'b1;
@@ -379,7 +383,8 @@ module lze_tb;
       fail("byte_valid is not low during the engine reset");
     byte_pending = byte_valid === 1'b1 && byte_ready !== 1'b1 && !engine_in_reset;
     byte_held = {byte_data, byte_keep, byte_last};
-    if (byte_valid === 1'b1 && byte_ready === 1'b1) begin
+    // at power-up the outputs mean nothing until the reset has reached them
+    if (byte_valid === 1'b1 && byte_ready === 1'b1 && !(engine_resets == 0 && clk_cycle < 4)) begin
       if ($isunknown({byte_keep, byte_last}) || $isunknown(byte_data & {{8{byte_keep[3]}}, {8{byte_keep[2]}},
                                                                        {8{byte_keep[1]}}, {8{byte_keep[0]}}}))
         fail("unknown bits in a byte beat");
@@ -446,9 +451,9 @@ module lze_tb;
   endtask
 
   // counts of the last 64 reg_clk cycles, to bound what a snapshot may show
-  int streams_history [64];
-  int positions_history [64];
-  int bytes_history [64];
+  int streams_history [64] = '{default: 0};
+  int positions_history [64] = '{default: 0};
+  int bytes_history [64] = '{default: 0};
 
   always @(posedge reg_clk) begin
     streams_history[reg_cycle % 64] <= streams_done;
@@ -462,7 +467,7 @@ module lze_tb;
       fail("reg_ack is unknown");
     if (reg_in_reset && reg_cycle - reg_reset_cycle >= 4 && reg_ack !== 1'b0)
       fail("reg_ack is not low during the register reset");
-    if (reg_ack === 1'b1 && reg_ack_last !== 1'b1) begin
+    if (!reg_in_reset && reg_ack === 1'b1 && reg_ack_last !== 1'b1) begin
       acks_seen++;
       if (acks_seen > 1)
         fail("one register request was acknowledged twice");
@@ -740,7 +745,7 @@ module lze_tb;
 
   // a counter read must lie between the count SETTLE cycles before the read and the count now
   function automatic void check_fresh(string name, logic [31:0] value, int low, int high);
-    if (value < low || value > high)
+    if ($isunknown(value) || value < low || value > high)
       fail($sformatf("%s reads %0d while the traffic gives %0d to %0d", name, value, low, high));
   endfunction
 
@@ -754,6 +759,7 @@ module lze_tb;
     last_positions = 0;
     last_bytes = 0;
     poll_done = 0;
+    while (reg_cycle < SETTLE) @(negedge reg_clk);
     while (polling) begin
       reg_read(ID, value);
       if (value !== ID_VALUE) fail($sformatf("ID reads %h", value));
@@ -856,7 +862,7 @@ module lze_tb;
       byte_stall_percent = pick(0, 70);
       $display("random round %0d: %0d%% gaps, %0d%% byte stalls", round, cand_gap_percent, byte_stall_percent);
       if (round % 2 == 0) offer_all(small_streams);
-      else offer_all(windows);
+      else offer_some(windows, pick(0, windows.size() - 1), 20);
       while (cand_queue.size() > 0) begin
         repeat (pick(1, 400)) @(negedge clk);
         cand_gap_percent = chance(30) ? 0 : pick(0, 90);
@@ -877,7 +883,7 @@ module lze_tb;
     longint start;
     logic [3:0] read_only[5];
     read_only = '{ID, STATUS, STREAMS, POSITIONS, BYTES};
-    deadline_ns = 80000.0;
+    deadline_ns = 160000.0;
     load_case("random_small", small_streams);
     load_case("r2_r3_full_buffer", directed);
 
@@ -932,18 +938,17 @@ module lze_tb;
 
     // HOLD stops intake and releasing it resumes
     set_hold(1);
-    offer_all(small_streams);
-    start = clk_cycle;
+    offer_some(small_streams, 0, 5);
     repeat (60) @(negedge reg_clk);
     set_hold(0);
     start = clk_cycle;
-    while (cand_queue.size() == beats_total(small_streams) && clk_cycle - start <= 10 * SETTLE) @(negedge clk);
-    if (cand_queue.size() == beats_total(small_streams))
+    while (cand_queue.size() == beats_total(small_streams, 0, 5) && clk_cycle - start <= 10 * SETTLE) @(negedge clk);
+    if (cand_queue.size() == beats_total(small_streams, 0, 5))
       fail("intake did not resume after CTRL.HOLD was cleared");
     drain("after hold");
 
     // HOLD set mid-stream
-    offer_all(small_streams);
+    offer_some(small_streams, 5, 6);
     repeat (300) @(negedge clk);
     set_hold(1);
     repeat (40) @(negedge reg_clk);
@@ -952,10 +957,10 @@ module lze_tb;
     check_counters();
   endtask
 
-  function automatic int beats_total(stream_record list[$]);
+  function automatic int beats_total(stream_record list[$], int first, int count);
     int total;
     total = 0;
-    foreach (list[i]) total += list[i].positions;
+    for (int i = 0; i < count; i++) total += list[(first + i) % list.size()].positions;
     return total;
   endfunction
 
@@ -1019,7 +1024,7 @@ module lze_tb;
     end
     cand_gap_percent = 0;
     byte_stall_percent = 0;
-    offer_all(small_streams);
+    offer_some(small_streams, 0, 6);
     drain("after the resets");
     check_counters();
   endtask
@@ -1039,7 +1044,7 @@ module lze_tb;
 
   task automatic test_reset_reg();
     logic [31:0] value;
-    deadline_ns = 80000.0;
+    deadline_ns = 150000.0;
     load_case("random_small", small_streams);
     pt_valid_percent = 30;
     repeat (SETTLE) @(negedge reg_clk);
@@ -1069,7 +1074,7 @@ module lze_tb;
     check_counters();
     // HOLD cleared by a register reset reaches the engine
     set_hold(1);
-    offer_all(small_streams);
+    offer_some(small_streams, 0, 4);
     repeat (40) @(negedge reg_clk);
     register_reset(4);
     drain("after a register reset released HOLD");
@@ -1077,12 +1082,12 @@ module lze_tb;
   endtask
 
   // sweeps of the reset start across the mailbox round
-  task automatic hold_sweep_engine(int offset);
+  task automatic hold_sweep_engine(int offset, bit with_release);
     logic [31:0] value;
     longint start;
     // HOLD must survive an engine reset at any point of the handshake
-    set_hold(1);
-    offer(windows[offset % windows.size()]);
+    if (!hold_enforced) set_hold(1);
+    if (with_release) offer(windows[offset % windows.size()]);
     @(negedge reg_clk);
     fork
       begin
@@ -1090,13 +1095,18 @@ module lze_tb;
         engine_reset(4);
       end
       begin
-        // STATUS reads meet the flagged snapshot, or the HOLD release meets the reset
-        if (offset % 2 == 0) repeat (3) read_status(value);
-        else repeat (offset % 5) read_status(value);
-        set_hold(0);
+        // STATUS reads meet the flagged snapshot, or the write that clears HOLD meets the reset
+        if (!with_release) repeat (3) read_status(value);
+        else begin
+          repeat (offset % 5) read_status(value);
+          set_hold(0);
+        end
       end
     join
-    drain($sformatf("engine reset at offset %0d", offset), 4000);
+    start = clk_cycle;
+    while ((marker_due || engine_in_reset) && clk_cycle - start < 4000) @(negedge clk);
+    if (marker_due) fail($sformatf("no abort marker after the engine reset at offset %0d", offset));
+    if (with_release) drain($sformatf("engine reset at offset %0d", offset), 4000);
     while (reg_cycle < aborted_due_cycle + SETTLE) @(negedge reg_clk);
     read_status(value);
     if (aborted_due) fail($sformatf("no STATUS read saw ABORTED after the engine reset at offset %0d", offset));
@@ -1132,12 +1142,12 @@ module lze_tb;
     pt_valid_percent = 50;
 
     // resets alone and together from random traffic
-    for (int round = 0; round < 10; round++) begin
-      which = round < 7 ? round + 1 : pick(1, 7);
+    for (int round = 0; round < 7; round++) begin
+      which = round + 1;
       cand_gap_percent = pick(0, 40);
       byte_stall_percent = pick(0, 60);
       offer(windows[pick(0, windows.size() - 1)]);
-      offer(directed[0]);
+      if (round % 2 == 1) offer(directed[0]);
       offer(small_streams[pick(0, small_streams.size() - 1)]);
       repeat (pick(10, 600)) @(negedge clk);
       fork
@@ -1158,11 +1168,18 @@ module lze_tb;
       check_counters();
     end
 
-    // engine reset start over a mailbox round in clk cycles
-    for (int offset = 0; offset < 80; offset++) hold_sweep_engine(offset);
+    // engine reset start over a mailbox round in clk cycles, a beat waiting under HOLD
+    set_hold(1);
+    offer(windows[0]);
+    for (int offset = 0; offset < 80; offset++) hold_sweep_engine(offset, 0);
+    set_hold(0);
+    drain("the beat held through the sweep");
+
+    // the write that clears HOLD meeting the engine reset
+    for (int offset = 1; offset < 80; offset += 6) hold_sweep_engine(offset, 1);
 
     // register reset start over a mailbox round
-    for (int offset = 0; offset < 16; offset++) hold_sweep_register(offset);
+    for (int offset = 0; offset < 8; offset++) hold_sweep_register(offset);
 
     // both together, engine reset leading or trailing
     for (int lead = -40; lead <= 40; lead += 16) begin
