@@ -3,6 +3,7 @@ module backtrack
 (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
   input  logic               start,
   input  logic [5:0]         win_h,
   input  logic               win_last,
@@ -125,9 +126,10 @@ module backtrack
 
   assign busy = (phase != IDLE) || push_q;
 
-  decision_fifo #(.DEPTH(64)) u_fifo (
+  decision_fifo #(.DEPTH(32)) u_fifo (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .push        (push_q),
     .push_data   (item_q),
     .full        (fifo_full),

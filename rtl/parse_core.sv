@@ -114,11 +114,30 @@ module parse_core
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (lp_pop) begin
-      lit_plain[lit_count[4:0]] <= lp_plain;
-      lit_matched[lit_count[4:0]] <= lp_matched;
+  // one clock gate per position
+  logic [31:0] lit_clk;
+
+  for (genvar p = 0; p < 32; p++) begin : g_lit
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (lp_pop && lit_count[4:0] == 5'(p)),
+      .test_en (scan_en),
+      .gclk    (lit_clk[p])
+    );
+
+    logic [LITP_W-1:0] plain;
+    logic [LITP_W-1:0] matched;
+
+    always_ff @(posedge lit_clk[p]) begin
+      plain <= lp_plain;
+      matched <= lp_matched;
     end
+
+    assign lit_plain[p] = plain;
+    assign lit_matched[p] = matched;
+  end
+
+  always_ff @(posedge clk) begin
     plain_q <= lit_plain[lit_index];
     matched_q <= lit_matched[lit_index];
   end
@@ -155,44 +174,53 @@ module parse_core
   logic [31:0]             r0_next;
   logic                    r0_moves;
   logic                    track_valid;
+  logic [31:0]             r0_track;
+  logic [31:0]             r1_track;
+  logic                    moves;
+  logic [LANES-1:0][BITS_W-1:0] lane_footer;
+  logic [BITS_W-1:0]       r0_footer;
+  logic [BITS_W-1:0]       r1_footer;
 
   assign beat = beat_t'(beat_data);
-  assign lane_dist[0] = node_r0[read_pos2];
-  assign lane_dist[1] = node_r1[read_pos2];
-  assign lane_dist[2] = beat.cand0_dist;
-  assign lane_dist[3] = beat.cand1_dist;
+  assign lane_dist[0] = r0_track;
+  assign lane_dist[1] = r1_track;
+  // at fetch, lanes 2 and 3 take node 0's R0 and R1 for their slot and footer
+  assign lane_dist[2] = fetch ? node_r0[0] : beat.cand0_dist;
+  assign lane_dist[3] = fetch ? node_r1[0] : beat.cand1_dist;
   assign lane_len[0] = beat.rep0_len;
   assign lane_len[1] = beat.rep1_len;
   assign lane_len[2] = beat.cand0_len;
   assign lane_len[3] = beat.cand1_len;
 
+  // R0 and R1 tracked beat by beat from node 0
+  assign moves = (beat.cand0_len >= 7'd2) && (beat.cand0_dist != r0_track);
+
   always_ff @(posedge clk) begin
-    r0_next <= node_r0[6'(read_pos2) + 6'd1];
-    r0_moves <= (beat.cand0_len >= 7'd2) && (beat.cand0_dist != lane_dist[0]);
+    if (fetch) begin
+      r0_track <= node_r0[0];
+      r1_track <= node_r1[0];
+      r0_footer <= lane_footer[2];
+      r1_footer <= lane_footer[3];
+    end else if (read_valid2 && moves) begin
+      r1_track <= r0_track;
+      r0_track <= beat.cand0_dist;
+      r1_footer <= r0_footer;
+      r0_footer <= lane_footer[2];
+    end
+    r0_next <= moves ? beat.cand0_dist : r0_track;
+    r0_moves <= moves;
     track_valid <= read_valid2 && !rst;
   end
 
   // slot prices: lanes 2 and 3 read the macros, R0 and R1 are tracked
-  logic [5:0]  r0_slot;
-  logic [5:0]  r1_slot;
   logic        fetch_q;
   logic [63:0] r0_price;
   logic [63:0] r1_price;
 
-  dist_slot u_r0_slot (
-    .distance (node_r0[0]),
-    .slot (r0_slot)
-  );
-
-  dist_slot u_r1_slot (
-    .distance (node_r1[0]),
-    .slot (r1_slot)
-  );
-
   assign slot0_ren = fetch || read_valid2;
   assign slot1_ren = fetch || read_valid2;
-  assign slot0_raddr = fetch ? r0_slot : lane_slot[2];
-  assign slot1_raddr = fetch ? r1_slot : lane_slot[3];
+  assign slot0_raddr = lane_slot[2];
+  assign slot1_raddr = lane_slot[3];
 
   always_ff @(posedge clk) begin
     fetch_q <= fetch;
@@ -218,10 +246,17 @@ module parse_core
   logic [LANES-1:0][31:0]       arc_dist;
   logic [LANES-1:0][6:0]        arc_len;
   logic [LANES-1:0][30:0]       arc_valid;
-  logic [LANES-1:0][30:0][16:0] arc_match;
+  logic [LANES-1:0][3:0][16:0]  arc_class;
+
+  logic [LANES-1:0][BITS_W-1:0] footer_in;
+
+  assign footer_in[0] = r0_footer;
+  assign footer_in[1] = r1_footer;
+  assign footer_in[2] = '0;
+  assign footer_in[3] = '0;
 
   for (genvar q = 0; q < LANES; q++) begin : g_lane
-    price_lane u_lane (
+    price_lane #(.TRACKED(q < 2)) u_lane (
       .clk        (clk),
       .pos        (read_pos2),
       .distance       (lane_dist[q]),
@@ -232,7 +267,9 @@ module parse_core
       .r0_next    (r0_next),
       .slot_price (lane_slot_price[q]),
       .tables     (tables),
+      .footer_in  (footer_in[q]),
       .slot       (lane_slot[q]),
+      .footer     (lane_footer[q]),
       .info_dist  (next_dist[q]),
       .info_ge1   (next_ge1[q]),
       .info_ge2   (next_ge2[q]),
@@ -240,7 +277,7 @@ module parse_core
       .arc_dist   (arc_dist[q]),
       .arc_len    (arc_len[q]),
       .arc_valid  (arc_valid[q]),
-      .arc_match  (arc_match[q])
+      .arc_class  (arc_class[q])
     );
   end
 
@@ -279,7 +316,7 @@ module parse_core
     .arc_dist     (arc_dist),
     .arc_len      (arc_len),
     .arc_valid    (arc_valid),
-    .arc_match    (arc_match),
+    .arc_class    (arc_class),
     .node_src     (node_src),
     .node_kind    (node_kind),
     .node_dist    (node_dist),
@@ -290,6 +327,7 @@ module parse_core
   backtrack u_backtrack (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .start        (trace_start),
     .win_h        (win_h),
     .win_last     (win_last),

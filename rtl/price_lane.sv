@@ -1,6 +1,8 @@
 module price_lane
   import lze_pkg::*;
-(
+#(
+  parameter bit TRACKED = 1'b0
+) (
   input  logic                     clk,
   input  logic [4:0]               pos,
   input  logic [31:0]              distance,
@@ -11,7 +13,9 @@ module price_lane
   input  logic [31:0]              r0_next,
   input  logic [63:0]              slot_price,
   input  price_tables_t            tables,
+  input  logic [BITS_W-1:0]        footer_in,
   output logic [5:0]               slot,
+  output logic [BITS_W-1:0]        footer,
   output logic [31:0]              info_dist,
   output logic                     info_ge1,
   output logic                     info_ge2,
@@ -19,11 +23,11 @@ module price_lane
   output logic [31:0]              arc_dist,
   output logic [6:0]               arc_len,
   output logic [30:0]              arc_valid,
-  output logic [30:0][16:0]        arc_match
+  output logic [3:0][16:0]         arc_class
 );
 
-  // stage 1: slot address and footer
-  logic [BITS_W-1:0] footer;
+  // stage 1: slot address and footer; a lane that prices R0 or R1 takes
+  // the footer tracked beside it from the candidate lanes
 
   dist_slot u_slot (
     .distance (distance),
@@ -31,7 +35,9 @@ module price_lane
   );
 
   always_comb begin
-    if (distance < 32'd4) begin
+    if (TRACKED) begin
+      footer = footer_in;
+    end else if (distance < 32'd4) begin
       footer = '0;
     end else if (distance < 32'd128) begin
       footer = tables.special[distance[6:0]];
@@ -95,13 +101,19 @@ module price_lane
 
   assign info_dist = s3_dist;
 
-  // stage 3: match price per length
+  // stage 3: arcs
+  logic [6:0] arc_lmax;
+
   always_ff @(posedge clk) begin
     arc_dist <= s3_dist;
     arc_len <= s3_len;
+    arc_lmax <= s3_lmax;
+    arc_class <= s3_class;
+  end
+
+  always_comb begin
     for (int m = 0; m < 31; m++) begin
-      arc_valid[m] <= (7'(m + 2) <= s3_lmax);
-      arc_match[m] <= 17'(tables.match_len[m]) + s3_class[(m < 3) ? m : 3];
+      arc_valid[m] = (7'(m + 2) <= arc_lmax);
     end
   end
 
