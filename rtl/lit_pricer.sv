@@ -72,8 +72,6 @@ module lit_pricer (
   logic [ENTRIES-1:0][7:0] e_lit;
   logic [ENTRIES-1:0][7:0] e_mbyte;
   logic [ENTRIES-1:0][1:0] e_ctx;
-  logic [ENTRIES-1:0][7:0] e_region;
-  logic [ENTRIES-1:0] e_share;
   logic [ENTRIES-1:0][3:0] e_left;
   logic [ENTRIES-1:0][9:0] e_plain;
   logic [ENTRIES-1:0][9:0] e_matched;
@@ -100,6 +98,9 @@ module lit_pricer (
   logic [MACROS-1:0] advance;
   logic [MACROS-1:0][INDEX_W-1:0] req_e;
   logic [MACROS-1:0][3:0] req_r;
+  logic [MACROS-1:0][1:0] pick_to;
+  logic [MACROS-1:0][1:0] req_to;
+  logic [MACROS-1:0][1:0] t1_to;
   logic [MACROS-1:0] t1_valid;
   logic [MACROS-1:0][INDEX_W-1:0] t1_e;
   logic [MACROS-1:0][3:0] t1_r;
@@ -194,15 +195,11 @@ module lit_pricer (
       e_lit <= '0;
       e_mbyte <= '0;
       e_ctx <= '0;
-      e_region <= '0;
-      e_share <= '0;
     end else if (g1_valid) begin
       tail <= tail + 1'b1;
       e_lit[tail[INDEX_W-1:0]] <= g1_lit;
       e_mbyte[tail[INDEX_W-1:0]] <= g1_mbyte;
       e_ctx[tail[INDEX_W-1:0]] <= g1_ctx;
-      e_region[tail[INDEX_W-1:0]] <= d_region;
-      e_share[tail[INDEX_W-1:0]] <= d_share;
     end
   end
 
@@ -230,11 +227,13 @@ module lit_pricer (
       seen = 1'b0;
       pick_r[m] = '0;
       pick_word[m] = '0;
+      pick_to[m] = '0;
       for (int r = 0; r < REQUESTS; r++) begin
         logic [8:0] node;
         int level;
         logic [7:0] word;
         logic need;
+        logic [1:0] to;
         level = request_level(r);
         node = {1'b1, ptr_lit[m]} >> (8 - level);
         if (r < 7) begin
@@ -247,11 +246,14 @@ module lit_pricer (
         if (r == 8) begin
           need = region[1] && (ptr_mbyte[m][7] != ptr_mbyte[m][6]);
         end
+        to[0] = (r >= 7) || !region[level];
+        to[1] = ((r == 0) && !region[1]) || ((r == 7) && region[1] && (ptr_mbyte[m][7] == ptr_mbyte[m][6]));
         cand[m][r] = (ptr[m] != tail) && need && (word % 8'd6 == 8'(m)) && (4'(r) >= next_r[m]);
         pick[m][r] = cand[m][r] && !seen;
         seen = seen || cand[m][r];
         pick_r[m] = pick_r[m] | (pick[m][r] ? 4'(r) : 4'd0);
         pick_word[m] = pick_word[m] | (pick[m][r] ? word : 8'd0);
+        pick_to[m] = pick_to[m] | (pick[m][r] ? to : 2'd0);
       end
       pick_row[m] = 5'(pick_word[m] / 8'd6);
       take[m] = (cand[m] != '0) && (!lp_req[m] || lp_gnt[m]);
@@ -270,6 +272,7 @@ module lit_pricer (
       lp_addr <= '0;
       req_e <= '0;
       req_r <= '0;
+      req_to <= '0;
     end else begin
       for (int m = 0; m < MACROS; m++) begin
         if (take[m]) begin
@@ -277,6 +280,7 @@ module lit_pricer (
           lp_addr[m] <= {ptr_ctx[m], pick_row[m]};
           req_e[m] <= ptr[m][INDEX_W-1:0];
           req_r[m] <= pick_r[m];
+          req_to[m] <= pick_to[m];
         end else if (lp_gnt[m]) begin
           lp_req[m] <= 1'b0;
         end
@@ -301,6 +305,7 @@ module lit_pricer (
       t1_valid <= '0;
       t1_e <= '0;
       t1_r <= '0;
+      t1_to <= '0;
       t2_valid <= '0;
       t2_e <= '0;
       t2_ja <= '0;
@@ -318,16 +323,13 @@ module lit_pricer (
     end else begin
       for (int m = 0; m < MACROS; m++) begin
         logic [7:0] lit;
-        logic [7:0] region;
-        logic [7:0] region_at;
         int level;
         t1_valid[m] <= lp_req[m] && lp_gnt[m];
         t1_e[m] <= req_e[m];
         t1_r[m] <= req_r[m];
+        t1_to[m] <= req_to[m];
         lit = e_lit[t1_e[m]];
-        region = e_region[t1_e[m]];
         level = request_level(int'(t1_r[m]));
-        region_at = region >> level;
         t2_valid[m] <= t1_valid[m];
         t2_e[m] <= t1_e[m];
         t2_ja[m] <= level_j(lit, level);
@@ -335,9 +337,9 @@ module lit_pricer (
         t2_ba[m] <= level_bit(lit, level);
         t2_bb[m] <= level_bit(lit, 1);
         t2_to[m][0] <= t1_r[m] < 4'd7;
-        t2_to[m][1] <= (t1_r[m] >= 4'd7) || !region_at[0];
+        t2_to[m][1] <= t1_to[m][0];
         t2_to[m][2] <= t1_r[m] == 4'd0;
-        t2_to[m][3] <= ((t1_r[m] == 4'd0) && !region[1]) || ((t1_r[m] == 4'd7) && e_share[t1_e[m]]);
+        t2_to[m][3] <= t1_to[m][1];
         ret_valid[m] <= t2_valid[m] && lp_rvalid[m];
         ret_e[m] <= t2_e[m];
         ret_pa[m] <= lit_rdata[m][16*t2_ja[m] +: 11];
