@@ -72,7 +72,7 @@ module price_refresh
   logic [PORTS-1:0] beat_pop;
   logic [PORTS-1:0] drained;
 
-  refresh_fetch #(.ROUTE(ROUTE_SLOT), .BEATS(SLOT_BEATS), .DEPTH(4)) u_slot_fetch (
+  refresh_fetch #(.ROUTE(ROUTE_SLOT), .BEATS(SLOT_BEATS), .DEPTH(2)) u_slot_fetch (
     .clk          (clk),
     .rst          (rst),
     .start        (start),
@@ -288,8 +288,8 @@ module price_refresh
   logic [62:0][10:0] match_len;
   logic [62:0][10:0] rep_len;
 
-  // every entry takes one child bus only: the child bit ends up as the top bit of a reversed
-  // footer offset and as the low bit of a length symbol
+  // Each entry loads from one child bus only. The child bit is the top bit of a reversed footer
+  // offset and the low bit of a length symbol.
   function automatic int special_bus(input int distance);
     int top;
     top = 0;

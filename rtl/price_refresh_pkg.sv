@@ -6,7 +6,8 @@ package price_refresh_pkg;
   localparam int ROUTE_SLOT = 0;
   localparam int ROUTE_TREE = 1;
 
-  localparam int SLOT_BEATS = 73;
+  localparam int STATE_BEATS = 18;
+  localparam int SLOT_BEATS = STATE_BEATS + 64;
   localparam int TREE_BEATS = 44;
 
   // node sources and child destinations of the tree walkers
@@ -82,12 +83,14 @@ package price_refresh_pkg;
     i = int'(n);
     route_address = '0;
     if (route == ROUTE_SLOT) begin
-      // state beats, then per group of 16 slots and per tree: three path beats and the leaf beat
-      if (i < OM_SLOT / 8) begin
-        route_address = 7'(i);
+      // per group of four states the word of each state bit, then per group of 16 slots and
+      // per tree three path beats and the leaf beat
+      if (i < STATE_BEATS) begin
+        word = 3 * (i % 6) + i / 6;
+        route_address = 7'(word >> 1);
       end else begin
-        group = (i - OM_SLOT / 8) >> 4;
-        step = (i - OM_SLOT / 8) & 15;
+        group = (i - STATE_BEATS) >> 4;
+        step = (i - STATE_BEATS) & 15;
         tree = step >> 2;
         word = step & 3;
         if (word == 2) begin

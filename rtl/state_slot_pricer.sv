@@ -27,8 +27,6 @@ module state_slot_pricer
   output logic idle
 );
 
-  localparam int STATE_BEATS = 9;
-
   localparam logic [2:0] OP_STATE = 3'd0;
   localparam logic [2:0] OP_ROOT = 3'd1;
   localparam logic [2:0] OP_LEVEL3 = 3'd2;
@@ -37,6 +35,9 @@ module state_slot_pricer
   localparam logic [2:0] OP_LEAF = 3'd5;
 
   // beat decode
+  // State beats come per group of four states, one beat for each state bit.
+  logic [2:0] state_kind;
+  logic [1:0] state_group;
   logic is_state;
   logic [5:0] slot_step;
   logic [1:0] group;
@@ -48,15 +49,16 @@ module state_slot_pricer
   logic [2:0] kind;
 
   always_comb begin
-    is_state = (beat_index < 7'(STATE_BEATS));
-    slot_step = 6'(beat_index - 7'(STATE_BEATS));
+    is_state = (beat_index < 7'(price_refresh_pkg::STATE_BEATS));
+    slot_step = 6'(beat_index - 7'(price_refresh_pkg::STATE_BEATS));
     group = slot_step[5:4];
     tree = slot_step[3:2];
     word = slot_step[1:0];
     lane = step[2:0];
     if (is_state) begin
       kind = OP_STATE;
-      last_step = 4'd7;
+      last_step = 4'd3;
+      lane = {state_kind[0] ^ state_group[0], step[1:0]};
     end else begin
       case (word)
         2'd0: begin
@@ -86,7 +88,7 @@ module state_slot_pricer
     end
   end
 
-  // one probability per cycle, bit prices registered; a leaf beat waits for the leaf writer
+  // one probability per cycle
   logic leaf_busy;
   logic [3:0] leaf_slot;
   logic issue;
@@ -101,8 +103,6 @@ module state_slot_pricer
   logic [1:0] op_tree;
   logic [6:0] op_price0;
   logic [6:0] op_price1;
-  logic [2:0] state_kind;
-  logic [3:0] state_index;
   logic [2:0] op_state_kind;
   logic [3:0] op_state_index;
 
@@ -111,18 +111,18 @@ module state_slot_pricer
       step <= '0;
       op_valid <= 1'b0;
       state_kind <= '0;
-      state_index <= '0;
+      state_group <= '0;
     end else begin
       op_valid <= issue;
       if (issue) begin
         step <= beat_pop ? 4'd0 : step + 4'd1;
       end
-      if (issue && is_state) begin
-        if (state_index == 4'd11) begin
-          state_index <= '0;
-          state_kind <= state_kind + 3'd1;
+      if (beat_pop && is_state) begin
+        if (state_kind == 3'd5) begin
+          state_kind <= '0;
+          state_group <= state_group + 2'd1;
         end else begin
-          state_index <= state_index + 4'd1;
+          state_kind <= state_kind + 3'd1;
         end
       end
     end
@@ -135,7 +135,7 @@ module state_slot_pricer
       op_group <= group;
       op_tree <= tree;
       op_state_kind <= state_kind;
-      op_state_index <= state_index;
+      op_state_index <= {state_group, step[1:0]};
       op_price0 <= lze_logp_pkg::bit_price(beat_prob[lane], 1'b0);
       op_price1 <= lze_logp_pkg::bit_price(beat_prob[lane], 1'b1);
     end
@@ -146,8 +146,8 @@ module state_slot_pricer
   logic [1:0][8:0] cost3;
   logic [3:0][8:0] cost4;
   logic [7:0][9:0] cost5;
-  logic [11:0][8:0] state_sum0;
-  logic [11:0][8:0] state_sum1;
+  logic [3:0][8:0] state_sum0;
+  logic [3:0][8:0] state_sum1;
 
   // shared parent cost and the two child sums
   logic [9:0] base;
@@ -159,8 +159,8 @@ module state_slot_pricer
     case (op_kind)
       OP_STATE: begin
         case (op_state_kind)
-          3'd1, 3'd2, 3'd5: base = 10'(state_sum0[op_state_index]);
-          3'd3, 3'd4: base = 10'(state_sum1[op_state_index]);
+          3'd1, 3'd2, 3'd5: base = 10'(state_sum0[op_state_index[1:0]]);
+          3'd3, 3'd4: base = 10'(state_sum1[op_state_index[1:0]]);
           default: base = '0;
         endcase
       end
@@ -197,8 +197,8 @@ module state_slot_pricer
     end
   end
 
-  // leaf writer: one slot of the tree's class per cycle, through the write mask, while the next
-  // tree's path runs; it keeps its own copy of the leaf beat and of the level 5 costs
+  // leaf writer, one class field per cycle
+  // It keeps its own copy of the leaf beat and the level 5 costs, so the next tree's path runs meanwhile.
   logic [7:0][7:0] leaf_prob;
   logic [7:0][9:0] leaf_cost;
   logic [1:0] leaf_group;
@@ -280,8 +280,8 @@ module state_slot_pricer
 
   always_ff @(posedge clk) begin
     if (state_write) begin
-      for (int s = 0; s < 12; s++) begin
-        if (op_state_index == 4'(s)) begin
+      for (int s = 0; s < 4; s++) begin
+        if (op_state_index[1:0] == 2'(s)) begin
           case (op_state_kind)
             3'd0, 3'd1: state_sum0[s] <= 9'(child1);
             3'd2: begin
