@@ -115,10 +115,17 @@ module decision_fifo
     head_data.last_in_stream = head.last_in_stream;
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      out_data <= head_data;
-    end
+  logic out_clk;
+
+  clock_gate u_out_gate (
+    .clk     (clk),
+    .en      (load),
+    .test_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data <= head_data;
   end
 
 endmodule

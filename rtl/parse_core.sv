@@ -195,18 +195,30 @@ module parse_core
   // R0 and R1 tracked beat by beat from node 0
   assign moves = (beat.cand0_len >= 7'd2) && (beat.cand0_dist != r0_track);
 
-  always_ff @(posedge clk) begin
+  logic track_clk;
+
+  clock_gate u_track_gate (
+    .clk     (clk),
+    .en      (fetch || (read_valid2 && moves)),
+    .test_en (scan_en),
+    .gclk    (track_clk)
+  );
+
+  always_ff @(posedge track_clk) begin
     if (fetch) begin
       r0_track <= node_r0[0];
       r1_track <= node_r1[0];
       r0_footer <= lane_footer[2];
       r1_footer <= lane_footer[3];
-    end else if (read_valid2 && moves) begin
+    end else begin
       r1_track <= r0_track;
       r0_track <= beat.cand0_dist;
       r1_footer <= r0_footer;
       r0_footer <= lane_footer[2];
     end
+  end
+
+  always_ff @(posedge clk) begin
     r0_next <= moves ? beat.cand0_dist : r0_track;
     r0_moves <= moves;
     track_valid <= read_valid2 && !rst;
@@ -222,15 +234,22 @@ module parse_core
   assign slot0_raddr = lane_slot[2];
   assign slot1_raddr = lane_slot[3];
 
+  logic price_clk;
+
+  clock_gate u_price_gate (
+    .clk     (clk),
+    .en      (fetch_q || (track_valid && r0_moves)),
+    .test_en (scan_en),
+    .gclk    (price_clk)
+  );
+
   always_ff @(posedge clk) begin
     fetch_q <= fetch;
-    if (fetch_q) begin
-      r0_price <= slot0_rdata;
-      r1_price <= slot1_rdata;
-    end else if (track_valid && r0_moves) begin
-      r1_price <= r0_price;
-      r0_price <= slot0_rdata;
-    end
+  end
+
+  always_ff @(posedge price_clk) begin
+    r0_price <= slot0_rdata;
+    r1_price <= fetch_q ? slot1_rdata : r0_price;
   end
 
   assign lane_slot_price[0] = r0_price;
