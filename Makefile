@@ -19,6 +19,10 @@ GLOBAL = $(BUILD)/3_2_global
 PLACED = $(BUILD)/3_3_place
 FLOW_COMMON = flow/config.mk flow/common.tcl $(FUNC_SDC)
 
+# settings given on the command line count as inputs too
+SETTINGS = $(shell sed -n 's/^export \([A-Z_]*\) .*/\1/p' flow/config.mk)
+SETTING_WORDS = $(foreach name,$(SETTINGS),'var:$(name)=$($(name))')
+
 .PHONY: all ci synth floorplan scan global place early eqcheck picture check-floorplan \
   test-check-floorplan clean-flow FORCE
 .DELETE_ON_ERROR:
@@ -40,7 +44,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 # floorplan: outline, macros, pins, taps, grid, scan flops
 floorplan: $(FLOORPLAN).odb
 $(FLOORPLAN).sha: $(SYNTH_NETLIST) FORCE
-	@$(STAMP) $@ $(SYNTH_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+	@$(STAMP) $@ $(SYNTH_NETLIST) $(FLOW_COMMON) $(SETTING_WORDS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
 	  flow/pdn.tcl flow/scan_swap.tcl flow/regions.tcl tools/flow.mk
 $(FLOORPLAN).odb: $(FLOORPLAN).sha
 	/usr/bin/time -f "floorplan %e s %M kB" $(call run_pnr,flow/floorplan.tcl,$(FLOORPLAN).log) > /dev/null
@@ -48,21 +52,21 @@ $(FLOORPLAN).odb: $(FLOORPLAN).sha
 # first placement and scan stitching by location
 scan: $(SCAN).odb
 $(SCAN).sha: $(FLOORPLAN).odb FORCE
-	@$(STAMP) $@ $(FLOORPLAN).odb $(FLOW_COMMON) flow/scan_stitch.tcl tools/flow.mk
+	@$(STAMP) $@ $(FLOORPLAN).odb $(FLOW_COMMON) $(SETTING_WORDS) flow/scan_stitch.tcl tools/flow.mk
 $(SCAN).odb: $(SCAN).sha
 	/usr/bin/time -f "scan %e s %M kB" $(call run_pnr,flow/scan_stitch.tcl,$(SCAN).log) > /dev/null
 
 # timing-driven global placement and design repair
 global: $(GLOBAL).odb
 $(GLOBAL).sha: $(SCAN).odb FORCE
-	@$(STAMP) $@ $(SCAN).odb $(FLOW_COMMON) flow/global_place.tcl tools/flow.mk
+	@$(STAMP) $@ $(SCAN).odb $(FLOW_COMMON) $(SETTING_WORDS) flow/global_place.tcl tools/flow.mk
 $(GLOBAL).odb: $(GLOBAL).sha
 	/usr/bin/time -f "global placement %e s %M kB" $(call run_pnr,flow/global_place.tcl,$(GLOBAL).log) > /dev/null
 
 # detailed placement, placed netlist and timing
 place: $(PLACED).odb
 $(PLACED).sha: $(GLOBAL).odb FORCE
-	@$(STAMP) $@ $(GLOBAL).odb $(FLOW_COMMON) flow/detail_place.tcl tools/flow.mk
+	@$(STAMP) $@ $(GLOBAL).odb $(FLOW_COMMON) $(SETTING_WORDS) flow/detail_place.tcl tools/flow.mk
 $(PLACED).odb: $(PLACED).sha
 	/usr/bin/time -f "detailed placement %e s %M kB" $(call run_pnr,flow/detail_place.tcl,$(PLACED).log) > /dev/null
 	@cat $(BUILD)/reports/place_timing.rpt
