@@ -67,7 +67,8 @@ Candidate beats
      - byte at distance R0 (the byte R0+1 positions back, 0 where that lies
        before the stream)
    * - 22:16
-     - match length at distance R0, 0 to 64
+     - match length at distance R0, 0 to 64 (0 where that distance reaches
+       before the stream)
    * - 29:23
      - match length at distance R1, 0 to 64
    * - 36:30
@@ -129,10 +130,11 @@ index with rep k = dq. The arcs from node i are these.
 * Literal to node i+1, always offered.
 * Short rep to node i+1, when some q has dq equal to rep 0 and Lq of 1 or more.
   The lowest such q gives its length Ls. It is offered only when Ls is 2 or
-  more, or node i+1 is the stream's last node, or R0 of node i+1 equals rep 0.
+  more, or node i+1 is the stream's end node, or R0 of node i+1 equals rep 0.
 * For each q, an arc of each length l from 2 to Lmax(q), to node i+l. It is a
   rep k arc when dq equals rep k, else a match at distance dq.
 
+The stream's end node is node H of the stream's last window.
 Lmax(q) is Lq when node i+Lq is the stream's end node or R0 of node i+Lq equals
 dq, and Lq-1 otherwise. A length of 64 counts as full like any other. Lmax(q)
 is then cut to H-i. These two rules ensure that the match byte is known at
@@ -250,8 +252,9 @@ possibilities are compared against the four distances of beat i, and the rep
 flags of the winner are stored with it, so that the loop from one node to the
 next holds only the add, the compare and a select driven by stored flags.
 
-The coder takes decisions from the FIFO. The FIFO holds two windows, so the
-parser never waits for the coder within a stream.
+The coder takes decisions from the FIFO. The FIFO holds 32 decisions, a window
+of literals, so the backtrack waits for the coder only when the coder falls
+behind by more than a window.
 
 Units
 ^^^^^
