@@ -19,7 +19,7 @@ module cand_in (
   output logic                 win_first,
   output logic                 win_last,
   output logic [32:0][31:0]    node_r0,
-  output logic [31:0][31:0]    node_r1,
+  output logic [31:0]          start_r1,
   output logic [31:0][7:0]     node_lit,
   output logic [31:0][7:0]     node_r0byte,
   output logic [7:0]           prev0,
@@ -80,7 +80,7 @@ module cand_in (
   logic [31:0] node_clk;
   logic track_clk;
   logic [32:0][31:0] node_r0_n;
-  logic [31:0][31:0] node_r1_n;
+  logic [31:0] start_r1_n;
   logic [31:0][7:0] node_lit_n;
   logic [31:0][7:0] node_r0byte_n;
 
@@ -218,7 +218,7 @@ module cand_in (
   // the entries hold the complement of the bus, inverted once ahead of all
   // 32 of them, so the outputs come straight from the inverting flop outputs
   assign node_r0 = ~node_r0_n;
-  assign node_r1 = ~node_r1_n;
+  assign start_r1 = ~start_r1_n;
   assign node_lit = ~node_lit_n;
   assign node_r0byte = ~node_r0byte_n;
 
@@ -234,7 +234,6 @@ module cand_in (
 
     always_ff @(posedge node_clk[n]) begin
       node_r0_n[n+1] <= ~bus_r0_next;
-      node_r1_n[n] <= ~bus_r1;
       node_lit_n[n] <= ~bus_lit;
       node_r0byte_n[n] <= ~bus_r0byte;
     end
@@ -242,6 +241,7 @@ module cand_in (
 
   always_ff @(posedge node_clk[0]) begin
     node_r0_n[0] <= ~bus_r0_first;
+    start_r1_n <= ~bus_r1;
     prev0 <= bus_prev0;
     win_first <= ~rst & beat.first;
   end

@@ -68,7 +68,7 @@ module lze_engine #(
   logic             win_last;
   logic [5:0]       loaded;
   logic [32:0][31:0] node_r0;
-  logic [31:0][31:0] node_r1;
+  logic [31:0] start_r1;
   logic [31:0][7:0] node_lit;
   logic [31:0][7:0] node_r0byte;
   logic [7:0]       prev0;
@@ -345,7 +345,7 @@ module lze_engine #(
     .win_first    (win_first),
     .win_last     (win_last),
     .node_r0      (node_r0),
-    .node_r1      (node_r1),
+    .start_r1     (start_r1),
     .node_lit     (node_lit),
     .node_r0byte  (node_r0byte),
     .prev0        (prev0),
@@ -412,7 +412,7 @@ module lze_engine #(
     .win_first   (win_first),
     .win_last    (win_last),
     .node_r0     (node_r0),
-    .node_r1     (node_r1),
+    .start_r1    (start_r1),
     .node_lit    (node_lit),
     .node_r0byte (node_r0byte),
     .prev0       (prev0),

@@ -9,7 +9,7 @@ module parse_core
   input  logic              win_first,
   input  logic              win_last,
   input  logic [32:0][31:0] node_r0,
-  input  logic [31:0][31:0] node_r1,
+  input  logic [31:0]       start_r1,
   input  logic [31:0][7:0]  node_lit,
   input  logic [31:0][7:0]  node_r0byte,
   input  logic [7:0]        prev0,
@@ -186,7 +186,7 @@ module parse_core
   assign lane_dist[1] = r1_track;
   // at fetch, lanes 2 and 3 take node 0's R0 and R1 for their slot and footer
   assign lane_dist[2] = fetch ? node_r0[0] : beat.cand0_dist;
-  assign lane_dist[3] = fetch ? node_r1[0] : beat.cand1_dist;
+  assign lane_dist[3] = fetch ? start_r1 : beat.cand1_dist;
   assign lane_len[0] = beat.rep0_len;
   assign lane_len[1] = beat.rep1_len;
   assign lane_len[2] = beat.cand0_len;
@@ -207,7 +207,7 @@ module parse_core
   always_ff @(posedge track_clk) begin
     if (fetch) begin
       r0_track <= node_r0[0];
-      r1_track <= node_r1[0];
+      r1_track <= start_r1;
       r0_footer <= lane_footer[2];
       r1_footer <= lane_footer[3];
     end else begin

@@ -23,7 +23,7 @@ module cand_in_tb;
   logic win_first;
   logic win_last;
   logic [32:0][31:0] node_r0;
-  logic [31:0][31:0] node_r1;
+  logic [31:0] start_r1;
   logic [31:0][7:0] node_lit;
   logic [31:0][7:0] node_r0byte;
   logic [7:0] prev0;
@@ -263,8 +263,8 @@ module cand_in_tb;
       if (node_r0[h] !== ref_r0) begin
         fail($sformatf("window %0d node %0d r0 %h expected %h", windows, h, node_r0[h], ref_r0));
       end
-      if (node_r1[h] !== ref_r1) begin
-        fail($sformatf("window %0d node %0d r1 %h expected %h", windows, h, node_r1[h], ref_r1));
+      if (h == 0 && start_r1 !== ref_r1) begin
+        fail($sformatf("window %0d start r1 %h expected %h", windows, start_r1, ref_r1));
       end
       if (node_lit[h] !== exp_beats[h].literal) begin
         fail($sformatf("window %0d node %0d literal", windows, h));
@@ -462,7 +462,7 @@ module cand_in_tb;
             mon_r0 = '0;
             mon_r1 = '0;
           end
-          if (node_r0[k] !== mon_r0 || node_r1[k] !== mon_r1 || node_lit[k] !== b.literal || node_r0byte[k] !== b.rep0_byte) begin
+          if (node_r0[k] !== mon_r0 || (k == 0 && start_r1 !== mon_r1) || node_lit[k] !== b.literal || node_r0byte[k] !== b.rep0_byte) begin
             fail($sformatf("node %0d wrong when loaded rose to %0d", k, k + 1));
           end
           if (b.cand0_len >= 2 && b.cand0_dist != mon_r0) begin
@@ -474,7 +474,9 @@ module cand_in_tb;
           end
           snap_r0[k] = node_r0[k];
           snap_r0[k+1] = node_r0[k+1];
-          snap_r1[k] = node_r1[k];
+          if (k == 0) begin
+            snap_r1[0] = start_r1;
+          end
           snap_lit[k] = node_lit[k];
           snap_r0byte[k] = node_r0byte[k];
           loaded_checks++;
@@ -488,7 +490,7 @@ module cand_in_tb;
         fail("prev0 changed with positions loaded");
       end
       for (int n = 0; n < mon_loaded; n++) begin
-        if (node_r0[n+1] !== snap_r0[n+1] || node_r1[n] !== snap_r1[n] || node_lit[n] !== snap_lit[n] || node_r0byte[n] !== snap_r0byte[n]) begin
+        if (node_r0[n+1] !== snap_r0[n+1] || (n == 0 && start_r1 !== snap_r1[0]) || node_lit[n] !== snap_lit[n] || node_r0byte[n] !== snap_r0byte[n]) begin
           fail($sformatf("node %0d changed below loaded %0d", n, mon_loaded));
         end
       end

@@ -46,7 +46,7 @@ module parse_core_tb;
     .win_first   (win_first),
     .win_last    (win_last),
     .node_r0     (node_r0),
-    .node_r1     (node_r1),
+    .start_r1     (node_r1[0]),
     .node_lit    (node_lit),
     .node_r0byte (node_r0byte),
     .prev0       (prev0),
