@@ -37,9 +37,9 @@ $(SYNTH_DIR)/inputs.sha: FORCE
 	@$(STAMP) $@ $(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) $(SYNTH_TOOL_FILES)
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	@rm -rf $(SYNTH_DIR)/stages
-	/usr/bin/time -f "synthesis %e s %M kB" $(call run_synth,$(SYNTH_DIR),$(FUNC_SDC),$(RTL_FILES)) \
+	/usr/bin/time -a -o $(BUILD)/stage_times.txt -f "synthesis %e s %M kB" $(call run_synth,$(SYNTH_DIR),$(FUNC_SDC),$(RTL_FILES)) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
-	@tail -1 $(SYNTH_DIR)/synth.log
+	@tail -1 $(BUILD)/stage_times.txt
 
 # floorplan: outline, macros, pins, taps, grid, scan flops
 floorplan: $(FLOORPLAN).odb
@@ -47,28 +47,32 @@ $(FLOORPLAN).sha: $(SYNTH_NETLIST) FORCE
 	@$(STAMP) $@ $(SYNTH_NETLIST) $(FLOW_COMMON) $(SETTING_WORDS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
 	  flow/pdn.tcl flow/scan_swap.tcl flow/regions.tcl tools/flow.mk
 $(FLOORPLAN).odb: $(FLOORPLAN).sha
-	/usr/bin/time -f "floorplan %e s %M kB" $(call run_pnr,flow/floorplan.tcl,$(FLOORPLAN).log) > /dev/null
+	/usr/bin/time -a -o $(BUILD)/stage_times.txt -f "floorplan %e s %M kB" $(call run_pnr,flow/floorplan.tcl,$(FLOORPLAN).log) > /dev/null
+	@tail -1 $(BUILD)/stage_times.txt
 
 # first placement and scan stitching by location
 scan: $(SCAN).odb
 $(SCAN).sha: $(FLOORPLAN).odb FORCE
 	@$(STAMP) $@ $(FLOORPLAN).odb $(FLOW_COMMON) $(SETTING_WORDS) flow/scan_stitch.tcl tools/flow.mk
 $(SCAN).odb: $(SCAN).sha
-	/usr/bin/time -f "scan %e s %M kB" $(call run_pnr,flow/scan_stitch.tcl,$(SCAN).log) > /dev/null
+	/usr/bin/time -a -o $(BUILD)/stage_times.txt -f "scan %e s %M kB" $(call run_pnr,flow/scan_stitch.tcl,$(SCAN).log) > /dev/null
+	@tail -1 $(BUILD)/stage_times.txt
 
 # timing-driven global placement and design repair
 global: $(GLOBAL).odb
 $(GLOBAL).sha: $(SCAN).odb FORCE
 	@$(STAMP) $@ $(SCAN).odb $(FLOW_COMMON) $(SETTING_WORDS) flow/global_place.tcl tools/flow.mk
 $(GLOBAL).odb: $(GLOBAL).sha
-	/usr/bin/time -f "global placement %e s %M kB" $(call run_pnr,flow/global_place.tcl,$(GLOBAL).log) > /dev/null
+	/usr/bin/time -a -o $(BUILD)/stage_times.txt -f "global placement %e s %M kB" $(call run_pnr,flow/global_place.tcl,$(GLOBAL).log) > /dev/null
+	@tail -1 $(BUILD)/stage_times.txt
 
 # detailed placement, placed netlist and timing
 place: $(PLACED).odb
 $(PLACED).sha: $(GLOBAL).odb FORCE
 	@$(STAMP) $@ $(GLOBAL).odb $(FLOW_COMMON) $(SETTING_WORDS) flow/detail_place.tcl tools/flow.mk
 $(PLACED).odb: $(PLACED).sha
-	/usr/bin/time -f "detailed placement %e s %M kB" $(call run_pnr,flow/detail_place.tcl,$(PLACED).log) > /dev/null
+	/usr/bin/time -a -o $(BUILD)/stage_times.txt -f "detailed placement %e s %M kB" $(call run_pnr,flow/detail_place.tcl,$(PLACED).log) > /dev/null
+	@tail -1 $(BUILD)/stage_times.txt
 	@cat $(BUILD)/reports/place_timing.rpt
 
 # checks of the layout

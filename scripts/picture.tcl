@@ -11,4 +11,4 @@ set options {}
 foreach control {Layers/M1 Layers/M2 Layers/M3 Layers/M6 Layers/M7 Layers/M8 Layers/M9 Nets/Power Nets/Ground} {
   lappend options -display_option [list $control false]
 }
-save_image -width 1600 {*}$options $::env(PICTURE)
+save_image -width 1200 {*}$options $::env(PICTURE)
