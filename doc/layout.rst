@@ -1,0 +1,216 @@
+Sarkinite-LZE layout
+====================
+
+``lze_engine`` is laid out flat on ASAP7, with the twelve register-file
+macros placed by name and the standard cells in rows around them. The layout
+is built by ``make`` from the RTL through detailed placement. Each stage
+writes an OpenDB database and a DEF to ``build/lze_engine``, and is run again
+only when the content of one of its inputs changes. The tools that run each
+step are named in ``tools/README.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Output
+     - Work
+   * - ``synth``
+     - ``tools/synth.tcl``
+     - ``synth/lze_engine.v``
+     - synthesis at SS against ``constraints/func.sdc``
+   * - ``floorplan``
+     - ``flow/floorplan.tcl``
+     - ``2_floorplan``
+     - outline, macros, pins, taps, power grid, scan flops
+   * - ``scan``
+     - ``flow/scan_stitch.tcl``
+     - ``3_1_scan``
+     - first global placement, chains stitched by location
+   * - ``global``
+     - ``flow/global_place.tcl``
+     - ``3_2_global``
+     - timing-driven global placement, port buffers, design repair
+   * - ``place``
+     - ``flow/detail_place.tcl``
+     - ``3_3_place``
+     - detailed placement, placed netlist, timing at SS
+
+``make ci`` runs the flow through placement, then the floorplan check on the
+result and on its bad test case. ``make eqcheck``, ``make picture`` and
+``make early`` prove the placed netlist against the RTL, draw
+``doc/images/placed.png`` and run the early sign-off. The settings of every
+stage are in ``flow/config.mk``.
+
+Outline
+-------
+
+The core is sized from the synthesized netlist. Its area is the area of the
+standard cells and macros divided by the starting utilization of 52%, and it
+is 1.6 times as wide as it is tall. The height is rounded up to whole rows of
+0.27 um and the width to whole sites of 0.054 um. The die adds a margin of
+2.16 um on each side for the pins. Scan flops, taps, port buffers and repair
+raise the utilization after placement, which the floorplan check bounds at
+66%.
+
+Macros
+------
+
+The macros stand on the site and row grid, fixed, in R0 or MY only, so that
+their M4 supply stripes stay horizontal under the M5 straps. The LEF pins lie
+on one edge (M4), which R0 puts to the west and MY to the east. Every macro
+faces its pins towards the middle of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Place
+     - Orientation
+   * - ``u_lit0`` to ``u_lit2``
+     - west column, north to south, 16.2 um inside the core edge
+     - MY
+   * - ``u_lit3`` to ``u_lit5``
+     - east column, north to south, 16.2 um inside the core edge
+     - R0
+   * - ``u_win_lo``, ``u_win_hi``
+     - either side of the middle, at the north edge, under the
+       candidate pins
+     - MY, R0
+   * - ``u_slot0``, ``u_slot1``
+     - 22% of the core width either side of the middle, at the north
+       edge
+     - MY, R0
+   * - ``u_oth0``, ``u_oth1``
+     - either side of the middle, at the south edge, beside the coder
+     - MY, R0
+
+The literal columns leave a strip of 16.2 um at each side edge for the
+pass-through stages. A narrower strip would give rows under 14 um beside the
+macros, which get no taps. The column gap of 2.16 um shrinks when three macros
+of 33.6 um do not fit the core height with it, and the floorplan stops if
+they do not fit at all. A window or other-model pair stands 25.1 um apart, so
+that both pin channels and 10 um of logic fit between the two.
+
+The two pass-through stages (``u_pt_pipe.u_west`` and ``u_pt_pipe.u_east``)
+are held by placement regions to a band 10.8 um wide along the west and east
+core edges, over the height of their pins and 5.4 um beyond. Without them the
+placer puts both stages in the middle of the die, where a two-register path
+costs no wire length either way. Other cells may also use the bands.
+
+Each macro has a halo of 1.08 um, in which no rows are made. In front of its
+pin edge a soft placement blockage 6.48 um wide keeps global placement away,
+and leaves that room to the hold buffers that the macro inputs will need
+(some 50 ps at every corner, about five buffers an input).
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Pitch
+   * - west
+     - ``pt_in_data``, ``pt_in_side``, ``pt_in_valid``, then ``pt_rst_n`` and
+       ``pt_clk`` below them
+     - M4
+     - 0.144 um
+   * - east
+     - ``pt_out_data``, ``pt_out_side``, ``pt_out_valid``
+     - M4
+     - 0.144 um
+   * - north
+     - ``cand_valid``, ``cand_ready``, ``cand_data``
+     - M5
+     - 0.192 um
+   * - south
+     - ``reg_*``, ``scan_en``, ``scan_in``, ``clk``, ``rst_n``, ``byte_*``,
+       ``scan_out``, west to east
+     - M5
+     - 0.192 um
+
+The pass-through pins rise from south to north as data bits 0 to 511,
+sideband bits 0 to 31 and valid, centred on the core, and each output stands
+at the height of its input, so the bus runs straight across. Every pin is
+placed by name on a routing track.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width
+     - Pitch
+   * - M1, M2
+     - rails on the cell rows
+     - 0.018 um
+     - 0.54 um
+   * - M5
+     - vertical straps
+     - 0.12 um
+     - 10.8 um, and 2.16 um over each macro
+   * - M6
+     - horizontal straps
+     - 0.288 um
+     - 10.8 um
+   * - M8
+     - horizontal mesh
+     - 1.6 um
+     - 21.6 um
+   * - M9
+     - vertical mesh and the supply pins
+     - 1.6 um
+     - 21.6 um
+
+The M5 straps reach the M8 mesh through M6 and M7, with a cut pitch of
+0.078 um, and M8 joins M9 with a cut pitch of 0.114 um. The default via
+arrays break the V6 and V8 spacing rules of the kit. Over each macro the M5
+straps join its M4 supply stripes. Signals are routed on M2 to M7 and clocks
+on M4 to M7, and nothing but the supply uses M8 and M9.
+
+Scan
+----
+
+After the floorplan every flop is replaced by the scan flop of the same drive
+(SDFHx1 to SDFHx3, whose only output is QN), and ``scan_en`` is wired to each
+scan enable. A first global placement gives the flops their places. The
+flops of each clock are then ordered along a snake over bands of 4.32 um and
+cut into as many chains as the constraints give that clock's ports, each of
+at most 1,000 flops. A chain never ends on a flop fed straight from an input
+port or from another clock, since such a flop may be a synchronizer's first
+stage. Chains are inverting, because each link runs from QN to the next scan
+input. The buffer tree of ``scan_en`` is built by design repair under a
+fan-out bound of 24.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Scan ports
+   * - ``clk``
+     - 0 to 20
+   * - ``pt_clk``
+     - 21 and 22
+   * - ``reg_clk``
+     - 23
+
+Checks
+------
+
+``scripts/check_floorplan.py`` reads the placed DEF, the synthesized netlist
+and ``flow/config.mk``. It fails on a start utilization more than 0.5 points
+off 52% or a placed one over 66%, a macro without its halo or pin channel,
+off the grid, overlapping another or facing away from the logic, a macro
+outside its planned region, a pass-through cell outside its edge band, a pin on the wrong edge or above
+M7, pass-through
+bits out of order or at unlike heights, signal wires above M7, supply wires
+above M9, and a scan chain that is over 1,000 flops, mixes clocks, runs on
+another clock than its ports are timed on, or ends on a possible first stage.
+``make test-check-floorplan`` runs it on ``tests/cases/bad_floorplan`` and
+passes only if every expected failure is named.
