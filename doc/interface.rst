@@ -192,8 +192,9 @@ Ports
      - south
      - scan chain outputs
 
-K, the number of scan chains, is given with the frozen outline in the
-specification. On the west and east edges the pass-through pins rise from south
+K, the number of scan chains, is 24. Chains 0 to 20 are clocked by ``clk``,
+21 and 22 by ``pt_clk`` and 23 by ``reg_clk``, and each chain's ports are timed
+to its clock in ``shift``. On the west and east edges the pass-through pins rise from south
 to north as data bits 0 to 511, sideband bits 0 to 31 and valid.
 
 Streams

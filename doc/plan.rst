@@ -463,10 +463,44 @@ input is 1, through a clock gate, and its data flops have no reset. The valid
 flops are reset by ``pt_rst_n``. Stage 1 stands at the west edge and stage 2 at
 the east edge.
 
+Floorplan
+---------
+
+The data flow runs from north to south. The window buffer stands under the
+candidate pins at the north edge, with the two slot-price macros beside it and
+the lanes between them. The six literal macros stand in two columns of three
+at the west and east sides, with their pin edges towards the middle, where the
+literal pricer, the parser and the backtrack sit. The two other-model macros
+stand at the south edge beside the coder, near the byte-stream and register
+pins. Pass-through stage 1 is held to a strip at the west edge and stage 2 to
+a strip at the east edge, and the 545-bit bus between them runs straight
+across the block, on M6 over the macro columns. Signals use M1 to M7, and M8
+and M9 carry the supply mesh with the block's supply pins on M9. Outline, pin
+order, halos and grid dimensions are given in *Sarkinite-LZE layout*.
+
+Size
+^^^^
+
+The planned size was about 50,000 placed instances. The first synthesis of
+the full engine gave 160,000 cells, most of them in the parser's 124 arc adders
+and 310 comparators, which price and compare all lengths of four distances in
+every cycle, and in storage that the function did not need. After that storage
+was cut, the RTL of commit a8bd4c0 synthesizes to 95,044 cells (13,496 um2 of
+standard cells and 3,277 um2 of macros) with 19,028 registers, and places as
+104,745 cells. LANES stays at 4, because three lanes would remove only a
+quarter of the adders and comparators and need a parser that relaxes a node
+over two cycles. The planned size is therefore corrected to about 100,000
+placed instances.
+
+The outline follows from the synthesized area at 52% starting utilization and
+an aspect of 1.6:1. For 16,773 um2 of cells and macros it is a core of
+227.18 x 142.02 um (526 rows of 4,207 sites) in a die of 231.50 x 146.34 um.
+
 Scan
 ----
 
-Scan is full. Chains hold at most 1,000 flops, never mix clocks and never end on
+Scan is full, with K = 24 chains: ports 0 to 20 on ``clk`` (17,797 flops),
+21 and 22 on ``pt_clk`` (1,092) and 23 on ``reg_clk`` (139). Chains hold at most 1,000 flops, never mix clocks and never end on
 a synchronizer's first stage. Flops are swapped for scan flops after the
 floorplan and chains are stitched by location after the first global placement.
 The RTL declares ``scan_en``, ``scan_in`` and ``scan_out`` (outputs tied low
