@@ -1,0 +1,41 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command that decided
+something. Slack is the worst on ``clk`` at SS. Area is the standard-cell
+area of the synthesized netlist. A dash means that the run did not reach the
+stage that gives the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - r01
+     - working tree at 04:09 UTC
+     - synthesis
+     - -165 (ideal, before repair)
+     - -78,916
+     - 
+     - 
+     - 
+     - 25,596
+     - ``r01-first-synthesis.rst``
+   * - r02
+     - a8bd4c0
+     - detailed placement
+     - +0.9 (ideal clocks)
+     - 0
+     - 
+     - 
+     - 
+     - 13,496
+     - ``r02-first-placement.rst``
