@@ -125,7 +125,15 @@ module range_coder
       prob_next = update_prob + 11'((12'd2048 - 12'(update_prob)) >> 5);
     end
     word_next = update_word;
-    word_next[11 * update_lane +: 11] = prob_next;
+
+    // lanes are written through constant selects, because a variable
+    // part-select write is flattened into a shift by a negative amount,
+    // which the simulator reads wrongly
+    for (int lane = 0; lane < 4; lane++) begin
+      if (update_lane == 2'(lane)) begin
+        word_next[11 * lane +: 11] = prob_next;
+      end
+    end
   end
 
   function automatic logic hit(input logic model, input logic [9:0] key);
