@@ -36,11 +36,48 @@ step are named in ``tools/README.rst``.
      - ``3_3_place``
      - detailed placement, placed netlist, timing at SS
 
-``make ci`` runs the flow through placement, then the floorplan check on the
-result and on its bad test case. ``make eqcheck``, ``make picture`` and
-``make early`` prove the placed netlist against the RTL, draw
-``doc/images/placed.png`` and run the early sign-off. The settings of every
-stage are in ``flow/config.mk``.
+``make ci`` runs, in this order and up to the first failure, the model's
+self-test, the functional sign-off (lock, design, bench, coverage and
+mutants), the flow through placement, the flow checks on their bad cases, the
+floorplan check on the placed design and on its bad case, the equivalence
+check of the placed netlist and the early sign-off on the placed DEF. It ends
+with one line per step and a count of the steps passed and failed, which are
+also kept in ``build/lze_engine/ci_summary.txt``. ``make picture`` draws
+``doc/images/placed.png``. The settings of every stage are in
+``flow/config.mk``.
+
+The flow stops on these faults, with the checks in ``flow/checks.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Stages
+     - Bad case in ``tests/cases/flow_checks``
+   * - an SDC object that matches nothing (a not-found or does-nothing
+       warning while the SDC is read)
+     - every stage
+     - ``timing/missing.sdc``
+   * - an unconstrained endpoint
+     - global and detailed placement
+     - ``timing/unconstrained.sdc``
+   * - a macro off the manufacturing grid or the site and row grid, outside
+       the core or over another macro
+     - floorplan, detailed placement
+     - ``macros/design.def``
+   * - a supply pin on no net or on a net of the wrong kind
+     - floorplan, detailed placement
+     - ``supply_pin/design.def``
+   * - a supply net that fails the power grid's connectivity check
+     - floorplan
+     - ``supply_grid/design.def``
+
+``make test-flow-checks`` runs each check on its case and expects the failure
+it names, and expects the clean ``timing/good.sdc`` to pass. The endpoint
+check is not made at the floorplan and scan stages, because the scan data
+pins are unconnected until the chains are stitched. The manufacturing grid of
+the kit is one database unit, so only the site and row grid can be missed
+there, and the bad case shows that.
 
 Outline
 -------

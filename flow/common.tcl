@@ -9,16 +9,32 @@ read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
 
-# slow corner, LVT and SLVT
-foreach vt {LVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  foreach group {AO OA SIMPLE} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz
-  }
+# slow corner alone, or slow and fast where a stage sets corners first
+if {![info exists corners]} {
+  set corners slow
 }
-read_liberty $lib_dir/fakeregfile_128x64.lib
-read_liberty $lib_dir/fakeregfile_64x64.lib
+set corner_options {}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  if {[llength $corners] > 1} {
+    set corner_options [list -corner $corner]
+  }
+  set process [dict get {slow SS fast FF} $corner]
+  foreach vt {LVT SLVT} {
+    read_liberty {*}$corner_options $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+    read_liberty {*}$corner_options $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+    foreach group {AO OA SIMPLE} {
+      read_liberty {*}$corner_options $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_211120.lib.gz
+    }
+  }
+
+  # the macros have one typical view, which both corners share
+  read_liberty {*}$corner_options $lib_dir/fakeregfile_128x64.lib
+  read_liberty {*}$corner_options $lib_dir/fakeregfile_64x64.lib
+}
+source flow/checks.tcl
 
 proc um {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -31,7 +47,7 @@ proc snap {value grid} {
 proc load_stage {stage} {
   global build
   read_db $build/$stage.odb
-  read_sdc $::env(FUNC_SDC)
+  read_constraints $::env(FUNC_SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* DFFLQ* DHL* DLL*}
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -92,4 +108,40 @@ proc flops_by_clock {pattern} {
     dict lappend domains $clock $inst
   }
   return $domains
+}
+
+# worst and total slack, setup and hold, by clock and corner
+proc report_stage_timing {stage} {
+  global build corners
+  file mkdir $build/reports
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+    > $build/reports/${stage}_paths.rpt
+  report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+    > $build/reports/${stage}_hold_paths.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/${stage}_drv.rpt
+  report_clock_skew > $build/reports/${stage}_skew.rpt
+  report_clock_skew -hold >> $build/reports/${stage}_skew.rpt
+  set timing [open $build/reports/${stage}_timing.rpt w]
+  foreach corner $corners {
+    set scene {}
+    if {[llength $corners] > 1} {
+      set scene [list -corner $corner]
+    }
+    foreach {check delay} {setup max hold min} {
+      foreach group [lmap clock [all_clocks] {get_name $clock}] {
+        set ends [find_timing_paths -path_delay $delay {*}$scene -path_group $group \
+          -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+        set tns 0.0
+        foreach end $ends {
+          set tns [expr {$tns + [get_property $end slack]}]
+        }
+        set worst [find_timing_paths -path_delay $delay {*}$scene -path_group $group -group_path_count 1]
+        set wns [expr {[llength $worst] ? [format %.1f [get_property [lindex $worst 0] slack]] : "none"}]
+        puts $timing [format "%-5s %-5s %-10s wns %8s tns %10.1f violators %d" \
+          $corner $check $group $wns $tns [llength $ends]]
+      }
+    }
+  }
+  close $timing
+  puts [exec cat $build/reports/${stage}_timing.rpt]
 }

@@ -1,10 +1,13 @@
 source flow/common.tcl
 load_stage 3_2_global
+check_endpoints
 set_max_fanout $::env(MAX_FANOUT) [current_design]
 
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_macros
+check_supply_pins
 
 # placed timing at the slow corner
 estimate_parasitics -placement

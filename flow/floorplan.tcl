@@ -2,7 +2,7 @@ source flow/common.tcl
 
 read_verilog $::env(SYNTH_NETLIST)
 link_design $design
-read_sdc $::env(FUNC_SDC)
+read_constraints $::env(FUNC_SDC)
 source $platform/setRC.tcl
 
 # outline from the synthesized area
@@ -33,6 +33,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 source flow/macros.tcl
+check_macros
 source flow/pins.tcl
 
 # taps cut the rows around the macros

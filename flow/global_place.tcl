@@ -1,5 +1,6 @@
 source flow/common.tcl
 load_stage 3_1_scan
+check_endpoints
 
 # fan-out bound so that scan_en and the resets become buffer trees
 set_max_fanout $::env(MAX_FANOUT) [current_design]

@@ -1,6 +1,7 @@
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
+check_supply_pins
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails, sparse straps, and the mesh that carries the supply pins
@@ -27,5 +28,4 @@ add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
-check_power_grid -net VDD
-check_power_grid -net VSS
+check_supply_nets

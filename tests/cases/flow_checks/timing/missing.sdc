@@ -1,0 +1,5 @@
+create_clock -name clk -period 1.0 [get_ports clk]
+set_input_delay 0.2 -clock clk [get_ports din]
+set_output_delay 0.2 -clock clk [get_ports {dout spare}]
+set_false_path -to [get_pins u_old/D]
+set_max_delay 0.5 -from [get_ports din_old]
