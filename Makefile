@@ -17,18 +17,42 @@ FLOORPLAN = $(BUILD)/2_floorplan
 SCAN = $(BUILD)/3_1_scan
 GLOBAL = $(BUILD)/3_2_global
 PLACED = $(BUILD)/3_3_place
-FLOW_COMMON = flow/config.mk flow/common.tcl $(FUNC_SDC)
+FLOW_COMMON = flow/config.mk flow/common.tcl flow/checks.tcl $(FUNC_SDC)
 
 # settings given on the command line count as inputs too
 SETTINGS = $(shell sed -n 's/^export \([A-Z_]*\) .*/\1/p' flow/config.mk)
 SETTING_WORDS = $(foreach name,$(SETTINGS),'var:$(name)=$($(name))')
 
-.PHONY: all ci synth floorplan scan global place early eqcheck picture check-floorplan \
-  test-check-floorplan clean-flow FORCE
+.PHONY: all ci model-test signoff-function synth floorplan scan global place early eqcheck picture \
+  check-floorplan test-check-floorplan test-flow-checks clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
-ci: place check-floorplan test-check-floorplan
+
+# steps in order, stopping at the first failure
+ci:
+	@mkdir -p $(BUILD)
+	@$(PYTHON) scripts/run_steps.py $(BUILD)/ci_summary.txt \
+	  model "$(MAKE) --no-print-directory model-test" \
+	  signoff-function "$(MAKE) --no-print-directory signoff-function" \
+	  place "$(MAKE) --no-print-directory place" \
+	  flow-checks "$(MAKE) --no-print-directory test-flow-checks" \
+	  floorplan-check "$(MAKE) --no-print-directory check-floorplan test-check-floorplan" \
+	  eqcheck "$(MAKE) --no-print-directory eqcheck" \
+	  early "$(MAKE) --no-print-directory early"
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+# a partial or open verdict passes, since --only leaves checks out
+signoff_verdict = tail -1 $(1) | grep -q '^SIGNOFF \($(2)\)' || { grep "^ *fail\|^SIGNOFF" $(1); exit 1; }
+FUNCTION_CHECKS = lock,design,bench,coverage,mutants
+signoff-function:
+	@mkdir -p $(BUILD)
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff_function \
+	  > $(BUILD)/signoff_function.log 2>&1 || { tail -30 $(BUILD)/signoff_function.log; exit 1; }
+	@$(call signoff_verdict,$(BUILD)/signoff_function.log,PARTIAL\|OPEN)
+	@tail -1 $(BUILD)/signoff_function.log
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -93,6 +117,25 @@ test-check-floorplan:
 	    { echo "bad floorplan: missing '$$line'"; exit 1; }; done < $(BAD_FLOORPLAN)/expected.txt; \
 	  echo "bad floorplan: failed as expected ($$(grep -c '^FAIL' $(BUILD)/bad_floorplan.txt) failures)"
 
+# each flow check must stop its case, and the clean constraints must pass
+FLOW_CASES = tests/cases/flow_checks
+flow_case = CASE_DIR=$(FLOW_CASES)/$(1) CASE_CHECK=$(2) CASE_SDC=$(3) CASE_TOP=small BUILD=$(BUILD)/flow_checks \
+  $(call run_pnr,scripts/flow_check_case.tcl,$(BUILD)/flow_checks/$(1)-$(2)$(if $(3),-$(basename $(3))).log) > /dev/null 2>&1
+expect_failure = if $(call flow_case,$(1),$(2),$(3)); then echo "$(1) $(2) $(3): passed, should fail"; exit 1; fi; \
+  grep -qF "$(4)" $(BUILD)/flow_checks/$(1)-$(2)$(if $(3),-$(basename $(3))).log || \
+    { echo "$(1) $(2) $(3): no '$(4)'"; tail -5 $(BUILD)/flow_checks/$(1)-$(2)$(if $(3),-$(basename $(3))).log; exit 1; }; \
+  echo "flow check $(2) on $(1) $(3): failed as expected"
+test-flow-checks:
+	@mkdir -p $(BUILD)/flow_checks
+	@$(call flow_case,timing,endpoints,good.sdc) || { echo "timing good.sdc: failed, should pass"; exit 1; }
+	@$(call expect_failure,timing,sdc,missing.sdc,4 constraints match nothing)
+	@$(call expect_failure,timing,endpoints,unconstrained.sdc,unconstrained endpoints)
+	@$(call expect_failure,macros,macros,,u_overlap: overlaps u_legal)
+	@grep -qF "u_off_grid: off the site and row grid" $(BUILD)/flow_checks/macros-macros.log
+	@grep -qF "u_outside: outside the core" $(BUILD)/flow_checks/macros-macros.log
+	@$(call expect_failure,supply_pin,supply,,u_inv/VSS is on no net)
+	@$(call expect_failure,supply_grid,supply,,Check connectivity failed on VDD)
+
 eqcheck: $(PLACED).odb
 	$(call run_equiv,$(PLACED).v,$(BUILD)/eqcheck)
 
@@ -103,7 +146,10 @@ doc/images/placed.png: $(PLACED).odb scripts/picture.tcl
 	  openroad -no_splash -exit scripts/picture.tcl > $(BUILD)/picture.log 2>&1
 
 early: $(PLACED).odb
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff_early --early $(PLACED).def
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff_early --early $(PLACED).def \
+	  > $(BUILD)/signoff_early.log 2>&1 || { tail -30 $(BUILD)/signoff_early.log; exit 1; }
+	@$(call signoff_verdict,$(BUILD)/signoff_early.log,PARTIAL)
+	@tail -1 $(BUILD)/signoff_early.log
 
 clean-flow:
 	rm -rf $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/reports
