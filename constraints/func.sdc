@@ -69,7 +69,7 @@ set clk_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20}
 set pt_chains {21 22}
 set reg_chains {23}
 
-# scan ports carry no function here, and take the budgets of their clock's streams
+# scan port delays follow the chain's clock, as in shift mode
 set_input_delay {*}$at_clk -min 0 [scan_ports scan_in $clk_chains]
 set_input_delay {*}$at_clk -max 500 [scan_ports scan_in $clk_chains]
 set_output_delay {*}$at_clk -min 0 [scan_ports scan_out $clk_chains]
@@ -82,6 +82,15 @@ set_input_delay {*}$at_reg_clk -min 0 [scan_ports scan_in $reg_chains]
 set_input_delay {*}$at_reg_clk -max 4000 [scan_ports scan_in $reg_chains]
 set_output_delay {*}$at_reg_clk -min 0 [scan_ports scan_out $reg_chains]
 set_output_delay {*}$at_reg_clk -max 4000 [scan_ports scan_out $reg_chains]
+
+# scan ports in functional use
+# the scan inputs reach only scan data pins, which case analysis holds off, and
+# the outputs are chain ends that are read only while shifting, so neither has
+# a functional budget. they are bounded like the shift mode's 4 ns outside with
+# 1 ns on chip, which also keeps the first flop of each chain timed
+set_max_delay -ignore_clock_latency 5000 -from [get_ports {scan_in[*]}]
+# the same bound for the chain ends
+set_max_delay -ignore_clock_latency 5000 -to [get_ports {scan_out[*]}]
 
 # mailbox between reg_clk and clk
 # the engine samples the request and the held control value only behind its

@@ -60,3 +60,10 @@ reason = "the control value is held while the request is high and is loaded only
 scheme = "qualified"
 from = ["u_mailbox_engine.snap_*"]
 reason = "the snapshot is held while the acknowledge is high and is loaded only when the synchronized acknowledge is seen"
+
+# scan inputs in functional mode
+[[crossing]]
+scheme = "static"
+from = ["scan_in*"]
+modes = ["func"]
+reason = "scan_en is 0 in functional mode, so the scan inputs reach only scan data pins that the scan multiplexers do not select"
