@@ -23,8 +23,10 @@ says that none exists yet.
      - serious
      - The coder fetches each probability one decision ahead and forwards
        every pending write into a later read of the same word.
-     - not yet run: bench case ``r1_literal_pairs``, checked by decoding and
-       byte for byte against the model
+     - bench run ``directed``, case ``r1_literal_pairs``, decoded and equal to
+       the model byte for byte (passes); the coder's unit bench counts each
+       forwarding path
+
    * - R2. A commit frees window buffer slots that the input refills within a
        few cycles, while the backtrack still needs the bytes of the window just
        parsed. Later positions' bytes are then coded.
@@ -32,14 +34,16 @@ says that none exists yet.
      - Slots are released only after the backtrack has written the window's
        decisions, with their literal, match byte and previous byte, into the
        decision FIFO.
-     - not yet run: bench run ``workload`` and case ``r2_r3_full_buffer`` with
-       the buffer kept full, checked by decoding
+     - bench runs ``workload`` and ``directed`` (case ``r2_r3_full_buffer``),
+       buffer kept full, decoded (pass)
+
    * - R3. R0 and R1 tracked where beats arrive belong to a position up to 128
        ahead of the one being priced, so rep arcs get wrong distances.
      - serious
      - R0 and R1 are tracked in the window load, where beats are read for the
        parse, and kept for each node.
-     - not yet run: case ``r2_r3_full_buffer``, checked by decoding
+     - bench run ``directed``, case ``r2_r3_full_buffer``, decoded (passes)
+
    * - R4. A full-length match into a node whose match byte is unknown leaves
        that node without a literal arc: "abcabc" ends without progress, and a
        full-length rep 1 can leave later nodes unreachable, with unreached
@@ -48,8 +52,9 @@ says that none exists yet.
      - An arc runs to its distance's full length, and a short rep follows a
        one-byte rep 0 match, only where the end node's R0 equals the distance
        or the end node ends the stream. Costs saturate.
-     - not yet run: cases ``r4_abcabc``, ``r4_rep1_full`` and
-       ``r4_end_match``, byte for byte against the model
+     - bench run ``directed``, cases ``r4_abcabc``, ``r4_rep1_full`` and
+       ``r4_end_match``, equal to the model byte for byte (pass)
+
    * - R5. A node's state can change in the cycle before it is relaxed (a
        literal takes it over), which changes its arc prices. Resolving the rep
        compares in the loop costs about 1.1 to 1.4 ns.
@@ -57,8 +62,9 @@ says that none exists yet.
      - When an entry is formed, its reps are compared with its own beat's
        distances and the flags are stored with it. The lanes price every
        variant, and only a select by stored flags stays in the loop.
-     - not yet run: case ``r5_literal_takeover`` against the model, and placed
-       timing of the parser loop at SS
+     - bench run ``directed``, case ``r5_literal_takeover`` (passes); placed
+       timing of the parser loop at SS +0.9 ps with ideal clocks (run r02)
+
    * - R6. Four slot-price reads a cycle from two single-read copies, and the
        literal gather's 14 words a position from macros the coder uses first,
        cannot sustain one node a cycle.
@@ -66,14 +72,17 @@ says that none exists yet.
      - The slot prices of R0 and R1 are held in flops, each candidate reads
        its own copy, and literal prices are gathered ahead into a queue.
        LANES is 4.
-     - not yet run: the ``workload`` run's ``FIGURE cycles_per_byte``
+     - bench run ``workload``: 6.739 cycles per byte
+
    * - R7. Macro read, wire, field select and the 21x11 multiply do not fit
        one cycle at 900 MHz.
      - serious
      - Each probability is fetched a decision ahead and registered beside its
        macro, so the coder's two stages hold only the multiply, update and
        normalize.
-     - not yet run: placed timing of the coder at SS
+     - placed timing at SS (run r02): no coder path among the worst, which
+       all end in the parser
+
    * - R8. A reset of the engine alone leaves the match finder inside a
        stream, so the next beats refer to history that the engine lost, and
        the cut output stream never ends.
@@ -81,7 +90,8 @@ says that none exists yet.
      - After an engine reset, beats are discarded up to the next first
        position (see R12), the cut stream is closed by an abort marker (see
        R13), and STATUS.ABORTED is set.
-     - not yet run: bench run ``reset_engine``
+     - bench run ``reset_engine``, two seeds (passes)
+
    * - R9. A ban list built from cell names misses compound cells without an
        AO or OA prefix (A2O1A1O1Ixp25 is a five-input AND-OR).
      - serious
@@ -108,14 +118,16 @@ says that none exists yet.
      - Beat bit 109 marks the first position of a stream. After every engine
        reset, beats are discarded until one carries it, and that beat starts
        the next stream.
-     - not yet run: bench run ``reset_engine`` (reset after a complete stream)
+     - bench run ``first_flag`` (passes)
+
    * - R13. After an abort the receiver, which is not reset, joins the cut
        stream to the next one, since ``byte_last`` is its only delimiter.
      - serious
      - The first byte-stream beat after every engine reset is an abort marker
        (``byte_keep`` 0, ``byte_last`` 1), which tells the receiver to drop
        every byte since the previous ``byte_last``.
-     - not yet run: bench run ``reset_engine``
+     - bench run ``reset_engine``, markers and the next stream (passes)
+
    * - R14. A full-length arc from node i needs R0 of its end node, which the
        lanes have not read yet when node i is relaxed, and rep flags formed at
        that time would need beats not yet read.
@@ -123,7 +135,9 @@ says that none exists yet.
      - The window load reads every beat before relaxation and keeps R0 for
        each node. The rep flags of node i are formed against beat i while node
        i-1 is relaxed, for both the held entry and the literal candidate.
-     - not yet run: cases ``r4_rep1_full`` and ``r5_literal_takeover``
+     - bench run ``directed``, cases ``r4_rep1_full`` and
+       ``r5_literal_takeover`` (pass)
+
    * - R15. With the registers in the engine domain, an engine reset after an
        access was performed but before its acknowledge crossed makes the
        access look new, so it is performed twice or the handshake hangs.
@@ -132,5 +146,6 @@ says that none exists yet.
        mailbox carries only values that can be sent again, held in flops
        without reset, and the engine serves no request for 32 cycles after its
        reset.
-     - not yet run: bench run ``reset_all`` (resets in each cycle of a
-       transfer)
+     - bench run ``reset_all`` (engine reset swept over 80 ``clk`` offsets of
+       a transfer, register reset over 8, both together; passes) and the
+       mailbox unit bench
