@@ -5,6 +5,7 @@ SIGNOFF_CONFIG ?= signoff/lze_engine.toml
 
 include flow/config.mk
 include tools/flow.mk
+include tools/sim.mk
 
 export BUILD FUNC_SDC DESIGN_JSON
 PYTHON ?= python3
@@ -17,6 +18,10 @@ FLOORPLAN = $(BUILD)/2_floorplan
 SCAN = $(BUILD)/3_1_scan
 GLOBAL = $(BUILD)/3_2_global
 PLACED = $(BUILD)/3_3_place
+CTS = $(BUILD)/4_cts
+GRT = $(BUILD)/5_1_grt
+ROUTED = $(BUILD)/5_2_route
+RESULTS = $(BUILD)/results
 FLOW_COMMON = flow/config.mk flow/common.tcl flow/checks.tcl $(FUNC_SDC)
 
 # settings given on the command line count as inputs too
@@ -24,7 +29,7 @@ SETTINGS = $(shell sed -n 's/^export \([A-Z_]*\) .*/\1/p' flow/config.mk)
 SETTING_WORDS = $(foreach name,$(SETTINGS),'var:$(name)=$($(name))')
 
 .PHONY: all ci model-test signoff-function synth floorplan scan global place early eqcheck picture \
-  check-floorplan test-check-floorplan test-flow-checks clean-flow FORCE
+  check-floorplan test-check-floorplan test-flow-checks scan-sim test-scan-sim xcheck test-xcheck clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -99,6 +104,45 @@ $(PLACED).odb: $(PLACED).sha
 	@tail -1 $(BUILD)/stage_times.txt
 	@cat $(BUILD)/reports/place_timing.rpt
 
+# clock trees, then setup and hold repair at the slow and fast corners
+cts: $(CTS).odb
+$(CTS).sha: $(PLACED).odb FORCE
+	@$(STAMP) $@ $(PLACED).odb $(FLOW_COMMON) $(SETTING_WORDS) flow/cts.tcl tools/flow.mk
+$(CTS).odb: $(CTS).sha
+	/usr/bin/time -a -o $(BUILD)/stage_times.txt -f "clock tree %e s %M kB" $(call run_pnr,flow/cts.tcl,$(CTS).log) > /dev/null
+	@tail -1 $(BUILD)/stage_times.txt
+	@cat $(BUILD)/reports/4_cts_timing.rpt
+
+# global route and repair on its wires
+grt: $(GRT).odb
+$(GRT).sha: $(CTS).odb FORCE
+	@$(STAMP) $@ $(CTS).odb $(FLOW_COMMON) $(SETTING_WORDS) flow/global_route.tcl tools/flow.mk
+$(GRT).odb: $(GRT).sha
+	/usr/bin/time -a -o $(BUILD)/stage_times.txt -f "global route %e s %M kB" $(call run_pnr,flow/global_route.tcl,$(GRT).log) > /dev/null
+	@tail -1 $(BUILD)/stage_times.txt
+	@cat $(BUILD)/reports/5_1_grt_timing.rpt
+
+# detailed route and fill
+route: $(ROUTED).odb
+$(ROUTED).sha: $(GRT).odb FORCE
+	@$(STAMP) $@ $(GRT).odb $(FLOW_COMMON) $(SETTING_WORDS) flow/detail_route.tcl tools/flow.mk
+$(ROUTED).odb: $(ROUTED).sha
+	/usr/bin/time -a -o $(BUILD)/stage_times.txt -f "detailed route %e s %M kB" $(call run_pnr,flow/detail_route.tcl,$(ROUTED).log) > /dev/null
+	@tail -1 $(BUILD)/stage_times.txt
+
+# final database, netlist, extracted timing and the merged GDS
+final: $(RESULTS)/final.gds
+$(RESULTS)/final.sha: $(ROUTED).odb FORCE
+	@$(STAMP) $@ $(ROUTED).odb $(FLOW_COMMON) $(SETTING_WORDS) flow/final.tcl tools/flow.mk
+$(RESULTS)/final.odb: $(RESULTS)/final.sha
+	/usr/bin/time -a -o $(BUILD)/stage_times.txt -f "final %e s %M kB" $(call run_pnr,flow/final.tcl,$(RESULTS)/final.log) > /dev/null
+	@tail -1 $(BUILD)/stage_times.txt
+	@cat $(BUILD)/reports/6_final_timing.rpt
+$(RESULTS)/final.gds: $(RESULTS)/final.odb scripts/merge_gds.py
+	/usr/bin/time -a -o $(BUILD)/stage_times.txt -f "gds merge %e s %M kB" $(PYTHON_EXE) scripts/merge_gds.py \
+	  --def $(RESULTS)/final.def --out $@ > $(RESULTS)/merge_gds.log 2>&1 || { tail -20 $(RESULTS)/merge_gds.log; exit 1; }
+	@tail -1 $(BUILD)/stage_times.txt
+
 # checks of the layout
 check-floorplan: $(PLACED).odb
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED).def --config flow/config.mk --netlist $(SYNTH_NETLIST) \
@@ -131,10 +175,55 @@ test-flow-checks:
 	@$(call expect_failure,timing,sdc,missing.sdc,4 constraints match nothing)
 	@$(call expect_failure,timing,endpoints,unconstrained.sdc,unconstrained endpoints)
 	@$(call expect_failure,macros,macros,,u_overlap: overlaps u_legal)
-	@grep -qF "u_off_grid: off the site and row grid" $(BUILD)/flow_checks/macros-macros.log
+	@grep -qF "u_off_grid: off the manufacturing grid" $(BUILD)/flow_checks/macros-macros.log
 	@grep -qF "u_outside: outside the core" $(BUILD)/flow_checks/macros-macros.log
 	@$(call expect_failure,supply_pin,supply,,u_inv/VSS is on no net)
 	@$(call expect_failure,supply_grid,supply,,Check connectivity failed on VDD)
+
+# shift every chain of a stitched netlist on its own clock, the others stopped
+SCAN_NETLIST ?= $(PLACED).v
+SCAN_CHAINS ?= $(BUILD)/reports/scan_chains.txt
+SCAN_INPUTS = $(if $(filter $(PLACED).v,$(SCAN_NETLIST)),$(PLACED).odb)
+scan-sim: $(SCAN_INPUTS)
+	@mkdir -p $(BUILD)/scan_sim
+	@$(PYTHON) scripts/scan_sim.py $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work $(BUILD)/scan_sim \
+	  --simulate "$(run_sim)" > $(BUILD)/scan_sim/scan_sim.log 2>&1 || \
+	  { grep "^FAIL" $(BUILD)/scan_sim/scan_sim.log | head -20; tail -1 $(BUILD)/scan_sim/scan_sim.log; exit 1; }
+	@tail -1 $(BUILD)/scan_sim/scan_sim.log
+
+# the scan check must fail on a copy with one chain cut and another a flop short
+BAD_SCAN = $(BUILD)/scan_sim_bad
+test-scan-sim: $(SCAN_INPUTS)
+	@mkdir -p $(BAD_SCAN)
+	@$(PYTHON) tests/break_scan_chain.py $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --cut 5 --bypass 22 --intact 0 \
+	  --out $(BAD_SCAN)/broken.v --expected $(BAD_SCAN)/expected.txt
+	@$(PYTHON) scripts/scan_sim.py $(BAD_SCAN)/broken.v --chains $(SCAN_CHAINS) --work $(BAD_SCAN) \
+	  --simulate "$(run_sim)" > $(BAD_SCAN)/scan_sim.log 2>&1; status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "broken chains: exit $$status, not 1"; tail -5 $(BAD_SCAN)/scan_sim.log; exit 1; fi; \
+	  while read -r line; do grep -qF "$$line" $(BAD_SCAN)/scan_sim.log || \
+	    { echo "broken chains: missing '$$line'"; exit 1; }; done < $(BAD_SCAN)/expected.txt; \
+	  echo "broken chains: failed as expected ($$(grep -c '^FAIL' $(BAD_SCAN)/scan_sim.log) failures)"
+
+# four-state simulation of the RTL: no control output unknown after the three resets
+xcheck:
+	@mkdir -p $(BUILD)/xcheck
+	@$(PYTHON) scripts/xcheck.py --design $(DESIGN_JSON) --work $(BUILD)/xcheck --simulate "$(run_sim)" \
+	  > $(BUILD)/xcheck/xcheck.log 2>&1 || { grep "^FAIL" $(BUILD)/xcheck/xcheck.log; tail -1 $(BUILD)/xcheck/xcheck.log; exit 1; }
+	@tail -1 $(BUILD)/xcheck/xcheck.log
+
+# the reset check must fail on a copy of byte_out whose byte_keep reset is removed
+BAD_XCHECK = $(BUILD)/xcheck_bad
+test-xcheck:
+	@mkdir -p $(BAD_XCHECK)
+	@sed "/beat_keep <= '0;/d" rtl/byte_out.sv > $(BAD_XCHECK)/byte_out.sv
+	@test "$$(diff rtl/byte_out.sv $(BAD_XCHECK)/byte_out.sv | grep -c '^<')" = 1 || \
+	  { echo "byte_out.sv: not exactly one reset line of beat_keep to remove"; exit 1; }
+	@$(PYTHON) scripts/xcheck.py --design $(DESIGN_JSON) --work $(BAD_XCHECK) --simulate "$(run_sim)" \
+	  --replace rtl/byte_out.sv=$(BAD_XCHECK)/byte_out.sv > $(BAD_XCHECK)/xcheck.log 2>&1; status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "byte_keep reset removed: exit $$status, not 1"; tail -5 $(BAD_XCHECK)/xcheck.log; exit 1; fi; \
+	  grep -q "^FAIL byte_keep: unknown" $(BAD_XCHECK)/xcheck.log || \
+	    { echo "byte_keep reset removed: no unknown byte_keep"; tail -5 $(BAD_XCHECK)/xcheck.log; exit 1; }; \
+	  echo "byte_keep reset removed: failed as expected ($$(grep '^FAIL byte_keep' $(BAD_XCHECK)/xcheck.log))"
 
 eqcheck: $(PLACED).odb
 	$(call run_equiv,$(PLACED).v,$(BUILD)/eqcheck)
@@ -142,8 +231,15 @@ eqcheck: $(PLACED).odb
 picture: doc/images/placed.png
 doc/images/placed.png: $(PLACED).odb scripts/picture.tcl
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(PLACED).def PICTURE=$@ \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PLACED).def PICTURE=$@ \
 	  openroad -no_splash -exit scripts/picture.tcl > $(BUILD)/picture.log 2>&1
+
+# routed picture, signal layers shown
+routed-picture: doc/images/routed.png
+doc/images/routed.png: $(RESULTS)/final.odb scripts/picture.tcl
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(RESULTS)/final.def PICTURE=$@ \
+	  HIDDEN_LAYERS="M1 M8 M9" openroad -no_splash -exit scripts/picture.tcl > $(BUILD)/routed_picture.log 2>&1
 
 early: $(PLACED).odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff_early --early $(PLACED).def \

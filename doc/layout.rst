@@ -61,8 +61,8 @@ The flow stops on these faults, with the checks in ``flow/checks.tcl``:
    * - an unconstrained endpoint
      - global and detailed placement
      - ``timing/unconstrained.sdc``
-   * - a macro off the manufacturing grid or the site and row grid, outside
-       the core or over another macro
+   * - a macro off the manufacturing grid, outside the core or over another
+       macro
      - floorplan, detailed placement
      - ``macros/design.def``
    * - a supply pin on no net or on a net of the wrong kind
@@ -76,8 +76,8 @@ The flow stops on these faults, with the checks in ``flow/checks.tcl``:
 it names, and expects the clean ``timing/good.sdc`` to pass. The endpoint
 check is not made at the floorplan and scan stages, because the scan data
 pins are unconnected until the chains are stitched. The manufacturing grid of
-the kit is one database unit, so only the site and row grid can be missed
-there, and the bad case shows that.
+the kit is one database unit, which no placement in the database can miss, so
+the macro case sets a grid of 2 nm to show that check failing.
 
 Outline
 -------

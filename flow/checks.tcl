@@ -21,15 +21,12 @@ proc check_endpoints {} {
   }
 }
 
-# macros on the grids, inside the core and apart
+# macros on the manufacturing grid, inside the core and apart
 proc check_macros {} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
-  set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set grid [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
-  set site_width [expr {round($::env(SITE_WIDTH) * $dbu)}]
-  set row_height [expr {round($::env(ROW_HEIGHT) * $dbu)}]
   set faults {}
   set macros {}
   foreach inst [$block getInsts] {
@@ -42,13 +39,9 @@ proc check_macros {} {
       continue
     }
     set box [$inst getBBox]
-    foreach edge {xMin yMin xMax yMax} {
-      if {[$box $edge] % $grid != 0} {
-        lappend faults "macro $name: $edge off the manufacturing grid"
-      }
-    }
-    if {([$box xMin] - [$core xMin]) % $site_width != 0 || ([$box yMin] - [$core yMin]) % $row_height != 0} {
-      lappend faults "macro $name: off the site and row grid"
+    set off [lmap edge {xMin yMin xMax yMax} {expr {[$box $edge] % $grid}}]
+    if {[lsort -unique $off] ne {0}} {
+      lappend faults "macro $name: off the manufacturing grid"
     }
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
         [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {

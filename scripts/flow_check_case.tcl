@@ -8,6 +8,10 @@ if {[file exists $case/design.def]} {
   link_design $::env(CASE_TOP)
 }
 
+if {[file exists $case/setup.tcl]} {
+  source $case/setup.tcl
+}
+
 switch $::env(CASE_CHECK) {
   sdc {
     read_constraints $case/$::env(CASE_SDC)
