@@ -2,7 +2,8 @@
 import pathlib
 import random
 
-from lze_model import WINDOW, Trace, encode_stream
+import lzma_paths as lp
+from lze_model import FREE_LAG, STEPPED_LAG, WINDOW, Trace, encode_stream
 from matchfinder import beats_from_bytes
 
 CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -39,10 +40,10 @@ def chunk_data(rng, size):
     return out[:size].encode()
 
 
-def run(data):
+def run(data, lag=FREE_LAG):
     beats = beats_from_bytes(data)
     trace = Trace()
-    result = encode_stream(beats, keep_decisions=True, trace=trace)
+    result = encode_stream(beats, keep_decisions=True, trace=trace, lag=lag)
     result.beats = beats
     result.trace = trace
     return result
@@ -135,11 +136,59 @@ def uses_rep_lengths(result):
     return any(d.kind == "rep" and d.q == 1 for _, d in placed(result)) and any(d.q == 0 for _, d in placed(result))
 
 
-def search(name, predicate, make, seed, tries=20000):
+def stepped_kinds(result):
+    # decision kinds from window 1 on, where the models have moved
+    state = 0
+    kinds = set()
+    for index, window in enumerate(result.decisions):
+        for decision in window:
+            if index == 0:
+                pass
+            elif decision.kind == "lit":
+                kinds.add("matched" if state >= 7 else "plain")
+                if state >= 10:
+                    kinds.add("matched high")
+            elif decision.kind == "rep":
+                kinds.add(f"rep{decision.rep_index}")
+                kinds.add("rep len " + ("low" if decision.length < 10 else "mid" if decision.length < 18 else "high"))
+            elif decision.kind == "match":
+                slot = lp.dist_slot(decision.dist)
+                kinds.add("special" if 4 <= slot < lp.END_POS_MODEL_INDEX else "far" if slot > 14 else "near")
+                kinds.add(f"slot {slot}")
+                kinds.add("len " + ("low" if decision.length < 10 else "mid" if decision.length < 18 else "high"))
+            else:
+                kinds.add("shortrep")
+            if decision.kind == "lit":
+                state = lp.next_state_literal(state)
+            elif decision.kind == "match":
+                state = lp.next_state_match(state)
+            elif decision.kind == "rep":
+                state = lp.next_state_rep(state)
+            else:
+                state = lp.next_state_shortrep(state)
+    return kinds
+
+
+def stepped_with(*wanted):
+    return lambda result: set(wanted) <= stepped_kinds(result)
+
+
+def far_data(rng, size):
+    # random bytes, then short copies from 128 to 255 back among stray bytes
+    out = bytearray(rng.randrange(256) for _ in range(130))
+    while len(out) < size:
+        back = rng.randint(128, min(255, len(out) - 1))
+        start = len(out) - back - 1
+        out += out[start:start + rng.randint(3, 12)]
+        out += bytes(rng.randrange(256) for _ in range(rng.randint(0, 3)))
+    return bytes(out[:size])
+
+
+def search(name, predicate, make, seed, tries=20000, lag=FREE_LAG):
     rng = random.Random(seed)
     for _ in range(tries):
         data = make(rng)
-        if predicate(run(data)):
+        if predicate(run(data, lag)):
             return data
     raise SystemExit(f"{name}: no stream found with the wanted parse")
 
@@ -164,6 +213,24 @@ def directed_streams():
     return cases
 
 
+def stepped_streams():
+    # multi-window streams that the testbench offers one window at a time
+    text = lambda rng: text_data(rng, 5 * WINDOW, vocab_size=30, phrase_count=8)
+    chunks = lambda rng: chunk_data(rng, 6 * WINDOW)
+    far = lambda rng: far_data(rng, 8 * WINDOW)
+    mixed = lambda rng: text_data(rng, 3 * WINDOW, vocab_size=12, phrase_count=4) + random_data(rng, 2 * WINDOW, 0)
+    lag = STEPPED_LAG
+    return [
+        search("stepped text", stepped_with("plain", "matched", "matched high", "rep0", "rep1", "rep2", "rep3",
+                                            "shortrep", "special", "near"), text, 31, lag=lag),
+        search("stepped chunks", stepped_with("matched high", "rep0", "rep1", "shortrep", "len mid", "len high",
+                                              "rep len mid", "rep len high"), chunks, 32, lag=lag),
+        search("stepped far", stepped_with("slot 14", "slot 15", "matched"), far, 33, lag=lag),
+        search("stepped mixed", stepped_with("plain", "matched", "special"), mixed, 34, lag=lag),
+        random_data(random.Random(35), 4 * WINDOW, 0),
+    ]
+
+
 def random_streams(seed, count, longest):
     rng = random.Random(seed)
     return [random_data(rng, rng.randint(1, longest), index % 4) for index in range(count)]
@@ -180,17 +247,18 @@ def random_data(rng, size, kind):
     return bytes(rng.choice(alphabet) for _ in range(size))
 
 
-def write_case(name, streams):
+def write_case(name, streams, lag=FREE_LAG):
     beat_lines = []
     byte_lines = []
     info = []
     stream_info = []
     for data in streams:
         beats = beats_from_bytes(data)
-        result = encode_stream(beats)
+        result = encode_stream(beats, lag=lag)
         beat_lines += [f"{beat.pack():032x}" for beat in beats]
         byte_lines += [f"{value:02x}" for value in result.output]
-        stream_info += [len(data), len(result.output), int(len(data) <= WINDOW), result.cycles]
+        flags = int(len(data) <= WINDOW) | (2 if lag == STEPPED_LAG else 0)
+        stream_info += [len(data), len(result.output), flags, result.cycles]
     info = [len(beat_lines), len(streams), len(byte_lines)] + stream_info
     (CASES / f"{name}.beats.hex").write_text("\n".join(beat_lines) + "\n")
     (CASES / f"{name}.bytes.hex").write_text("\n".join(byte_lines) + "\n")
@@ -204,8 +272,11 @@ def main():
     cases.update(directed_streams())
     cases["random_small"] = random_streams(16, 20, 100)
     cases["random_window"] = random_streams(17, 60, WINDOW)
+    lags = {name: FREE_LAG for name in cases}
+    cases["stepped"] = stepped_streams()
+    lags["stepped"] = STEPPED_LAG
     for name, streams in cases.items():
-        info = write_case(name, streams)
+        info = write_case(name, streams, lags[name])
         positions = sum(info[3::4])
         total = info[2]
         cycles = sum(info[6::4])

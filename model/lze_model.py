@@ -8,6 +8,8 @@ from prices import COST_MAX, PriceTables
 from range_coder import Decision, Models, StreamCoder
 
 WINDOW = 32
+FREE_LAG = 2
+STEPPED_LAG = 1
 
 
 @dataclass
@@ -162,16 +164,18 @@ def parse_window(window, start, tables, trace=None):
     return decisions, nodes[H]
 
 
-def encode_stream(beats, keep_decisions=False, trace=None):
+def encode_stream(beats, keep_decisions=False, trace=None, lag=FREE_LAG):
     data = bytes(b.literal for b in beats)
     reps_before, r0_end = track_reps(beats)
     r0 = [r[0] for r in reps_before] + [r0_end]
     r1 = [r[1] for r in reps_before]
     coder = StreamCoder(data)
 
-    # windows 0 and 1 are priced from the initial models and window n from
-    # the models after window n-2 was coded. the hardware may see newer
-    # tables, which changes only the length of a multi-window stream.
+    # window n is priced from the models after window n - lag was coded, and
+    # the first lag windows from the initial models. a free-running engine
+    # may see newer tables than lag 2 gives, which changes only the length of
+    # a multi-window stream. lag 1 is exact for an engine that is offered each
+    # window only after the previous one was coded and its tables rebuilt.
     initial = PriceTables(Models())
     snapshots = []
     start = Node(cost=0)
@@ -186,13 +190,13 @@ def encode_stream(beats, keep_decisions=False, trace=None):
             prev=data[first - 1] if first else 0,
             is_last=last == len(beats),
         )
-        tables = initial if count < 2 else PriceTables(snapshots[count - 2])
+        tables = initial if count < lag else PriceTables(snapshots[count - lag])
         decisions, start = parse_window(window, start, tables, trace)
         for decision in decisions:
             coder.code(decision)
         snapshots.append(coder.models.copy())
-        if count >= 2:
-            snapshots[count - 2] = None
+        if count >= lag:
+            snapshots[count - lag] = None
         if keep_decisions:
             all_decisions.append(decisions)
         count += 1
@@ -200,8 +204,8 @@ def encode_stream(beats, keep_decisions=False, trace=None):
     return StreamResult(len(beats), output, coder.rc.cycles, count, all_decisions)
 
 
-def encode_beats(beats, keep_decisions=False):
-    return [encode_stream(stream, keep_decisions) for stream in split_streams(beats)]
+def encode_beats(beats, keep_decisions=False, lag=FREE_LAG):
+    return [encode_stream(stream, keep_decisions, lag=lag) for stream in split_streams(beats)]
 
 
 def read_beats(path):
@@ -210,7 +214,11 @@ def read_beats(path):
 
 
 def main():
-    results = encode_beats(read_beats(sys.argv[1]))
+    # --stepped prices each window from the models after the previous one
+    args = sys.argv[1:]
+    lag = STEPPED_LAG if "--stepped" in args else FREE_LAG
+    paths = [arg for arg in args if arg != "--stepped"]
+    results = encode_beats(read_beats(paths[0]), lag=lag)
     for result in results:
         sys.stdout.write(result.output.hex() + "\n")
     for index, result in enumerate(results):

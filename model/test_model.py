@@ -11,7 +11,7 @@ import gen_cases
 import gen_logp
 import lzma_decode
 from beat import Beat, split_streams, track_reps
-from lze_model import WINDOW, Node, Window, encode_stream, offer_arcs
+from lze_model import FREE_LAG, STEPPED_LAG, WINDOW, Node, Window, encode_stream, offer_arcs
 from prices import PriceTables
 from range_coder import Models
 from lzma_decode import decode, decode_with_lzma
@@ -44,14 +44,16 @@ def check_case(name, flip=None):
         return [f"{name}: info header does not match the files"]
     offset = 0
     for index, stream in enumerate(streams):
-        positions, size, one_window, cycles = info[3 + 4 * index:7 + 4 * index]
+        positions, size, flags, cycles = info[3 + 4 * index:7 + 4 * index]
+        one_window = flags & 1
+        lag = STEPPED_LAG if flags & 2 else FREE_LAG
         data = bytes(beat.literal for beat in stream)
         chunk = output[offset:offset + size]
         offset += size
         tag = f"{name} stream {index}"
-        if positions != len(stream) or one_window != int(len(stream) <= WINDOW):
+        if positions != len(stream) or one_window != int(len(stream) <= WINDOW) or flags >> 2:
             problems.append(f"{tag}: info fields wrong")
-        result = encode_stream(stream)
+        result = encode_stream(stream, lag=lag)
         if result.output != chunk:
             problems.append(f"{tag}: model output differs from the committed bytes")
         if result.cycles != cycles:
@@ -84,8 +86,19 @@ class CaseTest(unittest.TestCase):
         wanted = {"workload", "r1_literal_pairs", "r4_abcabc", "r4_rep1_full", "r4_end_match",
                   "r5_literal_takeover", "single_literal", "all_same", "r2_r3_full_buffer",
                   "r8_two_streams", "random_small", "random_window", "end_short_rep", "order_tie",
-                  "short_rep_two"}
+                  "short_rep_two", "stepped"}
         self.assertEqual(wanted - set(case_names()), set())
+
+    def test_stepped_case(self):
+        # every stream flagged, several windows long, and some parse that
+        # the free-running lag would not give
+        beats, output, info = load_case("stepped")
+        streams = split_streams(beats)
+        flags = info[5::4]
+        self.assertTrue(all(flag == 2 for flag in flags), flags)
+        self.assertTrue(all(len(stream) >= 4 * WINDOW for stream in streams))
+        differ = [encode_stream(stream, lag=STEPPED_LAG).output != encode_stream(stream).output for stream in streams]
+        self.assertTrue(any(differ))
 
     def test_workload_ratio(self):
         beats, output, info = load_case("workload")
