@@ -27,6 +27,7 @@ module lze_tb;
     int positions;
     int model_length;
     bit single_window;
+    bit stepped;
     int model_cycles;
     logic [127:0] beats[$];
     byte unsigned literals[$];
@@ -221,6 +222,9 @@ module lze_tb;
       s.positions = case_info[3 + 4 * n];
       s.model_length = case_info[4 + 4 * n];
       s.single_window = case_info[5 + 4 * n][0];
+      s.stepped = case_info[5 + 4 * n][1];
+      if (case_info[5 + 4 * n][31:2] != 0)
+        fail($sformatf("case %s stream %0d: unknown flags %h", name, n, case_info[5 + 4 * n]));
       s.model_cycles = case_info[6 + 4 * n];
       if (s.positions < 1 || beat_at + s.positions > case_info[0] || byte_at + s.model_length > case_info[2]) begin
         fail($sformatf("case %s stream %0d: sizes exceed the header", name, n));
@@ -360,12 +364,12 @@ module lze_tb;
       while (decoder.out[mismatch] == s.literals[mismatch]) mismatch++;
       fail($sformatf("%s decodes to a wrong byte at position %0d", where, mismatch));
     end
-    if (s.single_window && got != s.model) begin
+    if ((s.single_window || s.stepped) && got != s.model) begin
       mismatch = 0;
       while (mismatch < got.size() && mismatch < s.model.size() && got[mismatch] == s.model[mismatch]) mismatch++;
       fail($sformatf("%s differs from the model at byte %0d", where, mismatch));
     end
-    if (!s.single_window && got.size() * 100 > s.model_length * 103 + 1600)
+    if (!s.single_window && !s.stepped && got.size() * 100 > s.model_length * 103 + 1600)
       fail($sformatf("%s is more than 3%% + 16 bytes longer than the model", where));
     streams_checked++;
     last_checked = s;
@@ -825,6 +829,7 @@ module lze_tb;
     load_case("random_small", model_streams);
     load_case("random_window", model_streams);
     load_case("workload", model_streams);
+    load_case("stepped", model_streams);
     checked = 0;
     foreach (model_streams[i]) begin
       if (!decoder.decode(model_streams[i].model, model_streams[i].positions))
@@ -839,14 +844,61 @@ module lze_tb;
     if (checked < 90) fail("fewer model streams than the cases hold");
   endfunction
 
+  // a stepped stream is offered one window at a time. The next window waits
+  // until POSITIONS shows every offered position coded and then STEP_MARGIN
+  // more cycles, so the tables were rebuilt after the window and the model's
+  // prices from the previous window's models apply exactly. STATUS.IDLE is not
+  // used, because an engine with a stream open may read busy.
+  // The margin is over twice a rebuild that reads each table entry's path one
+  // probability per cycle (about 3,500 reads).
+  localparam int STEP_MARGIN = 8192;
+  localparam int STEP_PATIENCE = 40000;
+  int step_margin = STEP_MARGIN;
+  initial void'($value$plusargs("step_margin=%d", step_margin));
+
+  task automatic offer_stepped(stream_record s);
+    logic [31:0] coded;
+    longint start;
+    int base;
+    base = positions_done;
+    for (int first = 0; first < s.positions; first += 32) begin
+      for (int i = first; i < first + 32 && i < s.positions; i++) begin
+        cand_queue.push_back(s.beats[i]);
+        cand_owner.push_back(s);
+      end
+      if (first + 32 >= s.positions) break;
+      start = clk_cycle;
+      while (cand_queue.size() > 0 && clk_cycle - start < STEP_PATIENCE) @(negedge clk);
+
+      // every offered position coded
+      do reg_read(POSITIONS, coded);
+      while (coded !== base + first + 32 && clk_cycle - start < STEP_PATIENCE);
+      if (coded !== base + first + 32) begin
+        fail($sformatf("%s stream %0d window %0d: POSITIONS reads %0d, expected %0d", s.name, s.index, first / 32,
+                       coded, base + first + 32));
+        return;
+      end
+      repeat (step_margin) @(negedge clk);
+    end
+  endtask
+
   task automatic test_directed();
-    deadline_ns = 60000.0;
+    deadline_ns = 500000.0;
     check_decoder();
     foreach (directed_names[i]) begin
       directed.delete();
       load_case(directed_names[i], directed);
       offer_all(directed);
       drain(directed_names[i]);
+    end
+
+    // multi-window streams, exact under the stepped schedule
+    directed.delete();
+    load_case("stepped", directed);
+    foreach (directed[i]) begin
+      if (!directed[i].stepped) fail($sformatf("stepped stream %0d has no stepped flag", i));
+      offer_stepped(directed[i]);
+      drain($sformatf("stepped stream %0d", i));
     end
     check_counters();
   endtask
