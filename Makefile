@@ -191,11 +191,11 @@ scan-sim: $(SCAN_INPUTS)
 	  { grep "^FAIL" $(BUILD)/scan_sim/scan_sim.log | head -20; tail -1 $(BUILD)/scan_sim/scan_sim.log; exit 1; }
 	@tail -1 $(BUILD)/scan_sim/scan_sim.log
 
-# the scan check must fail on a copy with one chain cut and another a flop short
+# the scan check must fail on a copy with one chain cut, one a flop short and one on two clocks
 BAD_SCAN = $(BUILD)/scan_sim_bad
 test-scan-sim: $(SCAN_INPUTS)
 	@mkdir -p $(BAD_SCAN)
-	@$(PYTHON) tests/break_scan_chain.py $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --cut 5 --bypass 22 --intact 0 \
+	@$(PYTHON) tests/break_scan_chain.py $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --cut 5 --bypass 22 --mix 23 --intact 0 \
 	  --out $(BAD_SCAN)/broken.v --expected $(BAD_SCAN)/expected.txt
 	@$(PYTHON) scripts/scan_sim.py $(BAD_SCAN)/broken.v --chains $(SCAN_CHAINS) --work $(BAD_SCAN) \
 	  --simulate "$(run_sim)" > $(BAD_SCAN)/scan_sim.log 2>&1; status=$$?; \

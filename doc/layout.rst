@@ -251,3 +251,26 @@ above M9, and a scan chain that is over 1,000 flops, mixes clocks, runs on
 another clock than its ports are timed on, or ends on a possible first stage.
 ``make test-check-floorplan`` runs it on ``tests/cases/bad_floorplan`` and
 passes only if every expected failure is named.
+
+``make scan-sim`` flushes every chain of a stitched netlist in the simulator.
+It takes the placed netlist unless ``SCAN_NETLIST`` names another, such as
+the final one. ``scripts/scan_sim.py`` first traces each chain from its
+``scan_in`` through buffers and inverters to its ``scan_out``, and compares
+its length, first and last flop and clock with ``reports/scan_chains.txt``.
+The bench then holds ``scan_en`` at 1 and the resets inactive, and shifts the
+chains of one clock at 100 MHz while the other clocks stand still, so that a
+flop on another clock stops its chain. Every flop starts at x. Each
+``scan_out`` must show the random input, inverted where the chain holds an
+odd number of inversions, after exactly the chain's length and for 100
+further shifts. A break, fork or loop, a flop on no chain, a chain that is
+short, long or on two clocks, and a log that ends early all fail the check.
+
+The kit has Verilog models of its RVT cells only. The script copies them
+into its work folder under the LVT and SLVT names, whose logic is the same,
+and gives each flop output a delay of 100 ps so that zero-delay clock
+buffers cannot race the data in an event-driven simulator.
+
+``make test-scan-sim`` writes a copy of the netlist in which chain 5 is cut,
+chain 22 skips one flop and one flop of chain 23 runs on ``clk``
+(``tests/break_scan_chain.py``). It passes only if the check fails on it,
+names each fault and still passes chain 0.
