@@ -13,6 +13,9 @@ export SITE_WIDTH = 0.054
 export MACRO_HALO = 1.08
 export MACRO_PIN_CHANNEL = 6.48
 export MACRO_GAP = 2.16
+export MACRO_PIN_TRACK_OFFSET = 0.018
+# rows of 0.27 um and M4 tracks of 0.048 um meet every 2.16 um, and place_macro puts the pins on M4 tracks
+export MACRO_Y_GRID = 2.16
 export PT_STRIP = 16.2
 
 # pass-through stages

@@ -25,6 +25,26 @@ proc find_macro {token} {
   return [lindex $found 0]
 }
 
+# pins clear of the M5 tracks
+# where an M5 track ran through the middle of an R0 macro's pins, the router came down onto them
+# from M5, and the via's M4 cover reached the macro's supply stripes 0.048 um inside the edge.
+# pins that start 0.018 um past a track are entered on M4, so the macro moves by up to 7 sites
+proc clear_of_tracks {x} {
+  global dbu
+  set grid [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer M5]]
+  lassign [$grid getGridPatternX 0] origin count step
+  set best {}
+  for {set sites 0} {$sites < 8} {incr sites} {
+    set moved [expr {$x + $sites * $::env(SITE_WIDTH)}]
+    set past [expr {fmod([um $moved] - $origin, $step) / double($dbu)}]
+    set miss [expr {abs($past - $::env(MACRO_PIN_TRACK_OFFSET))}]
+    if {$best eq {} || $miss < [lindex $best 0] - 1e-6} {
+      set best [list $miss $moved]
+    }
+  }
+  return [lindex $best 1]
+}
+
 # the LEF pins sit on the west edge: R0 faces west, MY faces east
 proc put_macro {token x y orient} {
   global halo channel dbu core_x0 core_y0
@@ -33,7 +53,10 @@ proc put_macro {token x y orient} {
   set w [expr {double([$master getWidth]) / $dbu}]
   set h [expr {double([$master getHeight]) / $dbu}]
   set x [expr {$core_x0 + [snap [expr {$x - $core_x0}] $::env(SITE_WIDTH)]}]
-  set y [expr {$core_y0 + [snap [expr {$y - $core_y0}] $::env(ROW_HEIGHT)]}]
+  set y [expr {$core_y0 + [snap [expr {$y - $core_y0}] $::env(MACRO_Y_GRID)]}]
+  if {$orient eq "R0"} {
+    set x [clear_of_tracks $x]
+  }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
@@ -63,6 +86,12 @@ set pair_gap [expr {2 * ($halo + $channel) + 10.0}]
 set gap [expr {min($::env(MACRO_GAP), ($core_h - 3 * $lit_h) / 4.0)}]
 if {$gap < 0} {
   error "literal columns ([expr {3 * $lit_h}] um) are taller than the core ($core_h um)"
+}
+
+# a whole number of the macro grid from one macro to the next keeps the gaps alike
+set gap [expr {ceil(($lit_h + $gap) / $::env(MACRO_Y_GRID) - 1e-6) * $::env(MACRO_Y_GRID) - $lit_h}]
+if {3 * $lit_h + 2 * $gap > $core_h} {
+  error "literal columns with gaps of $gap um are taller than the core ($core_h um)"
 }
 set column_y0 [expr {$mid_y - (3 * $lit_h + 2 * $gap) / 2.0}]
 set west_x [expr {$core_x0 + $::env(PT_STRIP)}]
