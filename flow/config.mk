@@ -50,6 +50,21 @@ export PLACE_DENSITY = 0.62
 export MAX_FANOUT = 24
 export PLACE_SEED = 1
 
+# clock tree
+export CTS_ROOT_BUF = BUFx12f_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_LEAF_BUF = BUFx4_ASAP7_75t_L
+export CTS_MACRO_BUF = BUFx12f_ASAP7_75t_L
+export CTS_MAX_SKEW = 30
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# routing adjustments by layer
+export GRT_LAYER_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.2 M5 0.25 M6 0.1 M7 0.25
+
+# fill
+export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+
 # checks
 export UTIL_TOLERANCE = 0.5
 export UTIL_PLACED_MAX = 66

@@ -1,0 +1,171 @@
+set corners {slow fast}
+source flow/common.tcl
+load_stage 3_3_place
+set_max_fanout $::env(MAX_FANOUT) [current_design]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# the tree is routed on M4 to M7, where M5 is typical; the platform's clock value is three times higher
+set_wire_rc -clock -layer M5
+
+# macro clock pins off the tree
+# the tree builder would put the register files on a macro tree of their own, clocked well
+# ahead of the flops, so they are taken off here and joined to the register tree afterwards
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach name {rclk wclk} {
+    set iterm [$inst findITerm $name]
+    lappend macro_clock_pins [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIST) \
+  -max_skew $::env(CTS_MAX_SKEW)
+
+# leaf buffers of the ungated register tree, by the net they drive
+proc is_flop_clock {iterm} {
+  return [expr {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"}]
+}
+proc ungated_from {net port} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+proc leaf_buffers {port} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set flops 0
+    foreach iterm [$net getITerms] {
+      incr flops [is_flop_clock $iterm]
+    }
+    if {$flops > 0 && [ungated_from $net $port]} {
+      lappend leaves $inst
+    }
+  }
+  return $leaves
+}
+
+# each macro gets a buffer of its own beside its clock pins, driven from the net above the
+# nearest leaf buffer, so that it is clocked with the flops around it; on a leaf net itself its
+# two 25 fF pins and the wire to them made it some 100 ps later than the flops
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pins {}
+  foreach entry $macro_clock_pins {
+    lassign $entry iterm port
+    if {[$iterm getInst] eq $inst} {
+      lappend pins $iterm
+    }
+  }
+  if {![dict exists $leaves $port]} {
+    dict set leaves $port [leaf_buffers $port]
+    if {![llength [dict get $leaves $port]]} {
+      error "no leaf buffer of $port to drive the macro clock pins"
+    }
+  }
+  lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+  set best {}
+  foreach buffer [dict get $leaves $port] {
+    lassign [$buffer getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance $buffer]
+    }
+  }
+  set parent [[[lindex $best 1] findITerm A] getNet]
+  foreach iterm $pins {
+    $iterm connect $parent
+  }
+
+  # the buffer stands in front of the pin edge, which faces the core middle
+  set box [$inst getBBox]
+  set side [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
+  set x [expr {double($pin_x) / $dbu + $side * ($::env(MACRO_HALO) + 1.0)}]
+  set y [expr {double($pin_y) / $dbu}]
+  set pin_names [lmap iterm $pins {string cat [$inst getName] / [[$iterm getMTerm] getName]}]
+  set buffer [insert_buffer -buffer_cell $::env(CTS_MACRO_BUF) -load_pins [get_pins $pin_names] \
+    -location [list $x $y] -buffer_name macroclk -net_name macroclk_net]
+  puts [format "macro clock %s from %s, %.1f um from the nearest leaf buffer" [$inst getName] \
+    [$parent getName] [expr {[lindex $best 0] / double($dbu)}]]
+}
+
+# gates that drive their registers straight
+# the tree builder leaves a clock gate whose registers fit one leaf without a buffer behind it
+# (32 gates of 20 registers here), which is no tree, so each gate or port that drives register
+# clock pins gets one
+set count 0
+foreach net [$block getNets] {
+  set driver [net_driver $net]
+  set source_port [expr {[llength [$net getBTerms]] > 0 && [$net getSigType] eq "CLOCK"}]
+  if {$driver ne "NULL"} {
+    if {![regexp {^ICG} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+  } elseif {!$source_port} {
+    continue
+  }
+  set flops 0
+  foreach iterm [$net getITerms] {
+    incr flops [is_flop_clock $iterm]
+  }
+  if {$flops == 0} {
+    continue
+  }
+  insert_buffer -net [$net getName] -buffer_cell $::env(CTS_LEAF_BUF) \
+    -buffer_name clkleaf_$count -net_name clkleaf_net_$count
+  puts "clock net [$net getName]: buffer for $flops registers"
+  incr count
+}
+puts "small clock nets buffered: $count"
+
+# port budgets against the built tree
+# the SDC picks its reference pins by the arrivals it sees, so it is read once wires are
+# estimated, and the estimate is made again because loads set later are timed wrongly until then
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_constraints $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# repair at the slow and fast corners
+report_stage_timing 4_cts_tree
+report_checks -path_delay min -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1 \
+  -format end -digits 1 > $build/reports/4_cts_tree_hold_violators.rpt
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+read_constraints $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_design_area
+report_stage_timing 4_cts
+save_stage 4_cts

@@ -1,0 +1,39 @@
+set corners {slow fast}
+set ::clock_tree_built 1
+source flow/common.tcl
+load_stage 4_cts
+set_propagated_clock [all_clocks]
+set_max_fanout $::env(MAX_FANOUT) [current_design]
+set_wire_rc -clock -layer M5
+
+# capacity kept back for the router, by layer
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+file mkdir $build/reports
+global_route -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
+
+# reference pins of the port budgets from the routed wires
+estimate_parasitics -global_routing
+read_constraints $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_stage_timing 5_1_grt_before_repair
+
+# repair on the global routes, which are updated where cells change
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repaired.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+read_constraints $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_design_area
+report_stage_timing 5_1_grt
+save_stage 5_1_grt
