@@ -249,3 +249,5 @@ early: $(PLACED).odb
 
 clean-flow:
 	rm -rf $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/reports
+
+include eco/eco.mk
