@@ -39,3 +39,13 @@ stage that gives the figure.
      - 
      - 13,496
      - ``r02-first-placement.rst``
+   * - r04
+     - 7f9d2bf
+     - ECO trial on the placed and routed databases
+     - -151.1 (placed, after the ECO), +31.5 before
+     - -64,455
+     - 
+     - 
+     - 
+     - 15,802 to 18,910 (placed cells)
+     - ``r04-eco-trial.rst``
