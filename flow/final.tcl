@@ -7,6 +7,28 @@ check_placement -verbose
 check_macros
 check_supply_pins
 
+# instances by kind
+set counts [dict create cells 0 fill 0 taps 0 macros 0]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    dict incr counts macros
+  } elseif {[regexp {^FILLER} [$master getName]]} {
+    dict incr counts fill
+  } elseif {[regexp {^TAPCELL} [$master getName]]} {
+    dict incr counts taps
+  } else {
+    dict incr counts cells
+  }
+}
+file mkdir $build/reports
+set report [open $build/reports/6_final_instances.rpt w]
+dict for {kind count} $counts {
+  puts $report "$kind $count"
+}
+close $report
+puts "instances: $counts"
+
 # the database and DEF go out before extraction, which drops the router's patches
 set results $build/results
 file mkdir $results
