@@ -1,9 +1,12 @@
 #!/usr/bin/env python3
+import contextlib
 import pathlib
 import random
 
+import lze_model
 import lzma_paths as lp
-from lze_model import FREE_LAG, STEPPED_LAG, WINDOW, Trace, encode_stream
+import prices
+from lze_model import FREE_LAG, STEPPED_LAG, WINDOW, Trace, encode_stream, literal_prices
 from matchfinder import beats_from_bytes
 
 CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -184,6 +187,48 @@ def far_data(rng, size):
     return bytes(out[:size])
 
 
+@contextlib.contextmanager
+def altered(owner, name, replacement):
+    kept = getattr(owner, name)
+    setattr(owner, name, replacement)
+    try:
+        yield
+    finally:
+        setattr(owner, name, kept)
+
+
+def plain_price_altered(position, change):
+    # the plain literal price of one window position, changed in every window
+    def gather(window, tables):
+        plain, matched = literal_prices(window, tables)
+        if position < len(plain):
+            plain[position] = change(plain[position], matched[position])
+        return plain, matched
+    return gather
+
+
+def neighbour_slot(d):
+    # the second slot bit taken one place too low where the top bit is odd
+    if d < 4:
+        return d
+    top = d.bit_length() - 1
+    return 2 * top + ((d >> ((top & ~1) - 1)) & 1)
+
+
+def match_price_neighbour_slot(tables, s, d, length):
+    c = min(length - 2, 3)
+    return tables.match_bits[s] + tables.match_len[length] + tables.slot_price[c][neighbour_slot(d)] + tables.footer(d)
+
+
+def sensitive(result, *alterations):
+    # the stepped bytes change under each alteration of the pricing
+    for owner, name, replacement in alterations:
+        with altered(owner, name, replacement):
+            if encode_stream(result.beats, lag=STEPPED_LAG).output == result.output:
+                return False
+    return True
+
+
 def search(name, predicate, make, seed, tries=20000, lag=FREE_LAG):
     rng = random.Random(seed)
     for _ in range(tries):
@@ -219,6 +264,11 @@ def stepped_streams():
     chunks = lambda rng: chunk_data(rng, 6 * WINDOW)
     far = lambda rng: far_data(rng, 8 * WINDOW)
     mixed = lambda rng: text_data(rng, 3 * WINDOW, vocab_size=12, phrase_count=4) + random_data(rng, 2 * WINDOW, 0)
+    alphabet = lambda size: lambda rng: bytes(rng.choice(b"abcdef"[:size]) for _ in range(5 * WINDOW))
+    matched_early = (lze_model, "literal_prices", plain_price_altered(5, lambda plain, matched: matched))
+    matched_fourth = (lze_model, "literal_prices", plain_price_altered(4, lambda plain, matched: matched))
+    raised_late = (lze_model, "literal_prices", plain_price_altered(29, lambda plain, matched: plain | 32))
+    slot_low = (prices.PriceTables, "match_price", match_price_neighbour_slot)
     lag = STEPPED_LAG
     return [
         search("stepped text", stepped_with("plain", "matched", "matched high", "rep0", "rep1", "rep2", "rep3",
@@ -228,6 +278,10 @@ def stepped_streams():
         search("stepped far", stepped_with("slot 14", "slot 15", "matched"), far, 33, lag=lag),
         search("stepped mixed", stepped_with("plain", "matched", "special"), mixed, 34, lag=lag),
         random_data(random.Random(35), 4 * WINDOW, 0),
+        search("stepped alphabet early", lambda result: sensitive(result, matched_early, slot_low), alphabet(4),
+               36, lag=lag),
+        search("stepped alphabet late", lambda result: sensitive(result, raised_late), alphabet(6), 37, lag=lag),
+        search("stepped alphabet fourth", lambda result: sensitive(result, matched_fourth), alphabet(5), 38, lag=lag),
     ]
 
 
