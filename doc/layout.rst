@@ -3,7 +3,7 @@ Sarkinite-LZE layout
 
 ``lze_engine`` is laid out flat on ASAP7, with the twelve register-file
 macros placed by name and the standard cells in rows around them. The layout
-is built by ``make`` from the RTL through detailed placement. Each stage
+is built by ``make`` from the RTL through routing to a merged GDS. Each stage
 writes an OpenDB database and a DEF to ``build/lze_engine``, and is run again
 only when the content of one of its inputs changes. The tools that run each
 step are named in ``tools/README.rst``.
@@ -35,6 +35,22 @@ step are named in ``tools/README.rst``.
      - ``flow/detail_place.tcl``
      - ``3_3_place``
      - detailed placement, placed netlist, timing at SS
+   * - ``cts``
+     - ``flow/cts.tcl``
+     - ``4_cts``
+     - clock trees, macro clocks, setup and hold repair at SS and FF
+   * - ``grt``
+     - ``flow/global_route.tcl``
+     - ``5_1_grt``
+     - global route, repair on the routes
+   * - ``route``
+     - ``flow/detail_route.tcl``
+     - ``5_2_route``
+     - detailed route, fill
+   * - ``final``
+     - ``flow/final.tcl``, ``scripts/merge_gds.py``
+     - ``results/final.*``
+     - final database, DEF, netlist and SPEF, extracted timing, GDS
 
 ``make ci`` runs, in this order and up to the first failure, the model's
 self-test, the functional sign-off (lock, design, bench, coverage and
@@ -42,9 +58,11 @@ mutants), the flow through placement, the flow checks on their bad cases, the
 floorplan check on the placed design and on its bad case, the equivalence
 check of the placed netlist and the early sign-off on the placed DEF. It ends
 with one line per step and a count of the steps passed and failed, which are
-also kept in ``build/lze_engine/ci_summary.txt``. ``make picture`` draws
-``doc/images/placed.png``. The settings of every stage are in
-``flow/config.mk``.
+also kept in ``build/lze_engine/ci_summary.txt``. The stages from the clock
+tree on are not part of ``make ci``. ``make picture`` draws
+``doc/images/placed.png`` and ``make routed-picture`` draws
+``doc/images/routed.png`` from the final DEF. The settings of every stage are
+in ``flow/config.mk``.
 
 The flow stops on these faults, with the checks in ``flow/checks.tcl``:
 
@@ -93,10 +111,18 @@ raise the utilization after placement, which the floorplan check bounds at
 Macros
 ------
 
-The macros stand on the site and row grid, fixed, in R0 or MY only, so that
-their M4 supply stripes stay horizontal under the M5 straps. The LEF pins lie
-on one edge (M4), which R0 puts to the west and MY to the east. Every macro
-faces its pins towards the middle of the core.
+The macros stand on the site grid, fixed, in R0 or MY only, so that their M4
+supply stripes stay horizontal under the M5 straps. Their lower edges lie on
+a grid of 2.16 um from the core edge, where the rows of 0.27 um and the M4
+tracks of 0.048 um meet, because the macro placer puts the pins on M4 tracks.
+The LEF pins lie on one edge (M4), which R0 puts to the west and MY to the
+east. Every macro faces its pins towards the middle of the core.
+
+An R0 macro is moved east by up to seven sites, so that its pin edge starts
+0.018 um past an M5 track. Where an M5 track runs through the middle of the
+pins, the router comes down onto them from M5, and the M4 cover of that via
+reaches the macro's supply stripes 0.048 um inside the edge. The MY macros
+need no such move.
 
 .. list-table::
    :header-rows: 1
@@ -124,9 +150,10 @@ faces its pins towards the middle of the core.
 
 The literal columns leave a strip of 16.2 um at each side edge for the
 pass-through stages. A narrower strip would give rows under 14 um beside the
-macros, which get no taps. The column gap of 2.16 um shrinks when three macros
-of 33.6 um do not fit the core height with it, and the floorplan stops if
-they do not fit at all. A window or other-model pair stands 25.1 um apart, so
+macros, which get no taps. The column gap starts at 2.16 um and shrinks when
+three macros of 33.6 um do not fit the core height with it. It is then
+widened until one macro stands a whole number of 2.16 um above the next (3.12
+um in the present core), and the floorplan stops if the column does not fit. A window or other-model pair stands 25.1 um apart, so
 that both pin channels and 10 um of logic fit between the two.
 
 The two pass-through stages (``u_pt_pipe.u_west`` and ``u_pt_pipe.u_east``)
@@ -236,6 +263,84 @@ fan-out bound of 24.
      - 21 and 22
    * - ``reg_clk``
      - 23
+
+Clock tree
+----------
+
+The trees of ``clk``, ``pt_clk`` and ``reg_clk`` are built from BUFx4,
+BUFx8 and BUFx12f (LVT), with BUFx12f at the root and a skew limit of 30 ps.
+Clock wires are estimated with the values of M5, because the tree is routed
+on M4 to M7. The platform's own clock value is about three times as high and
+makes the tree slower than it is.
+
+The register files are taken off ``clk`` before the tree is built, since the
+tree builder would give them a tree of their own that is clocked well ahead
+of the flops. After the tree, each macro gets a BUFx12f beside its pins that
+drives ``rclk`` and ``wclk``, fed from the net that drives the leaf buffer
+nearest the macro, so that the macro is clocked one buffer below that net,
+as the flops are. A leaf net alone would make the macro about 100 ps late,
+because its two clock pins load 50 fF. A clock gate whose registers fit one
+leaf is left driving them straight, which is no tree, so every clock gate or
+clock port that drives register clock pins gets a BUFx4.
+
+The SDC is then read again with the tree built, so that the port budgets
+count from the mean arrival at the registers. It is read once wires are
+estimated, because it picks its reference pins from the arrivals it sees,
+and the estimate is made again after it, because loads set by the SDC are
+timed wrongly until then. Setup is repaired first, then hold with 10 ps in
+hand, with the SS and FF Liberty both loaded (the macros' typical view in
+each), and the cells are legalized again. Most hold buffers go on the scan
+links between flops and on the macro inputs, which need 50 ps of hold. Hold
+repair alone may use the HB1xp67 to HB4xp67 delay cells (LVT), which the
+platform bars with its other xp cells to ease routing. They save about 2,500
+cells and 350 um2 against chains of BUFx2, and the rows still route clean.
+
+Routing
+-------
+
+Global routing keeps back a share of each layer for the detailed router.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - M2, M3, M5, M7
+     - M4
+     - M6
+   * - Share kept back
+     - 0.25
+     - 0.2
+     - 0.1
+
+The platform's 0.25 on every layer overflowed on M6 over the east literal
+column, where the pass-through bus and the macros' own wires cross on the one
+horizontal layer that the macros leave free, and on M4 at the macro pin
+edges. Setup and hold are repaired on the global routes, and the routes are
+updated where cells change. Detailed routing uses M2 to M7 and the cell pins
+on M1, so M8 and M9 carry only the supply. The stage fails if the router
+leaves a violation, and fills every gap in the rows with LVT and SLVT filler
+cells (the fillers must match the threshold implant beside them), which are
+then joined to the supply.
+
+Final database
+--------------
+
+``make final`` writes ``results/final.odb``, ``final.def`` and the netlist
+``final.v`` before extraction, which drops the router's patches. It extracts
+the wires with the platform's rules, writes ``final.spef``, reads the SDC
+again and then the SPEF for each corner, and reports setup and hold by clock
+at SS and FF in ``reports/6_final_timing.rpt``. The platform has one set of
+extraction rules, so both corners share the parasitics. M8 and M9, which the
+platform leaves without resistance, carry no signal, and no stage analyses
+the supply, so no stage sets their values.
+
+``scripts/merge_gds.py`` reads the final DEF with KLayout, by the platform's
+layer map and with the LEF files given by full path, because the technology
+file names them relative to the DEF's folder. It replaces each cell's
+abstract view by its layout from the LVT and SLVT cell GDS, and keeps every
+cell as a cell of its own, placed by instance. The register files ship as
+LEF views only, so they stay abstract, and any other cell without a layout
+stops the merge.
 
 Checks
 ------
