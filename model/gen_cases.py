@@ -139,36 +139,38 @@ def uses_rep_lengths(result):
     return any(d.kind == "rep" and d.q == 1 for _, d in placed(result)) and any(d.q == 0 for _, d in placed(result))
 
 
+def decision_kinds(decision, state):
+    length_range = "low" if decision.length < 10 else "mid" if decision.length < 18 else "high"
+    if decision.kind == "lit":
+        return {"matched" if state >= 7 else "plain"} | ({"matched high"} if state >= 10 else set())
+    if decision.kind == "rep":
+        return {f"rep{decision.rep_index}", "rep len " + length_range}
+    if decision.kind == "match":
+        slot = lp.dist_slot(decision.dist)
+        where = "special" if 4 <= slot < lp.END_POS_MODEL_INDEX else "far" if slot > 14 else "near"
+        return {where, f"slot {slot}", "len " + length_range}
+    return {"shortrep"}
+
+
+def next_state(decision, state):
+    if decision.kind == "lit":
+        return lp.next_state_literal(state)
+    if decision.kind == "match":
+        return lp.next_state_match(state)
+    if decision.kind == "rep":
+        return lp.next_state_rep(state)
+    return lp.next_state_shortrep(state)
+
+
 def stepped_kinds(result):
     # decision kinds from window 1 on, where the models have moved
     state = 0
     kinds = set()
     for index, window in enumerate(result.decisions):
         for decision in window:
-            if index == 0:
-                pass
-            elif decision.kind == "lit":
-                kinds.add("matched" if state >= 7 else "plain")
-                if state >= 10:
-                    kinds.add("matched high")
-            elif decision.kind == "rep":
-                kinds.add(f"rep{decision.rep_index}")
-                kinds.add("rep len " + ("low" if decision.length < 10 else "mid" if decision.length < 18 else "high"))
-            elif decision.kind == "match":
-                slot = lp.dist_slot(decision.dist)
-                kinds.add("special" if 4 <= slot < lp.END_POS_MODEL_INDEX else "far" if slot > 14 else "near")
-                kinds.add(f"slot {slot}")
-                kinds.add("len " + ("low" if decision.length < 10 else "mid" if decision.length < 18 else "high"))
-            else:
-                kinds.add("shortrep")
-            if decision.kind == "lit":
-                state = lp.next_state_literal(state)
-            elif decision.kind == "match":
-                state = lp.next_state_match(state)
-            elif decision.kind == "rep":
-                state = lp.next_state_rep(state)
-            else:
-                state = lp.next_state_shortrep(state)
+            if index > 0:
+                kinds |= decision_kinds(decision, state)
+            state = next_state(decision, state)
     return kinds
 
 
