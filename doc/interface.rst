@@ -258,7 +258,8 @@ cycle after it sees ``reg_req`` 0. Each handshake performs exactly one access.
      - RO, read clears bit 0
      - 0
      - bit 0 ABORTED: the engine was reset since STATUS was last read; bit 1
-       IDLE: the engine holds no beat and codes nothing; bits 31:2 read 0
+       IDLE: no stream is open in the engine, so every accepted beat is coded
+       and its stream's last byte has been sent; bits 31:2 read 0
    * - 0x3
      - STREAMS
      - RO

@@ -329,7 +329,7 @@ coder would take:
 
 The state bits are isMatch, isRep, isRepG0, isRepG1, isRepG2 and isRep0Long, as
 LZMA codes them. ``price_refresh`` rebuilds every table after each window that
-the coder finishes, reading the other-model macros at low priority. The parser
+the coder finishes, reading the other-model macros at low priority. While the coder is idle, a rebuild ends within 1,000 cycles. The parser
 reads the tables as they stand, so prices may lag the coder by up to one window,
 and a window may see some tables before and some after a refresh. That order is
 free. It changes only the length of the stream.
