@@ -39,6 +39,16 @@ stage that gives the figure.
      - 
      - 13,496
      - ``r02-first-placement.rst``
+   * - r03
+     - 1031d1e
+     - final database and GDS
+     - +22.5 (extracted)
+     - 0
+     - +8.0 at FF
+     - none over real capacity
+     - 0 router violations; drc fails, 81 markers at the supply vias
+     - 13,496
+     - ``r03-first-route.rst``
    * - r04
      - 7f9d2bf
      - ECO trial on the placed and routed databases
