@@ -29,7 +29,7 @@ SETTINGS = $(shell sed -n 's/^export \([A-Z_]*\) .*/\1/p' flow/config.mk)
 SETTING_WORDS = $(foreach name,$(SETTINGS),'var:$(name)=$($(name))')
 
 .PHONY: all ci model-test signoff-function synth floorplan scan global place early eqcheck picture \
-  check-floorplan test-check-floorplan test-flow-checks scan-sim test-scan-sim xcheck test-xcheck clean-flow FORCE
+  check-floorplan test-check-floorplan test-flow-checks scan-sim test-scan-sim xcheck test-xcheck vt-share test-vt-share clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -43,6 +43,7 @@ ci:
 	  place "$(MAKE) --no-print-directory place" \
 	  flow-checks "$(MAKE) --no-print-directory test-flow-checks" \
 	  floorplan-check "$(MAKE) --no-print-directory check-floorplan test-check-floorplan" \
+	  own-checks "$(MAKE) --no-print-directory scan-sim test-scan-sim xcheck test-xcheck vt-share test-vt-share test-banned-check" \
 	  eqcheck "$(MAKE) --no-print-directory eqcheck" \
 	  early "$(MAKE) --no-print-directory early"
 
@@ -224,6 +225,18 @@ test-xcheck:
 	  grep -q "^FAIL byte_keep: unknown" $(BAD_XCHECK)/xcheck.log || \
 	    { echo "byte_keep reset removed: no unknown byte_keep"; tail -5 $(BAD_XCHECK)/xcheck.log; exit 1; }; \
 	  echo "byte_keep reset removed: failed as expected ($$(grep '^FAIL byte_keep' $(BAD_XCHECK)/xcheck.log))"
+
+# share of SLVT cells, on the final netlist where it exists, else the placed one
+VT_NETLIST ?= $(if $(wildcard $(RESULTS)/final.v),$(RESULTS)/final.v,$(PLACED).v)
+vt-share:
+	@$(PYTHON) scripts/vt_share.py $(VT_NETLIST)
+
+# the share check must fail on a netlist with three SLVT cells of four
+test-vt-share:
+	@$(PYTHON) scripts/vt_share.py tests/cases/vt_share/too_many_slvt.v > $(BUILD)/vt_share_bad.txt; status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "too many SLVT: exit $$status, not 1"; cat $(BUILD)/vt_share_bad.txt; exit 1; fi; \
+	  grep -q "^FAIL vt_share: SLVT 75.0% of cells" $(BUILD)/vt_share_bad.txt || { cat $(BUILD)/vt_share_bad.txt; exit 1; }; \
+	  echo "too many SLVT: failed as expected"
 
 eqcheck: $(PLACED).odb
 	$(call run_equiv,$(PLACED).v,$(BUILD)/eqcheck)
