@@ -97,7 +97,8 @@ says that none exists yet.
      - serious
      - The ban list is built from the Liberty functions and input counts, and
        the swap and the check share it.
-     - not yet run: the banned-cell check on a netlist holding one such cell
+     - ``make test-banned-check``: the check names the A2O1A1O1Ixp25 and x1
+       SLVT instances of its bad netlist and fails (passes as a test)
    * - R10. Banning x1 SLVT cells and adding wire capacitance slows the loops
        by up to about 140 ps, which a zero-margin closure cannot absorb on a
        fixed placement.
@@ -105,12 +106,18 @@ says that none exists yet.
      - The frozen closure keeps a setup margin on ``clk`` and ``pt_clk``,
        40 ps to start, derived again from an ECO trial on the first routed
        database.
-     - not yet run: the ECO trial
+     - ECO trial, run r04: the late RC alone costs at most 36 ps at an
+       endpoint, so 40 ps covers it; the swaps and re-maps of banned cells
+       cost about 200 ps on ``clk``, which no margin covers, so the banned
+       cells must be kept out before the freeze (open)
    * - R11. The literal macro columns block M1 to M4 over most of the west and
        east edges, leaving few tracks for the 545-bit pass-through bus.
      - minor
      - The bus runs on M6 over the columns.
-     - not yet run: global-route congestion map of the first full pass
+     - global route of run r03: with the stock layer adjustments 175 gcell
+       edges overflowed, 161 of them on M6 over the east literal column;
+       with M6 at 0.1 and M4 at 0.2 none overflow the real capacity and the
+       route is clean. No congestion picture is committed yet.
    * - R12. An engine reset that arrives after a stream was fully accepted
        discards the whole next stream, up to its last-position flag, and the
        first stream after power-up is lost the same way.
