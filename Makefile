@@ -28,7 +28,7 @@ FLOW_COMMON = flow/config.mk flow/common.tcl flow/checks.tcl $(FUNC_SDC)
 SETTINGS = $(shell sed -n 's/^export \([A-Z_]*\) .*/\1/p' flow/config.mk)
 SETTING_WORDS = $(foreach name,$(SETTINGS),'var:$(name)=$($(name))')
 
-.PHONY: all ci model-test signoff-function synth floorplan scan global place early eqcheck picture \
+.PHONY: all ci signoff model-test signoff-function synth floorplan scan global place early eqcheck picture \
   check-floorplan test-check-floorplan test-flow-checks scan-sim test-scan-sim xcheck test-xcheck vt-share test-vt-share clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -259,6 +259,13 @@ early: $(PLACED).odb
 	  > $(BUILD)/signoff_early.log 2>&1 || { tail -30 $(BUILD)/signoff_early.log; exit 1; }
 	@$(call signoff_verdict,$(BUILD)/signoff_early.log,PARTIAL)
 	@tail -1 $(BUILD)/signoff_early.log
+
+# the whole sign-off of the final database, then the project's own checks on it
+signoff: $(RESULTS)/final.gds
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) > $(BUILD)/signoff.log 2>&1; tail -1 $(BUILD)/signoff.log
+	$(MAKE) --no-print-directory scan-sim test-scan-sim SCAN_NETLIST=$(RESULTS)/final.v
+	$(MAKE) --no-print-directory xcheck test-xcheck vt-share test-vt-share test-banned-check
+	@$(call signoff_verdict,$(BUILD)/signoff.log,PASS)
 
 clean-flow:
 	rm -rf $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/reports
