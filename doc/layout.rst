@@ -223,6 +223,10 @@ Power grid
      - horizontal straps
      - 0.288 um
      - 10.8 um
+   * - M7
+     - vertical straps
+     - 0.544 um
+     - 21.6 um
    * - M8
      - horizontal mesh
      - 1.6 um
@@ -232,11 +236,15 @@ Power grid
      - 1.6 um
      - 21.6 um
 
-The M5 straps reach the M8 mesh through M6 and M7, with a cut pitch of
-0.078 um, and M8 joins M9 with a cut pitch of 0.114 um. The default via
-arrays break the V6 and V8 spacing rules of the kit. Over each macro the M5
-straps join its M4 supply stripes. Signals are routed on M2 to M7 and clocks
-on M4 to M7, and nothing but the supply uses M8 and M9.
+The M5 straps reach the M8 mesh through the M6 and M7 straps, joined where
+they cross. M6 joins M7 and M7 joins M8 with a cut pitch of 0.078 um, and M8
+joins M9 with a cut pitch of 0.114 um, because the default via arrays break
+the V6 and V8 spacing rules of the kit. M5 is not stacked straight up to M8,
+because such a stack takes the 1.6 um width of the M8 strap on its M6 and M7
+pads, where M6 may be at most 0.64 um wide across its direction. Over each
+macro the M5 straps join its M4 supply stripes. Signals are routed on M2 to M7
+and clocks on M4 to M7, and the M7 straps take about 6% of the M7 tracks.
+Nothing but the supply uses M8 and M9.
 
 Scan
 ----
