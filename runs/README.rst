@@ -59,3 +59,13 @@ stage that gives the figure.
      - 
      - 15,802 to 18,910 (placed cells)
      - ``r04-eco-trial.rst``
+   * - r05
+     - 1031d1e layout
+     - whole sign-off, not ended
+     - slack check passes
+     - 0
+     - passes
+     - 
+     - not ended
+     - 13,496
+     - ``r05-first-signoff.rst``

@@ -61,9 +61,8 @@ scheme = "qualified"
 from = ["u_mailbox_engine.snap_*"]
 reason = "the snapshot is held while the acknowledge is high and is loaded only when the synchronized acknowledge is seen"
 
-# scan inputs in functional mode
-[[crossing]]
-scheme = "static"
-from = ["scan_in*"]
-modes = ["func"]
-reason = "scan_en is 0 in functional mode, so the scan inputs reach only scan data pins that the scan multiplexers do not select"
+# register write data above CTRL's one bit
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[1]", "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "CTRL holds one writable bit and the other registers are read-only, so the register port reads only bit 0 of the 32-bit write data that the interface fixes"
