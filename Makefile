@@ -22,7 +22,10 @@ CTS = $(BUILD)/4_cts
 GRT = $(BUILD)/5_1_grt
 ROUTED = $(BUILD)/5_2_route
 RESULTS = $(BUILD)/results
-FLOW_COMMON = flow/config.mk flow/common.tcl flow/checks.tcl $(FUNC_SDC)
+# cells that the late kit bans stay out of synthesis and repair
+export BANNED_CELLS = build/eco/banned_cells.txt
+
+FLOW_COMMON = flow/config.mk flow/common.tcl flow/checks.tcl $(FUNC_SDC) $(BANNED_CELLS)
 
 # settings given on the command line count as inputs too
 SETTINGS = $(shell sed -n 's/^export \([A-Z_]*\) .*/\1/p' flow/config.mk)
@@ -62,9 +65,9 @@ signoff-function:
 
 # synthesis
 synth: $(SYNTH_NETLIST)
-$(SYNTH_DIR)/inputs.sha: FORCE
+$(SYNTH_DIR)/inputs.sha: $(BANNED_CELLS) FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL files in $(DESIGN_JSON)"; exit 1; }
-	@$(STAMP) $@ $(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) $(SYNTH_TOOL_FILES)
+	@$(STAMP) $@ $(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) $(SYNTH_TOOL_FILES) $(BANNED_CELLS)
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	@rm -rf $(SYNTH_DIR)/stages
 	/usr/bin/time -a -o $(BUILD)/stage_times.txt -f "synthesis %e s %M kB" $(call run_synth,$(SYNTH_DIR),$(FUNC_SDC),$(RTL_FILES)) \

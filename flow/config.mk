@@ -56,7 +56,8 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_LEAF_BUF = BUFx4_ASAP7_75t_L
 export CTS_MACRO_BUF = BUFx12f_ASAP7_75t_L
 export CTS_MAX_SKEW = 30
-export SETUP_SLACK_MARGIN = 0
+# the late kit's wire capacitance costs up to 36 ps at an endpoint
+export SETUP_SLACK_MARGIN = 40
 export HOLD_SLACK_MARGIN = 10
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
