@@ -2,12 +2,14 @@ SYNTH_TOOL = gatesyn
 PNR_TOOL = laypnr
 EQUIV_TOOL = eqcheck
 THREADS ?= 4
+# synthesis and layout repeat exactly only at a fixed thread count
+FLOW_THREADS = 8
 
 # synthesis: $(call run_synth,OUT_DIR,SDC,FILES)
-run_synth = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(THREADS) $(DESIGN) $(3)
+run_synth = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(FLOW_THREADS) $(DESIGN) $(3)
 
 # place and route: $(call run_pnr,SCRIPT,LOG)
-run_pnr = $(PNR_TOOL) -threads $(THREADS) -no_splash -exit -log $(2) $(1)
+run_pnr = $(PNR_TOOL) -threads $(FLOW_THREADS) -no_splash -exit -log $(2) $(1)
 
 # equivalence: $(call run_equiv,NETLIST,WORK_DIR)
 run_equiv = tools/eqcheck.sh $(1) $(2) $(THREADS)
