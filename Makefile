@@ -32,7 +32,8 @@ SETTINGS = $(shell sed -n 's/^export \([A-Z_]*\) .*/\1/p' flow/config.mk)
 SETTING_WORDS = $(foreach name,$(SETTINGS),'var:$(name)=$($(name))')
 
 .PHONY: all ci signoff model-test signoff-function synth floorplan scan global place early eqcheck picture \
-  check-floorplan test-check-floorplan test-flow-checks scan-sim test-scan-sim xcheck test-xcheck vt-share test-vt-share clean-flow FORCE
+  check-floorplan test-check-floorplan test-flow-checks scan-sim test-scan-sim xcheck test-xcheck vt-share test-vt-share \
+  clock-report test-clock-report clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -46,7 +47,8 @@ ci:
 	  place "$(MAKE) --no-print-directory place" \
 	  flow-checks "$(MAKE) --no-print-directory test-flow-checks" \
 	  floorplan-check "$(MAKE) --no-print-directory check-floorplan test-check-floorplan" \
-	  own-checks "$(MAKE) --no-print-directory scan-sim test-scan-sim xcheck test-xcheck vt-share test-vt-share test-banned-check" \
+	  own-checks "$(MAKE) --no-print-directory scan-sim test-scan-sim xcheck test-xcheck vt-share test-vt-share test-banned-check \
+	    test-clock-report" \
 	  eqcheck "$(MAKE) --no-print-directory eqcheck" \
 	  early "$(MAKE) --no-print-directory early"
 
@@ -241,6 +243,34 @@ test-vt-share:
 	  grep -q "^FAIL vt_share: SLVT 75.0% of cells" $(BUILD)/vt_share_bad.txt || { cat $(BUILD)/vt_share_bad.txt; exit 1; }; \
 	  echo "too many SLVT: failed as expected"
 
+# utilization placed and routed, and clock sinks, insertion delay and skew of the routed design at SS and FF
+CLOCK_LATENCY_MAX = 300
+CLOCK_WORK ?= $(BUILD)/clock_report
+clock_report = $(PYTHON) scripts/clock_report.py --core-margin $(CORE_MARGIN) --util-max $(UTIL_PLACED_MAX) \
+  --skew-max $(CTS_MAX_SKEW) --latency-max $(CLOCK_LATENCY_MAX)
+clock-report:
+	@mkdir -p $(CLOCK_WORK)
+	@$(clock_report) --placed $(PLACED).def --routed $(RESULTS)/final.def --netlist $(RESULTS)/final.v \
+	  --spef $(RESULTS)/final.spef --sdc $(FUNC_SDC) --work $(CLOCK_WORK) > $(CLOCK_WORK)/clock_report.txt 2>&1; \
+	  status=$$?; cat $(CLOCK_WORK)/clock_report.txt; exit $$status
+
+# the clock check must fail on a clock that reaches no register and on a report cut short, with nothing else
+CLOCK_CASES = tests/cases/clock_report
+BAD_CLOCK_REPORT ?= $(BUILD)/clock_report_bad
+clock_case = $(clock_report) --placed $(CLOCK_CASES)/layout.def --routed $(CLOCK_CASES)/layout.def \
+  --work $(BAD_CLOCK_REPORT)/$(1) $(2) > $(BAD_CLOCK_REPORT)/$(1).txt 2>&1; status=$$?; \
+  if [ $$status -ne 1 ]; then echo "$(1): exit $$status, not 1"; cat $(BAD_CLOCK_REPORT)/$(1).txt; exit 1; fi; \
+  while read -r line; do grep -qF "$$line" $(BAD_CLOCK_REPORT)/$(1).txt || \
+    { echo "$(1): missing '$$line'"; exit 1; }; done < $(CLOCK_CASES)/$(1).expected; \
+  test $$(grep -c '^FAIL' $(BAD_CLOCK_REPORT)/$(1).txt) -eq $$(grep -c . $(CLOCK_CASES)/$(1).expected) || \
+    { echo "$(1): failures beyond the expected ones"; grep '^FAIL' $(BAD_CLOCK_REPORT)/$(1).txt; exit 1; }; \
+  echo "clock report on $(1): failed as expected"
+test-clock-report:
+	@mkdir -p $(BAD_CLOCK_REPORT)
+	@$(call clock_case,no_sink,--netlist $(CLOCK_CASES)/no_sink.v --spef $(CLOCK_CASES)/no_sink.spef \
+	  --sdc $(CLOCK_CASES)/no_sink.sdc)
+	@$(call clock_case,cut_short,--log SS=$(CLOCK_CASES)/cut_short_SS.log --log FF=$(CLOCK_CASES)/complete_FF.log)
+
 eqcheck: $(PLACED).odb
 	$(call run_equiv,$(PLACED).v,$(BUILD)/eqcheck)
 
@@ -267,7 +297,7 @@ early: $(PLACED).odb
 signoff: $(RESULTS)/final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) > $(BUILD)/signoff.log 2>&1; tail -1 $(BUILD)/signoff.log
 	$(MAKE) --no-print-directory scan-sim test-scan-sim SCAN_NETLIST=$(RESULTS)/final.v
-	$(MAKE) --no-print-directory xcheck test-xcheck vt-share test-vt-share test-banned-check
+	$(MAKE) --no-print-directory xcheck test-xcheck vt-share test-vt-share test-banned-check clock-report
 	@$(call signoff_verdict,$(BUILD)/signoff.log,PASS)
 
 clean-flow:

@@ -365,6 +365,28 @@ another clock than its ports are timed on, or ends on a possible first stage.
 ``make test-check-floorplan`` runs it on ``tests/cases/bad_floorplan`` and
 passes only if every expected failure is named.
 
+``make clock-report`` runs ``scripts/clock_report.py`` on the placed DEF and
+on the final DEF, netlist and SPEF, in about three minutes. It gives the
+utilization of both layouts (standard cells, taps and macros over the core,
+fill left out, as the floorplan check counts it) and the density of the
+standard cells outside the macros and their halos. Then sta times the final
+netlist with the extracted wires, at SS and at FF in separate sessions, and
+for each clock it gives the number of register and macro clock pins, the least
+and greatest latency at them, their difference as skew, and the setup and
+hold skew of ``report_clock_skew``. A pin's latency is taken midway between
+its early and late arrival, so the derates widen neither figure, and clock
+gates count as part of the tree. The check fails on a placed utilization over
+66%, a skew over 30 ps or an insertion delay over 300 ps at either corner, a
+clock without sinks, a register that no clock reaches, a missing file, an
+unexpected warning of sta, a missing or unparsed report line, and a crash or
+time-out of sta. The placed design has no clock tree, so it is measured for
+utilization alone. The routed utilization is shown but not bounded, because
+66% is a limit of placement. The figures of ``report_clock_skew`` include the
+clock uncertainty and the clock-gate checks, so they are shown but not
+bounded either. On the present routed layout the check fails, because ``clk``
+has 43.8 ps of skew at SS. ``make test-clock-report`` runs it on the cases in
+``tests/cases/clock_report``.
+
 ``make scan-sim`` flushes every chain of a stitched netlist in the simulator.
 It takes the placed netlist unless ``SCAN_NETLIST`` names another, such as
 the final one. ``scripts/scan_sim.py`` first traces each chain from its

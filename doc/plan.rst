@@ -43,6 +43,12 @@ The three clocks are mutually asynchronous. Setup uncertainty is 33 ps on
 8 ps on every clock. Timing is signed off at SS (0.63 V, 100 C) with 5% on-chip
 variation, and hold also at FF.
 
+The insertion delay of every clock, from its port to each register and macro
+clock pin, is at most 300 ps at SS. Below the last common buffer the 5% derates
+set early and late arrivals a tenth of the latency apart, so the ceiling holds
+that loss to 30 ps, within the 33 ps setup uncertainty, and leaves 14% above
+the 263 ps that the routed trees reach.
+
 The two modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is held at 1
 by case analysis and every clock runs at 100 MHz.
 

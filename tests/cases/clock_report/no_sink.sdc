@@ -1,0 +1,6 @@
+create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name pt_clk -period 1000 [get_ports pt_clk]
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+set_input_delay -clock clk 500 [get_ports d]
+set_output_delay -clock clk 500 [get_ports q]
+set_output_delay -clock pt_clk 500 [get_ports pt_q]
