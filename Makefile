@@ -294,8 +294,9 @@ early: $(PLACED).odb
 	@tail -1 $(BUILD)/signoff_early.log
 
 # the whole sign-off of the final database, then the project's own checks on it
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv
 signoff: $(RESULTS)/final.gds
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) > $(BUILD)/signoff.log 2>&1; tail -1 $(BUILD)/signoff.log
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1; tail -1 $(BUILD)/signoff.log
 	$(MAKE) --no-print-directory scan-sim test-scan-sim SCAN_NETLIST=$(RESULTS)/final.v
 	$(MAKE) --no-print-directory xcheck test-xcheck vt-share test-vt-share test-banned-check clock-report
 	@$(call signoff_verdict,$(BUILD)/signoff.log,PASS)
