@@ -33,7 +33,7 @@ SETTING_WORDS = $(foreach name,$(SETTINGS),'var:$(name)=$($(name))')
 
 .PHONY: all ci signoff model-test signoff-function synth floorplan scan global place early eqcheck picture \
   check-floorplan test-check-floorplan test-flow-checks scan-sim test-scan-sim xcheck test-xcheck vt-share test-vt-share \
-  clock-report test-clock-report clean-flow FORCE
+  clock-report test-clock-report congestion-picture clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -286,6 +286,17 @@ doc/images/routed.png: $(RESULTS)/final.odb scripts/picture.tcl
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(RESULTS)/final.def PICTURE=$@ \
 	  HIDDEN_LAYERS="M1 M8 M9" openroad -no_splash -exit scripts/picture.tcl > $(BUILD)/routed_picture.log 2>&1
+
+# the open global router's heat map of the clock-tree layout, with the flow's layers and adjustments
+CONGESTION_WORK ?= $(BUILD)/congestion
+congestion-picture: doc/images/congestion.png
+doc/images/congestion.png: $(CTS).odb scripts/congestion.tcl flow/config.mk
+	mkdir -p doc/images $(CONGESTION_WORK)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(CTS).def PICTURE=$@ CONGESTION_REPORT=$(CONGESTION_WORK)/congestion.rpt \
+	  openroad -no_splash -exit scripts/congestion.tcl > $(CONGESTION_WORK)/congestion.log 2>&1 || \
+	  { tail -20 $(CONGESTION_WORK)/congestion.log; exit 1; }
+	@sed -n '/Final congestion report/,/Global routing runtime/p' $(CONGESTION_WORK)/congestion.log | grep . || \
+	  { echo "no congestion report in $(CONGESTION_WORK)/congestion.log"; exit 1; }
 
 early: $(PLACED).odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff_early --early $(PLACED).def \

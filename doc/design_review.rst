@@ -117,7 +117,13 @@ says that none exists yet.
      - global route of run r03: with the stock layer adjustments 175 gcell
        edges overflowed, 161 of them on M6 over the east literal column;
        with M6 at 0.1 and M4 at 0.2 none overflow the real capacity and the
-       route is clean. No congestion picture is committed yet.
+       route is clean. ``doc/images/congestion.png``, drawn by ``make
+       congestion-picture`` from the clock-tree DEF with the open global
+       router and the flow's layer adjustments, is that router's map and not
+       the one of the flow's own global route, and it shows no overflow (M2
+       the busiest layer at 49.8%), the fullest gcells over the macros, whose
+       blocked tracks count as used, and in the gaps between the stacked
+       literal macros, where M6 is full in about two thirds of the gcells.
    * - R12. An engine reset that arrives after a stream was fully accepted
        discards the whole next stream, up to its last-position flag, and the
        first stream after power-up is lost the same way.

@@ -64,6 +64,22 @@ tree on are not part of ``make ci``. ``make picture`` draws
 ``doc/images/routed.png`` from the final DEF. The settings of every stage are
 in ``flow/config.mk``.
 
+``make congestion-picture`` draws ``doc/images/congestion.png``, a generated
+file, from ``4_cts.def``, outside ``make ci``. ``scripts/congestion.tcl``
+loads the DEF with the slow-corner Liberty views, so that leaf clock nets are
+routed as signals, sets the routing layers and layer adjustments of
+``flow/config.mk`` and runs the open global router of OpenROAD on four threads
+with overflow allowed. The picture is its routing-congestion heat map with
+the supply nets hidden. Each gcell of 0.57 um takes the greater of its
+horizontal and vertical use, in which the tracks blocked by macros and supply
+straps and those kept back by the adjustments count as used, so the macros
+show at about 90% even where few wires cross them. The open router assigns
+layers differently from the flow's own global route (M7 at 0.3% of its
+tracks against 21%), so the map shows where the wires crowd, not the flow's
+own result. The target takes about 80 s, prints the usage and overflow by
+layer, and writes any overflowing edges to
+``build/lze_engine/congestion/congestion.rpt``.
+
 The flow stops on these faults, with the checks in ``flow/checks.tcl``:
 
 .. list-table::
