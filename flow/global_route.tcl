@@ -23,7 +23,10 @@ report_stage_timing 5_1_grt_before_repair
 
 # repair on the global routes, which are updated where cells change
 global_route -start_incremental
+# functional mode holds scan_en at 0, which hides the slew of its tree from repair
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
