@@ -5,8 +5,8 @@ A late release of the ASAP7 kit lands on ``lze_engine`` as an ECO on the frozen
 database. It bans two kinds of standard cells and raises the wire capacitance.
 The ECO database must hold no banned instance, keep the frozen outline, macro
 placement, pins and power grid, and meet every timing target. This document
-gives the ban rule, the late RC and the trial flow that applies both to a
-placed or routed database.
+gives the ban rule, the late RC, the trial flow that applies both to a
+placed or routed database, and the ECO stage on the frozen routed database.
 
 Ban rule
 --------
@@ -167,5 +167,149 @@ are not routed again by the trial.
        copy of the layer RC without M5
    * - ``eco-trial``
      - the trial above; ``ECO_DB`` defaults to the placed database
+   * - ``eco``
+     - the ECO stage below, in ``build/lze_engine_eco``
 
 None of these targets is part of ``make ci``.
+
+ECO stage
+---------
+
+``make eco`` applies the late kit to the frozen routed database
+(``build/lze_engine/results/final.odb``) with ``eco/eco.tcl`` and writes
+``final.odb``, ``final.def``, ``final.v``, ``final.spef`` and ``final.gds``
+under ``build/lze_engine_eco/results``. The stage reruns when the frozen
+database, the late kit files, the ban list or the script change. The frozen
+design's RTL and flow stay as they are.
+
+The script reads the frozen database with the late layer RC and bars every
+banned cell in repair. An x1 SLVT instance is swapped for its LVT twin, whose
+footprint and pins are the same, so that its wires stay. A banned compound
+would need new cells and wires, so the stage stops and names each one
+instead. On the routed database of r04, which still holds the banned cells,
+it stopped on 23,763 compound instances of 35 cells.
+
+The layout is then extracted with the platform rules and with the late rules,
+and both corners (SS and FF) are timed on the extracted wires. Only an
+endpoint with negative setup or hold slack starts a repair. The repair uses
+``ECO_REPAIR_OPTIONS`` from ``tools/flow.mk`` on the failing paths, and every
+cell that kept its master and place is locked while the new and resized cells
+are legalized. The wires of each net on a new, resized or removed cell, or on
+a pin whose net changed, are removed and routed again incrementally, and fill
+and the supply connections are put back. The stage fails if the router
+leaves a violation or if any endpoint still misses with the late rules.
+With no failing endpoint, nothing is changed, and the make target then
+requires the ECO's DEF to be the frozen DEF byte for byte.
+``eco/check_banned.py`` runs on the DEF and the netlist in both cases.
+
+``ECO_SETUP_MARGIN`` and ``ECO_HOLD_MARGIN`` (ps, default 0) raise the slack
+under which an endpoint counts as failing. They serve to exercise the repair
+path and are not used for the ECO database.
+
+Result
+~~~~~~
+
+The stage took 38 to 46 s on 8 threads and the GDS merge 94 to 112 s. No
+endpoint fails with the late rules, so the ECO changed nothing. The DEF
+and the netlist are identical to the frozen ones, no banned instance is left
+(0 of 541,235 instances, fill and taps included), and the only change of the
+sign-off inputs is the extraction rules. The worst slack of each clock, as
+timed by the stage on extracted wires (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Frozen, platform rules
+     - Frozen, late rules
+     - ECO database, late rules
+   * - SS setup ``clk``
+     - +55.0
+     - +48.8
+     - +48.8
+   * - SS setup ``pt_clk``
+     - +195.9
+     - +195.8
+     - +196.6
+   * - SS hold ``clk``
+     - +23.8
+     - +25.6
+     - +25.6
+   * - FF setup ``clk``
+     - +286.9
+     - +286.3
+     - +285.9
+   * - FF hold ``clk``
+     - +8.2
+     - +8.6
+     - +8.6
+   * - FF hold ``pt_clk``
+     - +10.2
+     - +10.4
+     - +10.4
+   * - FF hold ``reg_clk``
+     - +11.1
+     - +11.1
+     - +11.1
+
+The late rules cost ``clk`` 6.2 ps of setup at SS, well inside the 40 ps
+margin of the frozen closure, and hold slack rose by up to 1.8 ps. The last
+two columns come from one layout, and their 0.8 ps on ``pt_clk`` is the
+spread between two extractions of it in one session.
+
+The sign-off configuration ``signoff/lze_engine_eco.toml`` has the limits,
+modes, macros and crossings of ``signoff/lze_engine.toml``, reads the ECO's
+files and the frozen synthesis netlist, and times SS, TT and FF with the late
+rules. Its ``[frozen]`` table starts from the frozen DEF and keeps the ports,
+pins and their order, the outline, the clock trees, the logic and the
+placement, and the supply mesh on V7 to M9. The partial sign-off run
+(``--only frozen,slack,corners,parasitics,electrical``, 17 minutes with 4
+jobs beside a whole run of the frozen design) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - pass, 36 of 36; worst setup +58.3 ps (``func``, SS), worst hold +8.8 ps
+       (FF)
+   * - corners
+     - pass, 14 of 14; the late rules serve SS, TT and FF
+   * - parasitics
+     - pass, 3 of 3
+   * - electrical
+     - pass, 13 of 13
+   * - frozen
+     - error: "frozen.start is the final layout itself"
+
+The frozen check cannot run on a layout that is identical to its start, so it
+errs here, and the byte comparison in ``make eco`` stands in for it. It did
+run on a repaired layout of the same script, below.
+
+Repair trial
+~~~~~~~~~~~~
+
+The repair path was run once on the frozen database with
+``ECO_SETUP_MARGIN=80`` and ``ECO_HOLD_MARGIN=12`` in
+``build/lze_engine_eco/trial`` (110 s, 4 threads). It took 1,214 endpoints
+under the setup margin and 466 under the hold margin, resized 852 cells,
+inserted 2,217 hold buffers, and routed 13,002 nets again with no violation
+left (the frozen check counts 873 resized cells and 10,843 rerouted nets). No unchanged cell moved, and ``clk`` came to +77.3 ps of setup at SS
+and +11.9 ps of hold at FF with the late rules. No banned instance was
+added. The frozen check on that layout passed 10 of 11 items and failed
+placement, because legalization moved 26 of the resized cells (by 0.05 to
+0.54 um in the five that it names). An ECO that has to repair must therefore take ``placement`` out of
+the frozen keep list, or list the resized cells under ``except``. The byte
+comparison of ``make eco``, given the trial's DEF under a report of no
+change, failed as it should.
+
+Not run
+~~~~~~~
+
+The ECO run was not followed by a whole sign-off. The checks left out of the
+partial run (equivalence, crossings, placement, routing, grid, IR drop, DRC,
+LVS, clocks and the rest) apply to a layout that is the frozen one, which the
+whole sign-off of ``signoff/lze_engine.toml`` judges. The repair path has
+been run only on the trial above, and the re-map of banned compounds is not
+implemented in the stage.

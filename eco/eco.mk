@@ -8,7 +8,7 @@ ECO_SLACK_TARGET ?= 50
 BAN_SOURCES = eco/ban_list.py eco/liberty.py eco/logic.py
 BANNED_CASES = tests/cases/banned_check
 
-.PHONY: banned-list test-banned-check late-kit test-late-kit eco-trial
+.PHONY: banned-list test-banned-check late-kit test-late-kit eco-trial eco
 
 # cells that the late kit bans, with their replacements
 banned-list: $(ECO)/banned_cells.txt
@@ -70,3 +70,44 @@ test-late-kit:
 	  grep -qF "$$message" $(BAD_KIT)/$$name.txt || { echo "late kit $$name: no '$$message'"; cat $(BAD_KIT)/$$name.txt; exit 1; }; \
 	  echo "late kit on the $$name case: failed as expected"; \
 	done
+
+# the late kit as an ECO on the frozen routed database
+ECO_BUILD ?= build/lze_engine_eco
+ECO_RESULTS = $(ECO_BUILD)/results
+# endpoints under these slacks (ps) are repaired; 0 repairs only what misses
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN ?= 0
+ECO_KIT = $(ECO)/setRC.tcl $(ECO)/rcx_patterns.rules $(ECO)/banned_cells.txt $(ECO)/swap_plan.tcl
+eco: $(ECO_RESULTS)/final.gds
+$(ECO)/rcx_patterns.rules: $(ECO)/setRC.tcl
+$(ECO)/swap_plan.tcl: $(ECO)/banned_cells.txt
+$(ECO_RESULTS)/final.sha: $(RESULTS)/final.odb $(ECO)/setRC.tcl $(ECO)/banned_cells.txt FORCE
+	@$(STAMP) $@ $(RESULTS)/final.odb $(ECO_KIT) $(FLOW_COMMON) $(SETTING_WORDS) eco/eco.tcl tools/flow.mk \
+	  'var:ECO_REPAIR_OPTIONS=$(ECO_REPAIR_OPTIONS)' 'var:ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)' \
+	  'var:ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)'
+$(ECO_RESULTS)/final.odb: $(ECO_RESULTS)/final.sha
+	@mkdir -p $(ECO_RESULTS)
+	BUILD=$(ECO_BUILD) ECO_START=$(RESULTS)/final.odb LATE_RC=$(ECO)/setRC.tcl LATE_RULES=$(ECO)/rcx_patterns.rules \
+	  SWAP_PLAN=$(ECO)/swap_plan.tcl ECO_REPAIR_OPTIONS="$(ECO_REPAIR_OPTIONS)" \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  /usr/bin/time -a -o $(ECO_BUILD)/stage_times.txt -f "eco %e s %M kB" \
+	  $(call run_pnr,eco/eco.tcl,$(ECO_RESULTS)/final.log) > /dev/null || { tail -20 $(ECO_RESULTS)/final.log; exit 1; }
+	@tail -1 $(ECO_BUILD)/stage_times.txt
+	@cat $(ECO_BUILD)/reports/eco_changes.txt
+	@for stage in eco_frozen eco_late eco_final; do echo "$$stage:"; cat $(ECO_BUILD)/reports/$${stage}_timing.rpt; done
+
+# banned-cell check and GDS; with no change reported, the DEF must be the frozen one, byte for byte
+$(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/final.odb scripts/merge_gds.py
+	@if grep -q "^banned instances swapped to the LVT twin 0$$" $(ECO_BUILD)/reports/eco_changes.txt && \
+	  grep -q "^cells added or resized 0, removed 0, rewired in place 0$$" $(ECO_BUILD)/reports/eco_changes.txt; then \
+	  cmp $(ECO_RESULTS)/final.def $(RESULTS)/final.def || { echo "no change reported, but the DEF differs from the frozen one"; exit 1; }; \
+	  echo "no change: $(ECO_RESULTS)/final.def is the frozen DEF"; \
+	fi
+	@for layout in final.def final.v; do \
+	  $(PYTHON) eco/check_banned.py $(ECO_RESULTS)/$$layout --banned $(ECO)/banned_cells.txt \
+	    > $(ECO_BUILD)/reports/check_banned_$$layout.txt || { tail -5 $(ECO_BUILD)/reports/check_banned_$$layout.txt; exit 1; }; \
+	  tail -1 $(ECO_BUILD)/reports/check_banned_$$layout.txt; \
+	done
+	/usr/bin/time -a -o $(ECO_BUILD)/stage_times.txt -f "eco gds merge %e s %M kB" $(PYTHON_EXE) scripts/merge_gds.py \
+	  --def $(ECO_RESULTS)/final.def --out $@ > $(ECO_RESULTS)/merge_gds.log 2>&1 || { tail -20 $(ECO_RESULTS)/merge_gds.log; exit 1; }
+	@tail -1 $(ECO_BUILD)/stage_times.txt
