@@ -108,8 +108,12 @@ says that none exists yet.
        database.
      - ECO trial, run r04: the late RC alone costs at most 36 ps at an
        endpoint, so 40 ps covers it; the swaps and re-maps of banned cells
-       cost about 200 ps on ``clk``, which no margin covers, so the banned
-       cells must be kept out before the freeze (open)
+       cost about 200 ps on ``clk``, which no margin covers. Run r06 keeps the
+       banned cells out of synthesis and repair (none in the final DEF), and
+       run r07 closes with the 40 ps margin (+53.5 ps on ``clk`` at SS,
+       extracted). ``make eco`` on the frozen layout finds no banned cell
+       and no failing endpoint with the late RC (+48.8 ps on ``clk`` at SS),
+       so it changes nothing
    * - R11. The literal macro columns block M1 to M4 over most of the west and
        east edges, leaving few tracks for the 545-bit pass-through bus.
      - minor

@@ -238,28 +238,36 @@ Power grid
    * - M6
      - horizontal straps
      - 0.288 um
-     - 10.8 um
+     - 10.8 um, and 4.32 um over each macro
    * - M7
      - vertical straps
      - 0.544 um
-     - 21.6 um
+     - 10.8 um, and 4.32 um over each macro
    * - M8
      - horizontal mesh
      - 1.6 um
-     - 21.6 um
+     - 10.8 um
    * - M9
      - vertical mesh and the supply pins
      - 1.6 um
-     - 21.6 um
+     - 10.8 um
 
 The M5 straps reach the M8 mesh through the M6 and M7 straps, joined where
 they cross. M6 joins M7 and M7 joins M8 with a cut pitch of 0.078 um, and M8
 joins M9 with a cut pitch of 0.114 um, because the default via arrays break
 the V6 and V8 spacing rules of the kit. M5 is not stacked straight up to M8,
 because such a stack takes the 1.6 um width of the M8 strap on its M6 and M7
-pads, where M6 may be at most 0.64 um wide across its direction. Over each
-macro the M5 straps join its M4 supply stripes. Signals are routed on M2 to M7
-and clocks on M4 to M7, and the M7 straps take about 6% of the M7 tracks.
+pads, where M6 may be at most 0.64 um wide across its direction.
+
+Each register file draws about 10 mA in the power analysis, several times the
+current of the logic under the same area, so each has a grid of its own. Over
+the macro and its halo the core straps give way to M5 straps at 2.16 um, which
+join the macro's M4 supply stripes, and M6 and M7 straps at 4.32 um, which
+take the current straight up to the M8 mesh. With the M9 straps at 10.8 um,
+one of them lies within 5.4 um of every macro. The static drop is 1.78% on VDD
+and 1.71% on VSS (run r07), against 2.5%. Signals are routed on M2 to M7 and
+clocks on M4 to M7. The core M7 straps take about 10% of the M7 tracks, and
+the macro straps an eighth of M6 and a quarter of M7 over each macro.
 Nothing but the supply uses M8 and M9.
 
 Scan

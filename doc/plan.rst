@@ -491,16 +491,32 @@ The planned size was about 50,000 placed instances. The first synthesis of
 the full engine gave 160,000 cells, most of them in the parser's 124 arc adders
 and 310 comparators, which price and compare all lengths of four distances in
 every cycle, and in storage that the function did not need. After that storage
-was cut, the RTL of commit a8bd4c0 synthesizes to 95,044 cells (13,496 um2 of
-standard cells and 3,277 um2 of macros) with 19,028 registers, and places as
-104,745 cells. LANES stays at 4, because three lanes would remove only a
-quarter of the adders and comparators and need a parser that relaxes a node
-over two cycles. The planned size is therefore corrected to about 100,000
-placed instances.
+was cut, the RTL synthesized to 95,044 cells. LANES stays at 4, because three
+lanes would remove only a quarter of the adders and comparators and need a
+parser that relaxes a node over two cycles. The planned size is therefore
+corrected to about 100,000 placed instances.
+
+The cells that the late kit bans (compound AND-OR and OR-AND cells of five or
+more inputs, and x1 SLVT cells) are kept out of synthesis and every repair
+step, so that the ECO has none to replace (review finding R10). With them
+barred, the frozen RTL synthesizes to 101,329 cells (14,271 um2 of standard
+cells and 3,277 um2 of macros) with 19,028 registers, places as 114,755 cells
+and routes as 129,585, fill and taps left out.
 
 The outline follows from the synthesized area at 52% starting utilization and
-an aspect of 1.6:1. For 16,773 um2 of cells and macros it is a core of
-227.18 x 142.02 um (526 rows of 4,207 sites) in a die of 231.50 x 146.34 um.
+an aspect of 1.6:1. For 17,548 um2 of cells and macros it is a core of
+232.362 x 145.260 um (538 rows of 4,303 sites) in a die of 236.682 x
+149.580 um.
+
+RTL freeze
+^^^^^^^^^^
+
+The RTL is frozen at commit 4bf4250, the last change under ``rtl/``. The
+frozen outline is a die of 236.682 x 149.580 um (35,402.9 um2) with the core
+above, and the macro places, pin places and supply grid are those of
+*Sarkinite-LZE layout*. A later change to the RTL needs a reason from a
+report, a review finding or a failing test, recorded in ``runs/``, and the
+late kit update goes onto the frozen database as an ECO.
 
 Scan
 ----

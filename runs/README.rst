@@ -69,3 +69,53 @@ stage that gives the figure.
      - not ended
      - 13,496
      - ``r05-first-signoff.rst``
+   * - r06
+     - cb7cbca, without the setup margin
+     - final database and GDS
+     - +18.4 (extracted)
+     - 0
+     - +7.4 at FF
+     - 
+     - 0 router violations
+     - 14,271
+     - ``r06-banned-cells-out.rst``
+   * - r07
+     - 0213fd9
+     - final database and GDS, ``--only ir,power``
+     - +53.5 (extracted)
+     - 0
+     - +8.1 at FF
+     - 2 tracks on 2 edges, none over capacity
+     - 0 router violations
+     - 14,271
+     - ``r07-grid-and-margin.rst``
+   * - r08
+     - 99925b7 (r07 layout)
+     - whole sign-off, ended
+     - slack check passes
+     - 0
+     - passes
+     - 
+     - drc passes
+     - 14,271
+     - ``r08-whole-signoff.rst``
+   * - r09
+     - 969ae18 with ``CTS_MAX_SKEW=15``
+     - final database, clock report
+     - +57.8 (extracted)
+     - 0
+     - +8.8 at FF
+     - 
+     - 0 router violations
+     - 14,271
+     - ``r09-tighter-tree.rst``
+   * - r10
+     - 969ae18
+     - whole sign-off, SIGNOFF PASS
+     - +63.3 (sign-off)
+     - 0
+     - +8.8 at FF
+     - 
+     - drc passes, 0 markers beyond stock rules
+     - 14,271
+     - ``r10-signoff-pass.rst``
