@@ -304,12 +304,16 @@ the frozen keep list, or list the resized cells under ``except``. The byte
 comparison of ``make eco``, given the trial's DEF under a report of no
 change, failed as it should.
 
-Not run
-~~~~~~~
+Whole sign-off
+~~~~~~~~~~~~~~
 
-The ECO run was not followed by a whole sign-off. The checks left out of the
-partial run (equivalence, crossings, placement, routing, grid, IR drop, DRC,
-LVS, clocks and the rest) apply to a layout that is the frozen one, which the
-whole sign-off of ``signoff/lze_engine.toml`` judges. The repair path has
-been run only on the trial above, and the re-map of banned compounds is not
-implemented in the stage.
+``signoff run signoff/lze_engine_eco.toml -j 8 --record`` ran whole on the
+ECO database (run r11, 64 minutes) and gave ``SIGNOFF OPEN``: 28 checks passed
+with the late rules at every corner, among them slack (worst setup +58.3 ps,
+worst hold +8.8 ps), IR drop, DRC on 72 windows, LVS, equivalence and
+mutants. The one open item is the frozen check, which stops on an ECO that
+changes nothing and stands in ``signoff/pending`` with the byte comparison of
+``make eco`` in its place. The ECO database is therefore not signed off.
+
+The repair path has been run only on the trial above, and the re-map of
+banned compounds is not implemented in the stage.

@@ -119,3 +119,13 @@ stage that gives the figure.
      - drc passes, 0 markers beyond stock rules
      - 14,271
      - ``r10-signoff-pass.rst``
+   * - r11
+     - 3fffc3e (ECO of r10)
+     - whole sign-off of the ECO, SIGNOFF OPEN (frozen)
+     - +58.3 (sign-off, late rules)
+     - 0
+     - +8.8 at FF
+     - 
+     - drc passes
+     - 14,271
+     - ``r11-eco-signoff.rst``
