@@ -316,3 +316,4 @@ clean-flow:
 	rm -rf $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/reports
 
 include eco/eco.mk
+include flow/handoff.mk
