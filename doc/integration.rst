@@ -1,0 +1,301 @@
+Sarkinite-LZE integration notes
+===============================
+
+``lze_engine`` is the optimal-parse LZMA encoder back end of the storage
+compression accelerator, delivered as a hard block on ASAP7. It takes match
+finder positions on the candidate stream, writes the coded byte stream, has a
+register port on its own clock, and carries two register stages of the DMA
+write path across the die on a third clock. The block is implemented flat
+with twelve register-file macros inside. Its die is 236.682 x 149.580 um,
+its 1,385 signal ports (744 inputs, 641 outputs) stand on the die edge on M4
+and M5, and its supply pins are straps on M9. Function, ports and registers
+are given in *Sarkinite-LZE interface*, the layout in *Sarkinite-LZE layout*.
+
+Hand-off views
+--------------
+
+``make handoff`` writes one set of views for the frozen routed database of
+run r10 into ``build/handoff/lze_engine`` and one for the late kit ECO
+database of run r11 into ``build/handoff/lze_engine_eco``. Views are made
+again only when a database file, the layer RC, the constraints or the
+scripts change. It then checks each set, and ``make test-handoff`` shows that
+check failing on a bad case (see `Checks`_).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Made by
+     - Corner
+   * - ``lze_engine.gds``
+     - merged layout, every standard cell as its layout; the register files
+       as abstracts, since the kit ships no layout for them
+     - copy of the database's merged GDS
+     - 
+   * - ``lze_engine.v``
+     - routed netlist of the top module; holds the 405,210 fill and 5,832 tap
+       instances (without connections) and no supply ports
+     - copy of the database's netlist
+     - 
+   * - ``lze_engine.spef``
+     - extracted parasitics of every signal net
+     - copy of the database's SPEF
+     - one set for all corners
+   * - ``func.sdc``, ``shift.sdc``
+     - the block's constraints of both modes, as they are
+     - copy
+     - 
+   * - ``lze_engine.lef``
+     - abstract, ``CLASS BLOCK``: signal pins on M4 and M5, ``VDD`` and
+       ``VSS`` on M9, obstructions on M1 to M9
+     - ``write_abstract_lef`` in ``flow/handoff.tcl``
+     - 
+   * - ``lze_engine_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing model, cell ``lze_engine``, library ``lze_engine_ss`` and so
+       on (``lze_engine_eco_ss`` for the ECO database)
+     - ``write_timing_model`` in ``flow/handoff.tcl``, one session a corner
+     - SS, TT, FF
+   * - ``lze_engine_pins.csv``
+     - one row per port: name, direction, clock, edge, layer and pin centre
+       (um), by edge clockwise from the north, and from west or south along
+       each edge
+     - ``flow/handoff.tcl``, from the database
+     - 
+
+Each model is written in a session of the router of its own, with only that
+corner's cell Liberty and the macros' typical view loaded, the database's
+SPEF read and the clocks propagated. The constraints are ``func.sdc`` with its
+``set_driving_cell`` lines left out, so the models hold the block alone and
+the top gives the drivers. A trial with the driving cell kept gave the same
+models at SS and FF, but a driving cell in a model would count twice at the
+top. The models come from the functional mode only.
+
+A whole ``make handoff`` took 81 to 113 s in three runs (six sessions of 10
+to 23 s), and 5 s when the views were current. The three runs gave the same
+LEF, models and pin files. The two sets take 704 MB, most
+of it the GDS (173 MB) and the SPEF (149 MB, 152 MB for the ECO database).
+The LEF is 2.0 MB and each model 3.7 to 3.8 MB.
+
+Clocks
+------
+
+The three clocks are mutually asynchronous. Each enters on its own port and
+has its own tree of BUFx4, BUFx8 and BUFx12f cells inside the block (see
+*Sarkinite-LZE layout*, section Clock tree).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Edge
+     - Period (``func``)
+     - Sinks
+     - SS insertion delay, min to max (ps)
+     - FF insertion delay, min to max (ps)
+   * - ``clk``
+     - south
+     - 1.111 ns
+     - 17,821 (24 macro pins)
+     - 230.0 to 274.0
+     - 137.3 to 162.0
+   * - ``pt_clk``
+     - west
+     - 1.000 ns
+     - 1,092
+     - 219.8 to 232.1
+     - 135.3 to 144.3
+   * - ``reg_clk``
+     - south
+     - 10 ns
+     - 139
+     - 64.8 to 66.1
+     - 37.7 to 39.5
+
+These figures are from ``make clock-report`` on the routed layout of run r10.
+Each sink's latency is taken midway between its early and late arrival, and
+counts the BUFx4 that ``func.sdc`` puts in front of the clock port. The skew of
+``clk`` at SS (44.0 ps) is over the block's own 30 ps target, and sign-off
+passes with it.
+
+The timing models give the top its view of the same trees as the minimum and
+maximum clock tree path of each clock pin. These start from an ideal edge at
+the port, without the driver, and take the early and late derates of 0.95 and
+1.05, so they differ from the report's figures in both ways. Values at zero
+input slew from the models of run r10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS min, max (ps)
+     - TT min, max (ps)
+     - FF min, max (ps)
+   * - ``clk``
+     - 199.5, 258.1
+     - 152.3, 193.4
+     - 124.4, 157.0
+   * - ``pt_clk``
+     - 204.6, 227.2
+     - 155.2, 172.4
+     - 127.8, 141.8
+   * - ``reg_clk``
+     - 48.4, 54.2
+     - 36.9, 41.3
+     - 30.3, 34.1
+
+A top that clocks its own flops against the block must balance its tree to
+these latencies. The ``clk`` model's minimum period at SS is 1,056.0 ps,
+which is the 1,111 ps period less the +55.0 ps setup slack of the block's
+own extracted timing of run r10.
+
+Pins
+----
+
+Pin edges and order are set by *Sarkinite-LZE layout*, section Pins, and
+each port's edge and clock by *Sarkinite-LZE interface*, section Ports. In
+short, the pass-through inputs stand on the west edge and the outputs on the
+east edge at the same heights, on M4 at a 0.144 um pitch, so that the 545-bit
+bus runs straight across. The candidate stream stands on the north edge, and
+the register port, scan ports, ``clk``, ``rst_n`` and the byte stream on the
+south edge, west to east, on M5 at a 0.192 um pitch. Every pin is a shape of
+0.024 x 0.084 um on a routing track, reaching 0.084 um into the die. The
+pin file gives the exact centres.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+   * - north
+     - M5
+     - 130
+   * - east
+     - M4
+     - 545
+   * - south
+     - M5
+     - 163
+   * - west
+     - M4
+     - 547
+
+Supply
+------
+
+``VDD`` and ``VSS`` are the block's M9 mesh. The LEF gives 22 ``VDD`` and 23
+``VSS`` straps, each 1.6 um wide, over the height of the core (y from 2.151
+to 147.429 um), in pairs 3.2 um apart on a pitch of 10.8 um. ASAP7 has no
+routing layer above M9, so the top joins them with M9 straps on the same
+tracks. M8 carries the block's horizontal mesh and no signal. The grid is
+described in *Sarkinite-LZE layout*, section Power grid.
+
+The static drop inside the block, fed at its M9 pins, was 1.78% (12.5 mV) on
+``VDD`` in run r10, against the 2.5% per rail of the sign-off limit. The drops
+of the top's grid and the block's add, so the top may lose at most 0.72% of
+the supply on each rail up to the block's pins. The block drew 104.8 mW at TT
+on the sign-off workload in run r10, 82.2 mW of it in the register files.
+
+Resets and scan
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Top must drive
+   * - ``rst_n``, ``pt_rst_n``, ``reg_rst_n``
+     - active low, asserted at any time and in any order, held for at least
+       4 cycles of its own clock while that clock runs. Each enters a
+       two-flop synchronizer in its own domain, so it is timed as
+       asynchronous: ``func.sdc`` bounds it at 5 ns from the port and has no
+       hold check. The models carry only a setup arc from it, which the top
+       must cover with the same bound.
+   * - ``scan_en``
+     - 0 in functional use, 1 while shifting. It has no clock and no arc in
+       the models. The block buffers it to fan-out 24 inside.
+   * - ``scan_in[23:0]``, ``scan_out[23:0]``
+     - 24 full-scan chains: 0 to 20 on ``clk``, 21 and 22 on ``pt_clk``, 23
+       on ``reg_clk``, each port timed to its chain's clock. In shift every
+       clock runs at 100 MHz with 4 ns outside the block on each port. The
+       longest chain holds 848 flops. Chains are inverting, as
+       *Sarkinite-LZE layout*, section Scan, explains. In functional use the
+       scan inputs must be driven to a steady level and the outputs are not
+       read.
+
+ECO database
+------------
+
+The ECO database applies the late kit release to the frozen database, as
+*Sarkinite-LZE late kit ECO* describes. With the late RC no endpoint failed,
+so its layout, DEF and netlist are the frozen ones, and the LEF and pin file
+of both sets are equal byte for byte. What differs is the parasitics: its
+SPEF is extracted with the late kit's rules, and its models are written with
+the late kit's layer RC and that SPEF. The late rules make the block slightly
+slower:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model figure (ps)
+     - Frozen (r10)
+     - ECO (r11)
+   * - ``clk`` minimum period, SS
+     - 1,056.0
+     - 1,062.2
+   * - ``clk`` clock tree path, SS min, max
+     - 199.5, 258.1
+     - 202.7, 261.8
+   * - ``clk`` clock tree path, FF min, max
+     - 124.4, 157.0
+     - 126.2, 159.1
+   * - ``byte_valid`` clock to output, SS, earliest
+     - 316.3
+     - 321.1
+
+The ECO database's own sign-off ends open on its frozen check alone (run
+r11), so it is not signed off.
+
+Caveats
+-------
+
+* The register-file macros have a typical Liberty view only, used at every
+  corner with a 10% derate in ``func.sdc``. Every figure that rests on them,
+  the arcs through them, the power and the drop above among them, is an
+  estimate.
+* The models are written without driving cells. The top sets its own on the
+  block's inputs.
+* The models carry the block's on-chip variation derates of ``func.sdc``
+  (5%, and 10% on the macros). A top that derates the block's arcs again
+  counts them twice.
+* Writing each model warned that path exceptions with ``-through`` or
+  ``-to`` are left out and the model may be too tight. In ``func.sdc`` these
+  are the 5 ns bound on ``scan_out`` and the bounds of the mailbox between
+  ``reg_clk`` and ``clk``. The mailbox lies inside the block, and
+  ``scan_out`` gets a plain clock-to-output arc, so the top must give
+  ``scan_out`` its own bound.
+* The area in the models is the block's cell area (21,125.6 um2), not its
+  outline of 35,402.9 um2, which the LEF gives.
+* The abstract holds no antenna figures, so nets that the top routes to the
+  block's pins are not judged for antennas against the block's gates.
+* The LEF obstructions also list the threshold implant layers, which a top
+  router ignores.
+* No model is written for shift mode. Shift timing of the top needs flat
+  timing with ``shift.sdc``.
+
+Checks
+------
+
+``scripts/check_handoff.py`` reads each set after it is made. Every view of
+the table must exist and be non-empty, and the GDS and SPEF must start as
+their formats do. Every port of the netlist's top module must appear exactly
+once, with the same direction, in the LEF, in each model and in the pin file,
+and none of those may hold a port that the netlist lacks. A line of the
+netlist header, LEF, Liberty or pin file that the check cannot read fails it.
+On the views of runs r10 and r11 it passes with 1,385 ports.
+``make test-handoff`` runs it on ``tests/cases/handoff``, whose set lacks the
+GDS and the TT model, leaves a pin out of the LEF, gives an output as an
+input in the SS model, lists a pin twice in the FF model and has a bad line
+in the LEF and in the pin file. It passes only if the check fails with
+exactly those eight failures.
