@@ -2,10 +2,12 @@
 import contextlib
 import pathlib
 import random
+import types
 
 import lze_model
 import lzma_paths as lp
 import prices
+from gen_logp import bit_price
 from lze_model import FREE_LAG, STEPPED_LAG, WINDOW, Trace, encode_stream, literal_prices
 from matchfinder import beats_from_bytes
 
@@ -231,6 +233,59 @@ def sensitive(result, *alterations):
     return True
 
 
+def changes(result, *alterations, lag=STEPPED_LAG):
+    # the bytes change with all alterations applied together
+    with contextlib.ExitStack() as stack:
+        for owner, name, replacement in alterations:
+            stack.enter_context(altered(owner, name, replacement))
+        return encode_stream(result.beats, lag=lag).output != result.output
+
+
+def tables_changed(change):
+    # every rebuilt table set with some entries replaced
+    build = prices.PriceTables.__init__
+
+    def rebuild(tables, models):
+        build(tables, models)
+        change(tables)
+    return (prices.PriceTables, "__init__", rebuild)
+
+
+def special_set(value):
+    def change(tables):
+        tables.special[39] = value
+    return tables_changed(change)
+
+
+def rep2_as_short_rep(tables):
+    tables.rep_bits[2][6] = tables.shortrep_bits[6]
+
+
+def rep_len_high(tables):
+    tables.rep_len[20] = tables.rep_len[64]
+
+
+def matched_second_bit(tables, literal, prev, mbyte):
+    # bit 5 flipped in the level 1 price of a literal 0x40 to 0x7F against a match byte below 0x40
+    path = lp.literal_path(literal, prev, mbyte)
+    total = sum(bit_price(tables.lit_probs[index], bit) for index, bit in path)
+    if mbyte >> 6 == 0 and literal >> 6 == 1:
+        price = bit_price(tables.lit_probs[path[1][0]], 1)
+        total += (price ^ 32) - price
+    return total
+
+
+def rep_states_high():
+    # a rep leaves state 12 or 15 in place of 8 or 11, and states above 11 read the prices of state 11
+    states = types.SimpleNamespace(**{key: getattr(lp, key) for key in dir(lp) if not key.startswith("__")})
+    states.next_state_rep = lambda s: 12 if s < 7 else 15
+
+    def widen(tables):
+        for table in [tables.lit_bits, tables.match_bits, tables.shortrep_bits] + tables.rep_bits:
+            table.extend([table[11]] * 4)
+    return [(lze_model, "lp", states), tables_changed(widen)]
+
+
 def search(name, predicate, make, seed, tries=20000, lag=FREE_LAG):
     rng = random.Random(seed)
     for _ in range(tries):
@@ -287,6 +342,67 @@ def stepped_streams():
     ]
 
 
+def alphabet_data(alphabets, shortest, longest):
+    def make(rng):
+        alphabet = rng.choice(alphabets)
+        return bytes(rng.choice(alphabet) for _ in range(rng.randint(shortest, longest)))
+    return make
+
+
+def distance_data(rng, size=2 * WINDOW, back=40):
+    # random bytes with short copies from 40 back (distance 39) and stray letters
+    out = bytearray(rng.randrange(256) for _ in range(back))
+    while len(out) < size:
+        if rng.random() < 0.5:
+            for _ in range(rng.randint(2, 5)):
+                if len(out) < size:
+                    out.append(out[len(out) - back])
+        else:
+            out.append(rng.choice(b"abcd") if rng.random() < 0.5 else rng.randrange(256))
+    return bytes(out)
+
+
+def period_data(rng):
+    # a short period broken by one stray byte about every 20 positions, so rep 0 runs of 18 to 22
+    size = rng.choice([3 * WINDOW, 4 * WINDOW])
+    period = rng.randint(3, 10)
+    out = bytearray(rng.choice(b"abcdefgh") for _ in range(period))
+    gap = rng.choice([(19, 22), (20, 21), (18, 23), (20, 20)])
+    next_break = period + rng.randint(*gap)
+    while len(out) < size:
+        if len(out) == next_break:
+            out.append(rng.choice(b"abcdefghxyz"))
+            next_break = len(out) + rng.randint(*gap)
+        else:
+            out.append(out[len(out) - period])
+    return bytes(out)
+
+
+def price_window_streams():
+    # one-window streams whose bytes depend on single entries of the initial prices
+    matched = (prices.PriceTables, "matched_lit", matched_second_bit)
+    rep2 = tables_changed(rep2_as_short_rep)
+    return [
+        search("price window matched", lambda result: changes(result, matched),
+               alphabet_data([b"ab ", b"ab1", b"abc 1", b"a b", b"xy0", b"ab", b"abc"], 12, WINDOW), 305, tries=1),
+        search("price window rep 2", lambda result: changes(result, rep2),
+               alphabet_data([b"abcd", b"ab c", b"abc", b"abcde"], 24, WINDOW), 1220, tries=1),
+    ]
+
+
+def stepped_price_streams():
+    # stepped streams whose bytes depend on single entries of the rebuilt prices
+    text = lambda rng: text_data(rng, rng.randint(40, 2 * WINDOW), vocab_size=rng.randint(4, 20), phrase_count=4)
+    lag = STEPPED_LAG
+    return [
+        search("stepped distance 39", lambda result: changes(result, special_set(0)) and changes(result, special_set(511)),
+               distance_data, 49, tries=1, lag=lag),
+        search("stepped rep states", lambda result: changes(result, *rep_states_high()), text, 266, tries=1, lag=lag),
+        search("stepped rep length 20", lambda result: changes(result, tables_changed(rep_len_high)), period_data, 1121,
+               tries=1, lag=lag),
+    ]
+
+
 def random_streams(seed, count, longest):
     rng = random.Random(seed)
     return [random_data(rng, rng.randint(1, longest), index % 4) for index in range(count)]
@@ -329,8 +445,12 @@ def main():
     cases["random_small"] = random_streams(16, 20, 100)
     cases["random_window"] = random_streams(17, 60, WINDOW)
     lags = {name: FREE_LAG for name in cases}
+    cases["price_window"] = price_window_streams()
+    lags["price_window"] = FREE_LAG
     cases["stepped"] = stepped_streams()
     lags["stepped"] = STEPPED_LAG
+    cases["stepped_prices"] = stepped_price_streams()
+    lags["stepped_prices"] = STEPPED_LAG
     for name, streams in cases.items():
         info = write_case(name, streams, lags[name])
         positions = sum(info[3::4])

@@ -734,7 +734,8 @@ module lze_tb;
   stream_record windows[$];
   string directed_names[$] = '{"single_literal", "all_same", "r1_literal_pairs", "r4_abcabc", "r4_rep1_full",
                                "r4_end_match", "r5_literal_takeover", "end_short_rep", "r8_two_streams",
-                               "r2_r3_full_buffer"};
+                               "price_window", "r2_r3_full_buffer"};
+  string stepped_names[$] = '{"stepped", "stepped_prices"};
 
   function automatic stream_record longest(stream_record list[$], int limit);
     stream_record best;
@@ -829,7 +830,7 @@ module lze_tb;
     load_case("random_small", model_streams);
     load_case("random_window", model_streams);
     load_case("workload", model_streams);
-    load_case("stepped", model_streams);
+    foreach (stepped_names[n]) load_case(stepped_names[n], model_streams);
     checked = 0;
     foreach (model_streams[i]) begin
       if (!decoder.decode(model_streams[i].model, model_streams[i].positions))
@@ -893,12 +894,14 @@ module lze_tb;
     end
 
     // multi-window streams, exact under the stepped schedule
-    directed.delete();
-    load_case("stepped", directed);
-    foreach (directed[i]) begin
-      if (!directed[i].stepped) fail($sformatf("stepped stream %0d has no stepped flag", i));
-      offer_stepped(directed[i]);
-      drain($sformatf("stepped stream %0d", i));
+    foreach (stepped_names[n]) begin
+      directed.delete();
+      load_case(stepped_names[n], directed);
+      foreach (directed[i]) begin
+        if (!directed[i].stepped) fail($sformatf("%s stream %0d has no stepped flag", stepped_names[n], i));
+        offer_stepped(directed[i]);
+        drain($sformatf("%s stream %0d", stepped_names[n], i));
+      end
     end
     check_counters();
   endtask
