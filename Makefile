@@ -304,13 +304,19 @@ early: $(PLACED).odb
 	@$(call signoff_verdict,$(BUILD)/signoff_early.log,PARTIAL)
 	@tail -1 $(BUILD)/signoff_early.log
 
-# the whole sign-off of the final database, then the project's own checks on it
+# the whole sign-off of the final and ECO databases, the project's own checks and the hand-off views
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
+ECO_SIGNOFF_CONFIG = signoff/lze_engine_eco.toml
+signoff_whole = signoff run $(1) -j $(THREADS) $(SIGNOFF_FLAGS) > $(2) 2>&1; tail -1 $(2); tail -1 $(2) | grep -q '^SIGNOFF PASS'
 signoff: $(RESULTS)/final.gds
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1; tail -1 $(BUILD)/signoff.log
-	$(MAKE) --no-print-directory scan-sim test-scan-sim SCAN_NETLIST=$(RESULTS)/final.v
-	$(MAKE) --no-print-directory xcheck test-xcheck vt-share test-vt-share test-banned-check clock-report
-	@$(call signoff_verdict,$(BUILD)/signoff.log,PASS)
+	@mkdir -p $(ECO_BUILD)
+	@$(PYTHON) scripts/run_steps.py --keep-going $(BUILD)/signoff_summary.txt \
+	  sign-off "$(call signoff_whole,$(SIGNOFF_CONFIG),$(BUILD)/signoff.log)" \
+	  scan-sim "$(MAKE) --no-print-directory scan-sim test-scan-sim SCAN_NETLIST=$(RESULTS)/final.v" \
+	  own-checks "$(MAKE) --no-print-directory xcheck test-xcheck vt-share test-vt-share test-banned-check" \
+	  clock-report "$(MAKE) --no-print-directory clock-report" \
+	  eco-sign-off "$(MAKE) --no-print-directory eco && $(call signoff_whole,$(ECO_SIGNOFF_CONFIG),$(ECO_BUILD)/signoff.log)" \
+	  handoff "$(MAKE) --no-print-directory handoff test-handoff"
 
 clean-flow:
 	rm -rf $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/reports

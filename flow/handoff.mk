@@ -4,11 +4,10 @@ HANDOFF_CORNERS = SS TT FF
 HANDOFF_SESSION = flow/handoff.tcl flow/checks.tcl $(FUNC_SDC) tools/flow.mk
 HANDOFF_CASE = tests/cases/handoff
 
-.PHONY: handoff test-handoff
+.PHONY: handoff handoff-views test-handoff
 
 # views of one database: $(call handoff_views,NAME,RESULTS,LAYER_RC)
-# the databases are taken as they stand: named by full path, they have no rule here, so that
-# make never runs their stages again and redoes a view only when a database file changes
+# the databases are named by full path, so these rules only read them; handoff builds them first
 define handoff_views
 HANDOFF_VIEWS += $(foreach view,$(DESIGN).gds $(DESIGN).v $(DESIGN).spef func.sdc shift.sdc $(DESIGN).lef \
   $(DESIGN)_pins.csv $(HANDOFF_CORNERS:%=$(DESIGN)_%.lib),$(HANDOFF)/$(1)/$(view))
@@ -45,8 +44,12 @@ endef
 $(eval $(call handoff_views,$(DESIGN),$(RESULTS),$(PLATFORM_DIR)/setRC.tcl))
 $(eval $(call handoff_views,$(DESIGN)_eco,$(ECO_RESULTS),$(ECO)/setRC.tcl))
 
+handoff:
+	$(MAKE) --no-print-directory final eco
+	$(MAKE) --no-print-directory handoff-views
+
 # every port of the netlist once in the LEF, each model and the pin file, with its direction
-handoff: $(HANDOFF_VIEWS)
+handoff-views: $(HANDOFF_VIEWS)
 	@for name in $(DESIGN) $(DESIGN)_eco; do \
 	  $(PYTHON) scripts/check_handoff.py $(HANDOFF)/$$name --top $(DESIGN) --corners $(HANDOFF_CORNERS) \
 	    > $(HANDOFF_WORK)/check_$$name.txt 2>&1 || { cat $(HANDOFF_WORK)/check_$$name.txt; exit 1; }; \

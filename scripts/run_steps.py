@@ -5,7 +5,11 @@ import time
 
 
 def main():
-    summary_path, *pairs = sys.argv[1:]
+    arguments = sys.argv[1:]
+    keep_going = arguments[:1] == ["--keep-going"]
+    if keep_going:
+        arguments = arguments[1:]
+    summary_path, *pairs = arguments
     steps = list(zip(pairs[0::2], pairs[1::2]))
     results = []
     for name, command in steps:
@@ -14,7 +18,7 @@ def main():
         status = subprocess.call(command, shell=True)
         seconds = time.monotonic() - start
         results.append((name, "pass" if status == 0 else f"FAIL (exit {status})", seconds))
-        if status != 0:
+        if status != 0 and not keep_going:
             break
     for name, _ in steps[len(results):]:
         results.append((name, "not run", 0.0))
