@@ -307,13 +307,15 @@ makes the tree slower than it is.
 
 The register files are taken off ``clk`` before the tree is built, since the
 tree builder would give them a tree of their own that is clocked well ahead
-of the flops. After the tree, each macro gets a BUFx12f beside its pins that
-drives ``rclk`` and ``wclk``, fed from the net that drives the leaf buffer
-nearest the macro, so that the macro is clocked one buffer below that net,
-as the flops are. A leaf net alone would make the macro about 100 ps late,
-because its two clock pins load 50 fF. A clock gate whose registers fit one
-leaf is left driving them straight, which is no tree, so every clock gate or
-clock port that drives register clock pins gets a BUFx4.
+of the flops. After the tree, each macro clock pin (``rclk`` and ``wclk``)
+gets a BUFx12f of its own in front of the pin, fed from the net that drives
+the leaf buffer nearest the macro, so that the macro is clocked one buffer
+below that net, as the flops are. A leaf net alone would make the macro about
+100 ps late, because its two clock pins load 50 fF, and one buffer for both
+pins left ``rclk`` 6 ps after the latest flop (run r12). A clock gate whose
+registers fit one leaf drives them itself. The tree builder sizes such a gate
+up and balances its registers with the rest, and a buffer added behind it
+made them about 30 ps late.
 
 The SDC is then read again with the tree built, so that the port budgets
 count from the mean arrival at the registers. It is read once wires are

@@ -53,7 +53,6 @@ export PLACE_SEED = 1
 # clock tree
 export CTS_ROOT_BUF = BUFx12f_ASAP7_75t_L
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-export CTS_LEAF_BUF = BUFx4_ASAP7_75t_L
 export CTS_MACRO_BUF = BUFx12f_ASAP7_75t_L
 export CTS_MAX_SKEW = 30
 # the late kit's wire capacitance costs up to 36 ps at an endpoint

@@ -66,9 +66,10 @@ proc leaf_buffers {port} {
   return $leaves
 }
 
-# each macro gets a buffer of its own beside its clock pins, driven from the net above the
-# nearest leaf buffer, so that it is clocked with the flops around it; on a leaf net itself its
-# two 25 fF pins and the wire to them made it some 100 ps later than the flops
+# each macro clock pin gets a buffer of its own beside it, driven from the net above the
+# nearest leaf buffer, so that the macro is clocked with the flops around it; on a leaf net its
+# two 25 fF pins and the wire to them made it some 100 ps later than the flops, and with one
+# buffer for both pins the read clock still came 6 ps after the latest flop
 set leaves [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -105,42 +106,15 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set side [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
   set x [expr {double($pin_x) / $dbu + $side * ($::env(MACRO_HALO) + 1.0)}]
-  set y [expr {double($pin_y) / $dbu}]
-  set pin_names [lmap iterm $pins {string cat [$inst getName] / [[$iterm getMTerm] getName]}]
-  set buffer [insert_buffer -buffer_cell $::env(CTS_MACRO_BUF) -load_pins [get_pins $pin_names] \
-    -location [list $x $y] -buffer_name macroclk -net_name macroclk_net]
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found each_x each_y
+    set name [string cat [$inst getName] / [[$iterm getMTerm] getName]]
+    insert_buffer -buffer_cell $::env(CTS_MACRO_BUF) -load_pins [get_pins $name] \
+      -location [list $x [expr {double($each_y) / $dbu}]] -buffer_name macroclk -net_name macroclk_net
+  }
   puts [format "macro clock %s from %s, %.1f um from the nearest leaf buffer" [$inst getName] \
     [$parent getName] [expr {[lindex $best 0] / double($dbu)}]]
 }
-
-# gates that drive their registers straight
-# the tree builder leaves a clock gate whose registers fit one leaf without a buffer behind it
-# (32 gates of 20 registers here), which is no tree, so each gate or port that drives register
-# clock pins gets one
-set count 0
-foreach net [$block getNets] {
-  set driver [net_driver $net]
-  set source_port [expr {[llength [$net getBTerms]] > 0 && [$net getSigType] eq "CLOCK"}]
-  if {$driver ne "NULL"} {
-    if {![regexp {^ICG} [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-  } elseif {!$source_port} {
-    continue
-  }
-  set flops 0
-  foreach iterm [$net getITerms] {
-    incr flops [is_flop_clock $iterm]
-  }
-  if {$flops == 0} {
-    continue
-  }
-  insert_buffer -net [$net getName] -buffer_cell $::env(CTS_LEAF_BUF) \
-    -buffer_name clkleaf_$count -net_name clkleaf_net_$count
-  puts "clock net [$net getName]: buffer for $flops registers"
-  incr count
-}
-puts "small clock nets buffered: $count"
 
 # port budgets against the built tree
 # the SDC picks its reference pins by the arrivals it sees, so it is read once wires are
