@@ -48,7 +48,7 @@ ci:
 	  flow-checks "$(MAKE) --no-print-directory test-flow-checks" \
 	  floorplan-check "$(MAKE) --no-print-directory check-floorplan test-check-floorplan" \
 	  own-checks "$(MAKE) --no-print-directory scan-sim test-scan-sim xcheck test-xcheck vt-share test-vt-share test-banned-check \
-	    test-clock-report" \
+	    test-clock-report test-handoff" \
 	  eqcheck "$(MAKE) --no-print-directory eqcheck" \
 	  early "$(MAKE) --no-print-directory early"
 

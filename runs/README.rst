@@ -129,3 +129,13 @@ stage that gives the figure.
      - drc passes
      - 14,271
      - ``r11-eco-signoff.rst``
+   * - r12
+     - 7882377 and five scratch variants of the clock-tree stage
+     - final database, clock report
+     - +60.7 (extracted)
+     - 0
+     - +8.4 at FF
+     - 
+     - 0 router violations
+     - 14,271
+     - ``r12-clock-skew.rst``
