@@ -46,8 +46,8 @@ variation, and hold also at FF.
 The insertion delay of every clock, from its port to each register and macro
 clock pin, is at most 300 ps at SS. Below the last common buffer the 5% derates
 set early and late arrivals a tenth of the latency apart, so the ceiling holds
-that loss to 30 ps, within the 33 ps setup uncertainty, and leaves 14% above
-the 263 ps that the routed trees reach.
+that loss to 30 ps, within the 33 ps setup uncertainty, and leaves 42 ps above
+the 258 ps that the routed tree of ``clk`` reaches at SS (run r12).
 
 The two modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is held at 1
 by case analysis and every clock runs at 100 MHz.

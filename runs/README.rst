@@ -139,3 +139,13 @@ stage that gives the figure.
      - 0 router violations
      - 14,271
      - ``r12-clock-skew.rst``
+   * - r13
+     - 7882377 (layout of r12) with the tests of f4fc057
+     - whole sign-off, SIGNOFF PASS
+     - +65.4 (sign-off)
+     - 0
+     - +8.7 at FF
+     - 
+     - drc passes, 0 markers beyond stock rules
+     - 14,271
+     - ``r13-signoff-balanced-tree.rst``
