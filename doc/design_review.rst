@@ -111,9 +111,10 @@ says that none exists yet.
        cost about 200 ps on ``clk``, which no margin covers. Run r06 keeps the
        banned cells out of synthesis and repair (none in the final DEF), and
        run r07 closes with the 40 ps margin (+53.5 ps on ``clk`` at SS,
-       extracted). ``make eco`` on the frozen layout finds no banned cell
-       and no failing endpoint with the late RC (+48.8 ps on ``clk`` at SS),
-       so it changes nothing
+       extracted). ``make eco`` on the frozen layout of run r12 finds no
+       banned cell and no failing endpoint with the late RC (+52.7 ps on
+       ``clk`` at SS), so it changes nothing, and the ECO database's
+       sign-off (run r14) gives +61.8 ps of setup with the late rules
    * - R11. The literal macro columns block M1 to M4 over most of the west and
        east edges, leaving few tracks for the 545-bit pass-through bus.
      - minor

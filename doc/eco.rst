@@ -209,12 +209,12 @@ path and are not used for the ECO database.
 Result
 ~~~~~~
 
-The stage took 38 to 46 s on 8 threads and the GDS merge 94 to 112 s. No
-endpoint fails with the late rules, so the ECO changed nothing. The DEF
-and the netlist are identical to the frozen ones, no banned instance is left
-(0 of 541,235 instances, fill and taps included), and the only change of the
-sign-off inputs is the extraction rules. The worst slack of each clock, as
-timed by the stage on extracted wires (ps):
+On the frozen database of run r12 the stage took 26 s on 8 threads and the
+GDS merge 70 s (run r14). No endpoint fails with the late rules, so the ECO
+changed nothing. The DEF and the netlist are identical to the frozen ones, no
+banned instance is left (0 of 545,209 instances, fill and taps included), and
+the only change of the sign-off inputs is the extraction rules. The worst
+slack of each clock, as timed by the stage on extracted wires (ps):
 
 .. list-table::
    :header-rows: 1
@@ -224,45 +224,47 @@ timed by the stage on extracted wires (ps):
      - Frozen, late rules
      - ECO database, late rules
    * - SS setup ``clk``
-     - +55.0
-     - +48.8
-     - +48.8
+     - +60.7
+     - +52.7
+     - +52.7
    * - SS setup ``pt_clk``
      - +195.9
-     - +195.8
-     - +196.6
+     - +195.7
+     - +196.2
    * - SS hold ``clk``
-     - +23.8
-     - +25.6
-     - +25.6
+     - +24.8
+     - +25.8
+     - +25.8
    * - FF setup ``clk``
-     - +286.9
-     - +286.3
-     - +285.9
+     - +300.7
+     - +302.0
+     - +302.2
    * - FF hold ``clk``
-     - +8.2
+     - +8.4
      - +8.6
      - +8.6
    * - FF hold ``pt_clk``
-     - +10.2
      - +10.4
-     - +10.4
+     - +10.6
+     - +10.6
    * - FF hold ``reg_clk``
      - +11.1
      - +11.1
      - +11.1
 
-The late rules cost ``clk`` 6.2 ps of setup at SS, well inside the 40 ps
-margin of the frozen closure, and hold slack rose by up to 1.8 ps. The last
-two columns come from one layout, and their 0.8 ps on ``pt_clk`` is the
-spread between two extractions of it in one session.
+The late rules cost ``clk`` 8.0 ps of setup at SS, well inside the 40 ps
+margin of the frozen closure, and hold slack rose by up to 1.0 ps. The last
+two columns come from one layout, and their 0.5 ps on ``pt_clk`` is the
+spread between two extractions of it in one session. On the r10 layout the
+same stage gave +55.0, +48.8 and +48.8 ps on ``clk``.
 
 The sign-off configuration ``signoff/lze_engine_eco.toml`` has the limits,
 modes, macros and crossings of ``signoff/lze_engine.toml``, reads the ECO's
 files and the frozen synthesis netlist, and times SS, TT and FF with the late
 rules. Its ``[frozen]`` table starts from the frozen DEF and keeps the ports,
 pins and their order, the outline, the clock trees, the logic and the
-placement, and the supply mesh on V7 to M9. The partial sign-off run
+placement, and the supply mesh on V7 to M9. The partial sign-off run on the
+r10 layout
 (``--only frozen,slack,corners,parasitics,electrical``, 17 minutes with 4
 jobs beside a whole run of the frozen design) gave:
 
@@ -308,12 +310,14 @@ Whole sign-off
 ~~~~~~~~~~~~~~
 
 ``signoff run signoff/lze_engine_eco.toml -j 8 --record`` ran whole on the
-ECO database (run r11, 64 minutes) and gave ``SIGNOFF OPEN``: 28 checks passed
-with the late rules at every corner, among them slack (worst setup +58.3 ps,
-worst hold +8.8 ps), IR drop, DRC on 72 windows, LVS, equivalence and
-mutants. The one open item is the frozen check, which stops on an ECO that
-changes nothing and stands in ``signoff/pending`` with the byte comparison of
-``make eco`` in its place. The ECO database is therefore not signed off.
+ECO database of the r12 layout as a step of ``make signoff`` (run r14, 50
+minutes) and gave ``SIGNOFF OPEN``: 28 checks passed with the late rules at
+every corner, among them slack (worst setup +61.8 ps, worst hold +8.9 ps),
+IR drop (1.69%), DRC on 72 windows, LVS, equivalence and mutants. The one
+open item is the frozen check, which stops on an ECO that changes nothing and
+stands in ``signoff/pending`` with the byte comparison of ``make eco`` in its
+place. The ECO database is therefore not signed off. The first whole run, on
+the r10 layout (run r11), ended the same way.
 
 The repair path has been run only on the trial above, and the re-map of
 banned compounds is not implemented in the stage.

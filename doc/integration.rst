@@ -15,8 +15,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes one set of views for the frozen routed database of
-run r10 into ``build/handoff/lze_engine`` and one for the late kit ECO
-database of run r11 into ``build/handoff/lze_engine_eco``. Views are made
+run r12 into ``build/handoff/lze_engine`` and one for the late kit ECO
+database into ``build/handoff/lze_engine_eco``. Views are made
 again only when a database file, the layer RC, the constraints or the
 scripts change. It then checks each set, and ``make test-handoff`` shows that
 check failing on a bad case (see `Checks`_).
@@ -34,7 +34,7 @@ check failing on a bad case (see `Checks`_).
      - copy of the database's merged GDS
      - 
    * - ``lze_engine.v``
-     - routed netlist of the top module; holds the 405,210 fill and 5,832 tap
+     - routed netlist of the top module; holds the 411,056 fill and 5,832 tap
        instances (without connections) and no supply ports
      - copy of the database's netlist
      - 
@@ -71,11 +71,11 @@ the top gives the drivers. A trial with the driving cell kept gave the same
 models at SS and FF, but a driving cell in a model would count twice at the
 top. The models come from the functional mode only.
 
-A whole ``make handoff`` took 81 to 113 s in three runs (six sessions of 10
-to 23 s), and 5 s when the views were current. The three runs gave the same
-LEF, models and pin files. The two sets take 704 MB, most
-of it the GDS (173 MB) and the SPEF (149 MB, 152 MB for the ECO database).
-The LEF is 2.0 MB and each model 3.7 to 3.8 MB.
+The views of both databases took 76 s in run r14 (six sessions of 9 to
+14 s), and a ``make handoff`` with every view current takes about 5 s. The
+two sets take 720 MB, most of it the GDS (172 MB) and the SPEF (149 MB,
+152 MB for the ECO database). The LEF is 2.5 MB and each model 3.7 to
+3.8 MB.
 
 Clocks
 ------
@@ -97,32 +97,32 @@ has its own tree of BUFx4, BUFx8 and BUFx12f cells inside the block (see
      - south
      - 1.111 ns
      - 17,821 (24 macro pins)
-     - 230.0 to 274.0
-     - 137.3 to 162.0
+     - 228.5 to 257.7
+     - 134.5 to 153.5
    * - ``pt_clk``
      - west
      - 1.000 ns
      - 1,092
-     - 219.8 to 232.1
-     - 135.3 to 144.3
+     - 221.3 to 234.0
+     - 136.4 to 146.0
    * - ``reg_clk``
      - south
      - 10 ns
      - 139
-     - 64.8 to 66.1
-     - 37.7 to 39.5
+     - 64.6 to 65.9
+     - 37.3 to 39.4
 
-These figures are from ``make clock-report`` on the routed layout of run r10.
+These figures are from ``make clock-report`` on the routed layout of run r12.
 Each sink's latency is taken midway between its early and late arrival, and
 counts the BUFx4 that ``func.sdc`` puts in front of the clock port. The skew of
-``clk`` at SS (44.0 ps) is over the block's own 30 ps target, and sign-off
-passes with it.
+``clk`` is 29.2 ps at SS and 18.9 ps at FF, within the block's own 30 ps
+target.
 
 The timing models give the top its view of the same trees as the minimum and
 maximum clock tree path of each clock pin. These start from an ideal edge at
 the port, without the driver, and take the early and late derates of 0.95 and
-1.05, so they differ from the report's figures in both ways. Values at zero
-input slew from the models of run r10:
+1.05, so they differ from the report's figures in both ways. Values of the
+rising edge at zero input slew, from the models of the r12 layout:
 
 .. list-table::
    :header-rows: 1
@@ -132,22 +132,22 @@ input slew from the models of run r10:
      - TT min, max (ps)
      - FF min, max (ps)
    * - ``clk``
-     - 199.5, 258.1
-     - 152.3, 193.4
-     - 124.4, 157.0
+     - 196.2, 237.9
+     - 148.5, 180.0
+     - 121.5, 146.9
    * - ``pt_clk``
-     - 204.6, 227.2
-     - 155.2, 172.4
-     - 127.8, 141.8
+     - 206.1, 228.5
+     - 156.7, 174.2
+     - 129.0, 143.4
    * - ``reg_clk``
-     - 48.4, 54.2
-     - 36.9, 41.3
-     - 30.3, 34.1
+     - 48.1, 54.1
+     - 36.5, 41.2
+     - 30.0, 34.1
 
 A top that clocks its own flops against the block must balance its tree to
-these latencies. The ``clk`` model's minimum period at SS is 1,056.0 ps,
-which is the 1,111 ps period less the +55.0 ps setup slack of the block's
-own extracted timing of run r10.
+these latencies. The ``clk`` model's minimum period at SS is 1,050.3 ps,
+which is the 1,111 ps period less the +60.7 ps setup slack of the block's
+own extracted timing of run r12.
 
 Pins
 ----
@@ -191,11 +191,12 @@ routing layer above M9, so the top joins them with M9 straps on the same
 tracks. M8 carries the block's horizontal mesh and no signal. The grid is
 described in *Sarkinite-LZE layout*, section Power grid.
 
-The static drop inside the block, fed at its M9 pins, was 1.78% (12.5 mV) on
-``VDD`` in run r10, against the 2.5% per rail of the sign-off limit. The drops
-of the top's grid and the block's add, so the top may lose at most 0.72% of
-the supply on each rail up to the block's pins. The block drew 104.8 mW at TT
-on the sign-off workload in run r10, 82.2 mW of it in the register files.
+The static drop inside the block, fed at its M9 pins, was 1.68% (11.8 mV) on
+the worse rail in run r13, against the 2.5% per rail of the sign-off limit.
+The drops of the top's grid and the block's add, so the top may lose at most
+0.82% of the supply on each rail up to the block's pins. The block drew
+104.9 mW at TT on the sign-off workload in run r13, 82.2 mW of it in the
+register files.
 
 Resets and scan
 ---------------
@@ -239,23 +240,23 @@ slower:
    :header-rows: 1
 
    * - Model figure (ps)
-     - Frozen (r10)
-     - ECO (r11)
+     - Frozen (r12)
+     - ECO (r14)
    * - ``clk`` minimum period, SS
-     - 1,056.0
-     - 1,062.2
+     - 1,050.3
+     - 1,058.3
    * - ``clk`` clock tree path, SS min, max
-     - 199.5, 258.1
-     - 202.7, 261.8
+     - 196.2, 237.9
+     - 199.5, 241.4
    * - ``clk`` clock tree path, FF min, max
-     - 124.4, 157.0
-     - 126.2, 159.1
+     - 121.5, 146.9
+     - 123.2, 148.9
    * - ``byte_valid`` clock to output, SS, earliest
-     - 316.3
-     - 321.1
+     - 316.8
+     - 321.6
 
 The ECO database's own sign-off ends open on its frozen check alone (run
-r11), so it is not signed off.
+r14), so it is not signed off.
 
 Caveats
 -------
@@ -275,7 +276,7 @@ Caveats
   ``reg_clk`` and ``clk``. The mailbox lies inside the block, and
   ``scan_out`` gets a plain clock-to-output arc, so the top must give
   ``scan_out`` its own bound.
-* The area in the models is the block's cell area (21,125.6 um2), not its
+* The area in the models is the block's cell area (20,954.6 um2), not its
   outline of 35,402.9 um2, which the LEF gives.
 * The abstract holds no antenna figures, so nets that the top routes to the
   block's pins are not judged for antennas against the block's gates.
@@ -293,7 +294,7 @@ their formats do. Every port of the netlist's top module must appear exactly
 once, with the same direction, in the LEF, in each model and in the pin file,
 and none of those may hold a port that the netlist lacks. A line of the
 netlist header, LEF, Liberty or pin file that the check cannot read fails it.
-On the views of runs r10 and r11 it passes with 1,385 ports.
+On the views of run r14 it passes with 1,385 ports.
 ``make test-handoff`` runs it on ``tests/cases/handoff``, whose set lacks the
 GDS and the TT model, leaves a pin out of the LEF, gives an output as an
 input in the SS model, lists a pin twice in the FF model and has a bad line

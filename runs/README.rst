@@ -149,3 +149,13 @@ stage that gives the figure.
      - drc passes, 0 markers beyond stock rules
      - 14,271
      - ``r13-signoff-balanced-tree.rst``
+   * - r14
+     - 7882377 (ECO of r12)
+     - whole sign-off of the ECO, SIGNOFF OPEN (frozen)
+     - +61.8 (sign-off, late rules)
+     - 0
+     - +8.9 at FF
+     - 
+     - drc passes
+     - 14,271
+     - ``r14-eco-signoff.rst``

@@ -14,16 +14,16 @@ lze_engine,synth_cells,101317
 lze_engine,timed_endpoints,79286
 lze_engine,wire_length_um,889969
 lze_engine_eco,bench_cycles_per_byte,6.739
-lze_engine_eco,cell_area_um2,17915
+lze_engine_eco,cell_area_um2,17744
 lze_engine_eco,core_area_um2,33752.9
 lze_engine_eco,die_area_um2,35402.9
 lze_engine_eco,excepted_endpoints,464
 lze_engine_eco,exceptions,16
-lze_engine_eco,hold_slack_ns,0.008773
+lze_engine_eco,hold_slack_ns,0.008877
 lze_engine_eco,max_delays_ns,6
 lze_engine_eco,period_ns,1.111
-lze_engine_eco,power_mw,105.081
-lze_engine_eco,setup_slack_ns,0.058326
+lze_engine_eco,power_mw,105.191
+lze_engine_eco,setup_slack_ns,0.061763
 lze_engine_eco,synth_cells,101317
 lze_engine_eco,timed_endpoints,79286
-lze_engine_eco,wire_length_um,896114
+lze_engine_eco,wire_length_um,889969
