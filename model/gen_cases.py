@@ -9,10 +9,13 @@ import lzma_paths as lp
 import prices
 from gen_logp import bit_price
 from lze_model import FREE_LAG, STEPPED_LAG, WINDOW, Trace, encode_stream, literal_prices
-from matchfinder import beats_from_bytes
+from matchfinder import beats_from_bytes, match_length
+from range_coder import StreamCoder
 
 CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 WORKLOAD_SIZE = 8192
+SETTLED_LEAD = 10
+SETTLED_LAG = 3
 LETTERS = "etaoinshrdlucmfwypvbgk"
 NOISE = "ABCDEFGHIJKLMNOPQRSTUVWXYZ0123456789"
 
@@ -403,6 +406,73 @@ def stepped_price_streams():
     ]
 
 
+def literal_lead(size):
+    # each byte coded in the other's context, so every model bit it codes takes one value
+    return bytes(b"a "[i % 2] for i in range(size))
+
+
+def settled_beats(data, lead):
+    # no candidate in the lead, so it is coded as literals whatever the prices
+    beats = beats_from_bytes(data)
+    for beat in beats[:lead]:
+        beat.cand0_len = beat.cand0_dist = beat.cand1_len = beat.cand1_dist = 0
+    r0 = 0
+    r1 = 0
+    for pos, beat in enumerate(beats):
+        src = pos - r0 - 1
+        beat.rep0_byte = data[src] if src >= 0 else 0
+        beat.rep0_len = match_length(data, pos, r0)
+        beat.rep1_len = match_length(data, pos, r1)
+        if beat.cand0_len >= 2 and beat.cand0_dist != r0:
+            r1 = r0
+            r0 = beat.cand0_dist
+    assert all(b.rep0_len == b.rep1_len == b.cand0_len == b.cand1_len == 0 for b in beats[:lead])
+    return beats
+
+
+def settled_window(beats):
+    # first window whose models stay unchanged up to the last window
+    result = encode_stream(beats, keep_decisions=True)
+    coder = StreamCoder(bytes(b.literal for b in beats))
+    models = []
+    for window in result.decisions[:-1]:
+        for decision in window:
+            coder.code(decision)
+        models.append((list(coder.models.lit), list(coder.models.other)))
+    first = len(models) - 1
+    while first > 0 and models[first - 1] == models[-1]:
+        first -= 1
+    return first
+
+
+def settled_stream(tail, lead_windows=SETTLED_LEAD):
+    # once the models stand still, a rebuild reads the same values in whatever order it meets the coder, so the
+    # last window is priced alike for every lag up to SETTLED_LAG
+    lead = lead_windows * WINDOW
+    beats = settled_beats(literal_lead(lead) + tail, lead)
+    assert len(tail) == WINDOW and settled_window(beats) <= lead_windows - SETTLED_LAG
+    outputs = {encode_stream(beats, lag=lag).output for lag in range(1, SETTLED_LAG + 1)}
+    assert len(outputs) == 1
+    return beats
+
+
+def settled_streams():
+    # the lead, then one window of text, chunks, near copies or a small alphabet, three of each
+    rng = random.Random(5)
+    tails = []
+    for index in range(12):
+        kind = index % 4
+        if kind == 0:
+            tails.append(text_data(rng, WINDOW, vocab_size=6, phrase_count=3))
+        elif kind == 1:
+            tails.append(chunk_data(rng, WINDOW))
+        elif kind == 2:
+            tails.append(distance_data(rng, WINDOW, back=rng.randint(4, 20)))
+        else:
+            tails.append(random_data(rng, WINDOW, 3))
+    return [settled_stream(tail) for tail in tails]
+
+
 def random_streams(seed, count, longest):
     rng = random.Random(seed)
     return [random_data(rng, rng.randint(1, longest), index % 4) for index in range(count)]
@@ -424,8 +494,9 @@ def write_case(name, streams, lag=FREE_LAG):
     byte_lines = []
     info = []
     stream_info = []
-    for data in streams:
-        beats = beats_from_bytes(data)
+    for item in streams:
+        beats = item if isinstance(item, list) else beats_from_bytes(item)
+        data = bytes(beat.literal for beat in beats)
         result = encode_stream(beats, lag=lag)
         beat_lines += [f"{beat.pack():032x}" for beat in beats]
         byte_lines += [f"{value:02x}" for value in result.output]
@@ -451,6 +522,8 @@ def main():
     lags["stepped"] = STEPPED_LAG
     cases["stepped_prices"] = stepped_price_streams()
     lags["stepped_prices"] = STEPPED_LAG
+    cases["settled_lead"] = settled_streams()
+    lags["settled_lead"] = FREE_LAG
     for name, streams in cases.items():
         info = write_case(name, streams, lags[name])
         positions = sum(info[3::4])

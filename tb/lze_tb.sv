@@ -28,6 +28,7 @@ module lze_tb;
     int model_length;
     bit single_window;
     bit stepped;
+    bit settled;
     int model_cycles;
     logic [127:0] beats[$];
     byte unsigned literals[$];
@@ -364,12 +365,12 @@ module lze_tb;
       while (decoder.out[mismatch] == s.literals[mismatch]) mismatch++;
       fail($sformatf("%s decodes to a wrong byte at position %0d", where, mismatch));
     end
-    if ((s.single_window || s.stepped) && got != s.model) begin
+    if ((s.single_window || s.stepped || s.settled) && got != s.model) begin
       mismatch = 0;
       while (mismatch < got.size() && mismatch < s.model.size() && got[mismatch] == s.model[mismatch]) mismatch++;
       fail($sformatf("%s differs from the model at byte %0d", where, mismatch));
     end
-    if (!s.single_window && !s.stepped && got.size() * 100 > s.model_length * 103 + 1600)
+    if (!s.single_window && !s.stepped && !s.settled && got.size() * 100 > s.model_length * 103 + 1600)
       fail($sformatf("%s is more than 3%% + 16 bytes longer than the model", where));
     streams_checked++;
     last_checked = s;
@@ -736,6 +737,7 @@ module lze_tb;
                                "r4_end_match", "r5_literal_takeover", "end_short_rep", "r8_two_streams",
                                "price_window", "r2_r3_full_buffer"};
   string stepped_names[$] = '{"stepped", "stepped_prices"};
+  string settled_names[$] = '{"settled_lead"};
 
   function automatic stream_record longest(stream_record list[$], int limit);
     stream_record best;
@@ -831,6 +833,7 @@ module lze_tb;
     load_case("random_window", model_streams);
     load_case("workload", model_streams);
     foreach (stepped_names[n]) load_case(stepped_names[n], model_streams);
+    foreach (settled_names[n]) load_case(settled_names[n], model_streams);
     checked = 0;
     foreach (model_streams[i]) begin
       if (!decoder.decode(model_streams[i].model, model_streams[i].positions))
@@ -884,7 +887,7 @@ module lze_tb;
   endtask
 
   task automatic test_directed();
-    deadline_ns = 500000.0;
+    deadline_ns = 600000.0;
     check_decoder();
     foreach (directed_names[i]) begin
       directed.delete();
@@ -902,6 +905,15 @@ module lze_tb;
         offer_stepped(directed[i]);
         drain($sformatf("%s stream %0d", stepped_names[n], i));
       end
+    end
+
+    // multi-window streams, exact under any schedule
+    foreach (settled_names[n]) begin
+      directed.delete();
+      load_case(settled_names[n], directed);
+      foreach (directed[i]) directed[i].settled = 1;
+      offer_all(directed);
+      drain(settled_names[n]);
     end
     check_counters();
   endtask
