@@ -159,3 +159,13 @@ stage that gives the figure.
      - drc passes
      - 14,271
      - ``r14-eco-signoff.rst``
+   * - r15
+     - 7b31aa7 (tests of the settled_lead case)
+     - function checks of ``make ci`` on a clean checkout
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 14,271
+     - none; mutants 93.3% and 100% in control, lines 99.9%, branches 99.7%
