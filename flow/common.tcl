@@ -36,6 +36,34 @@ foreach corner $corners {
 }
 source flow/checks.tcl
 
+# layers of the technology that carry an antenna rule
+proc antenna_layers {} {
+  set ruled {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer hasDefaultAntennaRule] || [$layer hasOxide2AntennaRule]} {
+      lappend ruled [$layer getName]
+    }
+  }
+  return $ruled
+}
+
+# antenna check on the current routes, written to a report; a violation fails the stage
+proc check_stage_antennas {report} {
+  set ruled [antenna_layers]
+  set violations [check_antennas -report_file $report]
+  set text "antenna violations: $violations"
+  if {[llength $ruled] == 0} {
+    append text " (no layer of the technology has an antenna rule, so no net is judged)"
+  }
+  puts $text
+  set handle [open $report a]
+  puts $handle $text
+  close $handle
+  if {$violations > 0} {
+    error "$violations antenna violations, see $report"
+  }
+}
+
 proc um {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }

@@ -21,6 +21,9 @@ if {$markers > 0} {
   error "the router left $markers violations, see $build/reports/5_2_route_drc.rpt"
 }
 
+# antennas on the detailed routes
+check_stage_antennas $build/reports/5_2_antenna.rpt
+
 # fill every row gap, then join the fillers to the supply
 filler_placement $::env(FILL_CELLS)
 global_connect

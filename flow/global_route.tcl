@@ -34,6 +34,17 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repaired.rpt
 check_placement -verbose
 
+# antennas: repaired on the global routes with metal bridges where a layer has a rule;
+# the kit's technology has none and its libraries hold no diode cell, so here this repairs nothing
+set ruled [antenna_layers]
+if {[llength $ruled] > 0} {
+  puts "antenna rules on: $ruled"
+  repair_antennas -jumper_only -ratio_margin 10
+} else {
+  puts "antenna: no layer of the technology has an antenna rule, so there is nothing to repair"
+}
+check_stage_antennas $build/reports/5_1_antenna.rpt
+
 estimate_parasitics -global_routing
 read_constraints $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
