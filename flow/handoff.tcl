@@ -3,7 +3,14 @@ source flow/checks.tcl
 set out $::env(HANDOFF_OUT)
 set work $::env(HANDOFF_WORK)
 set corner $::env(HANDOFF_CORNER)
+set mode $::env(HANDOFF_MODE)
 set design $::env(DESIGN)
+# the functional model is named by its corner, the shift-mode model by mode and corner
+set mode_sdc [dict create func $::env(FUNC_SDC) shift constraints/shift.sdc]
+if {![dict exists $mode_sdc $mode]} {
+  error "HANDOFF_MODE $mode: expected func or shift"
+}
+set model [expr {$mode eq "func" ? $corner : "shift_$corner"}]
 file mkdir $out $work
 
 read_db $::env(HANDOFF_DB)
@@ -22,13 +29,14 @@ read_liberty $lib_dir/fakeregfile_128x64.lib
 read_liberty $lib_dir/fakeregfile_64x64.lib
 
 # drivers are the top's to set, and a timing model may count a driving cell into every arc
-set source [open $::env(FUNC_SDC)]
-set sdc [open $work/func_model_$corner.sdc w]
+set sdc_file [dict get $mode_sdc $mode]
+set source [open $sdc_file]
+set sdc [open $work/${mode}_model_$corner.sdc w]
 set dropped 0
 while {[gets $source line] >= 0} {
   if {[regexp {^\s*set_driving_cell\s} $line]} {
     if {[string index [string trimright $line] end] eq "\\"} {
-      error "$::env(FUNC_SDC): set_driving_cell continues on the next line"
+      error "$sdc_file: set_driving_cell continues on the next line"
     }
     incr dropped
     continue
@@ -39,7 +47,7 @@ close $source
 close $sdc
 puts "set_driving_cell lines left out: $dropped"
 
-read_constraints $work/func_model_$corner.sdc
+read_constraints $work/${mode}_model_$corner.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(HANDOFF_SPEF)
 
@@ -57,11 +65,11 @@ proc arrival_clocks {port} {
   return $clocks
 }
 
-set library [string tolower [file tail $out]_$corner]
-write_timing_model -library_name $library -cell_name $design $out/${design}_$corner.lib
+set library [string tolower [file tail $out]_$model]
+write_timing_model -library_name $library -cell_name $design $out/${design}_$model.lib
 
-# abstract and pin file once, with the slow corner
-if {$corner eq "SS"} {
+# abstract and pin file once, with the slow functional model
+if {$mode eq "func" && $corner eq "SS"} {
   write_abstract_lef $out/$design.lef
 
   # clock of each port: its own clock for a clock port, else the clock of its arrival

@@ -211,7 +211,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder")
     parser.add_argument("--top", required=True)
-    parser.add_argument("--corners", nargs="+", required=True)
+    # each model MODEL is the file TOP_MODEL.lib: a corner (SS) or a mode and corner (shift_SS)
+    parser.add_argument("--models", nargs="+", required=True)
     args = parser.parse_args()
 
     def path(name):
@@ -219,7 +220,7 @@ def main():
 
     top = args.top
     files = [f"{top}.gds", f"{top}.v", f"{top}.spef", "func.sdc", "shift.sdc", f"{top}.lef",
-             f"{top}_pins.csv"] + [f"{top}_{corner}.lib" for corner in args.corners]
+             f"{top}_pins.csv"] + [f"{top}_{model}.lib" for model in args.models]
     present = set()
     for name in files:
         if not os.path.isfile(path(name)):
@@ -242,10 +243,10 @@ def main():
     if ports:
         if f"{top}.lef" in present:
             compare("LEF", ports, lef_pins(path(f"{top}.lef"), top))
-        for corner in args.corners:
-            name = f"{top}_{corner}.lib"
+        for model in args.models:
+            name = f"{top}_{model}.lib"
             if name in present:
-                compare(f"Liberty {corner}", ports, liberty_pins(path(name), top, f"Liberty {corner}"))
+                compare(f"Liberty {model}", ports, liberty_pins(path(name), top, f"Liberty {model}"))
         if f"{top}_pins.csv" in present:
             compare("pin file", ports, pin_file(path(f"{top}_pins.csv")))
 
@@ -255,7 +256,7 @@ def main():
         print(f"check_handoff: {len(failures)} failures")
         return 1
     print(f"check_handoff: pass, {len(ports)} ports alike in the netlist, LEF, "
-          f"{len(args.corners)} Liberty models and the pin file")
+          f"{len(args.models)} Liberty models and the pin file")
     return 0
 
 
