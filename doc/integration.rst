@@ -52,9 +52,15 @@ check failing on a bad case (see `Checks`_).
      - ``write_abstract_lef`` in ``flow/handoff.tcl``
      - 
    * - ``lze_engine_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - timing model, cell ``lze_engine``, library ``lze_engine_ss`` and so
-       on (``lze_engine_eco_ss`` for the ECO database)
+     - functional timing model, cell ``lze_engine``, library
+       ``lze_engine_ss`` and so on (``lze_engine_eco_ss`` for the ECO
+       database)
      - ``write_timing_model`` in ``flow/handoff.tcl``, one session a corner
+     - SS, TT, FF
+   * - ``lze_engine_shift_SS.lib``, ``_shift_TT.lib``, ``_shift_FF.lib``
+     - shift-mode timing model, cell ``lze_engine``, library
+       ``lze_engine_shift_ss`` and so on
+     - as the functional models, from ``shift.sdc``
      - SS, TT, FF
    * - ``lze_engine_pins.csv``
      - one row per port: name, direction, clock, edge, layer and pin centre
@@ -69,7 +75,16 @@ SPEF read and the clocks propagated. The constraints are ``func.sdc`` with its
 ``set_driving_cell`` lines left out, so the models hold the block alone and
 the top gives the drivers. A trial with the driving cell kept gave the same
 models at SS and FF, but a driving cell in a model would count twice at the
-top. The models come from the functional mode only.
+top. The shift models are made the same way from ``shift.sdc``.
+
+The kit's scan flop checks its data and scan inputs with no condition on the
+scan enable, so holding ``scan_en`` at 1 removes no arc: the shift models
+have the same 2,709 arcs as the functional ones. At SS they differ in the
+minimum period of ``clk`` and ``pt_clk``, which counts each mode's setup
+uncertainty (300 ps in shift, 267 ps more than in ``func.sdc``), and in the
+setup arc of ``scan_in[18]`` by about 2.5 ps. The functional inputs keep
+their setup arcs in shift, and those into the register files are real,
+since the macros are not scanned and are written while the chains shift.
 
 The views of both databases took 76 s in run r14 (six sessions of 9 to
 14 s), and a ``make handoff`` with every view current takes about 5 s. The
@@ -278,12 +293,11 @@ Caveats
   ``scan_out`` its own bound.
 * The area in the models is the block's cell area (20,954.6 um2), not its
   outline of 35,402.9 um2, which the LEF gives.
-* The abstract holds no antenna figures, so nets that the top routes to the
-  block's pins are not judged for antennas against the block's gates.
+* The abstract holds no antenna figures. The kit's technology has no
+  antenna rule and its cell abstracts no antenna areas, so on this kit
+  neither the block nor a top judges antennas.
 * The LEF obstructions also list the threshold implant layers, which a top
   router ignores.
-* No model is written for shift mode. Shift timing of the top needs flat
-  timing with ``shift.sdc``.
 
 Checks
 ------

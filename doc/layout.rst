@@ -42,11 +42,11 @@ step are named in ``tools/README.rst``.
    * - ``grt``
      - ``flow/global_route.tcl``
      - ``5_1_grt``
-     - global route, repair on the routes
+     - global route, repair on the routes, antenna step
    * - ``route``
      - ``flow/detail_route.tcl``
      - ``5_2_route``
-     - detailed route, fill
+     - detailed route, antenna check, fill
    * - ``final``
      - ``flow/final.tcl``, ``scripts/merge_gds.py``
      - ``results/final.*``
@@ -355,6 +355,18 @@ on M1, so M8 and M9 carry only the supply. The stage fails if the router
 leaves a violation, and fills every gap in the rows with LVT and SLVT filler
 cells (the fillers must match the threshold implant beside them), which are
 then joined to the supply.
+
+Antennas are handled after the repair on the global routes and again after
+detailed routing. Where a layer of the technology carries an antenna rule,
+the global route stage repairs with metal bridges (``repair_antennas
+-jumper_only``), since the kit's libraries hold no diode cell. Both stages
+then run ``check_antennas`` on their routes, write
+``reports/5_1_antenna.rpt`` and ``reports/5_2_antenna.rpt``, and fail on any
+violation. The kit's technology carries no antenna rule on any of its 30
+layers, so the repair is not called and the check judges no net: both
+reports end with ``antenna violations: 0`` and say that no net is judged,
+and the sign-off's own antenna check reports that the kit has no antenna
+rules. The repair branch has therefore never run on this kit.
 
 Final database
 --------------
