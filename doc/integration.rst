@@ -79,16 +79,17 @@ top. The shift models are made the same way from ``shift.sdc``.
 
 The kit's scan flop checks its data and scan inputs with no condition on the
 scan enable, so holding ``scan_en`` at 1 removes no arc: the shift models
-have the same 2,709 arcs as the functional ones. At SS they differ in the
+have the same 2,709 arcs as the functional ones (run r16). At SS they differ in the
 minimum period of ``clk`` and ``pt_clk``, which counts each mode's setup
 uncertainty (300 ps in shift, 267 ps more than in ``func.sdc``), and in the
 setup arc of ``scan_in[18]`` by about 2.5 ps. The functional inputs keep
 their setup arcs in shift, and those into the register files are real,
 since the macros are not scanned and are written while the chains shift.
 
-The views of both databases took 76 s in run r14 (six sessions of 9 to
-14 s), and a ``make handoff`` with every view current takes about 5 s. The
-two sets take 720 MB, most of it the GDS (172 MB) and the SPEF (149 MB,
+The hand-off step of run r16 took 91 s, of which the twelve sessions that
+write the views of both databases took 6 to 10 s each, and a ``make handoff``
+with every view current takes about 5 s. The
+two sets take 725 MB, most of it the GDS (172 MB) and the SPEF (149 MB,
 152 MB for the ECO database). The LEF is 2.5 MB and each model 3.7 to
 3.8 MB.
 
@@ -308,7 +309,8 @@ their formats do. Every port of the netlist's top module must appear exactly
 once, with the same direction, in the LEF, in each model and in the pin file,
 and none of those may hold a port that the netlist lacks. A line of the
 netlist header, LEF, Liberty or pin file that the check cannot read fails it.
-On the views of run r14 it passes with 1,385 ports.
+On the views of run r16 it passes with 1,385 ports and six models in each
+set.
 ``make test-handoff`` runs it on ``tests/cases/handoff``, whose set lacks the
 GDS and the TT model, leaves a pin out of the LEF, gives an output as an
 input in the SS model, lists a pin twice in the FF model and has a bad line

@@ -169,3 +169,13 @@ stage that gives the figure.
      - 
      - 14,271
      - none; mutants 93.3% and 100% in control, lines 99.9%, branches 99.7%
+   * - r16
+     - 8cbca38 (antenna step), 463f869 (shift-mode models)
+     - ``make signoff`` from an empty build folder on a new machine
+     - +65.4 (sign-off)
+     - 0
+     - +8.7 at FF
+     - 
+     - drc passes
+     - 14,271
+     - ``r16-release-rebuild.rst``
