@@ -538,4 +538,7 @@ about 200 cycles a window, and 32 positions of 3:1 data take the coder about
 testbench codes a 3:1 data set with the window buffer kept full and prints
 ``FIGURE cycles_per_byte N``, the cycles from the first accepted beat to the
 last beat of the byte stream divided by the positions coded. The target is 8.0
-or less.
+or less. The sign-off command's goal check reads that figure from its own run
+of the bench (``bench_cycles_per_byte``) and compares it with 8.0, so the
+project has no throughput script of its own: one would repeat a check that
+the sign-off makes.
