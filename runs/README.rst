@@ -179,3 +179,13 @@ stage that gives the figure.
      - drc passes
      - 14,271
      - ``r16-release-rebuild.rst``
+   * - r17
+     - 1930dc1 (layout of r16)
+     - whole sign-off with ``--release``, SIGNOFF PASS
+     - +65.4 (sign-off)
+     - 0
+     - +8.7 at FF
+     - 
+     - drc passes
+     - 14,271
+     - ``r17-release-bars.rst``
