@@ -189,3 +189,13 @@ stage that gives the figure.
      - drc passes
      - 14,271
      - ``r17-release-bars.rst``
+   * - r18
+     - 5b8727e (layout of r16)
+     - DRC alone on nine more window draws (seeds 2 to 10)
+     - 
+     - 
+     - 
+     - 
+     - every draw passes, 0 markers beyond stock rules, 294 distinct windows
+     - 14,271
+     - ``r18-drc-draws.rst``
