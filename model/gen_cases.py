@@ -411,11 +411,8 @@ def literal_lead(size):
     return bytes(b"a "[i % 2] for i in range(size))
 
 
-def settled_beats(data, lead):
-    # no candidate in the lead, so it is coded as literals whatever the prices
-    beats = beats_from_bytes(data)
-    for beat in beats[:lead]:
-        beat.cand0_len = beat.cand0_dist = beat.cand1_len = beat.cand1_dist = 0
+def retrack(beats, data):
+    # R0 and R1 fields again after candidates were dropped
     r0 = 0
     r1 = 0
     for pos, beat in enumerate(beats):
@@ -426,6 +423,15 @@ def settled_beats(data, lead):
         if beat.cand0_len >= 2 and beat.cand0_dist != r0:
             r1 = r0
             r0 = beat.cand0_dist
+    return beats
+
+
+def settled_beats(data, lead):
+    # no candidate in the lead, so it is coded as literals whatever the prices
+    beats = beats_from_bytes(data)
+    for beat in beats[:lead]:
+        beat.cand0_len = beat.cand0_dist = beat.cand1_len = beat.cand1_dist = 0
+    retrack(beats, data)
     assert all(b.rep0_len == b.rep1_len == b.cand0_len == b.cand1_len == 0 for b in beats[:lead])
     return beats
 
