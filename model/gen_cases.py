@@ -289,6 +289,20 @@ def rep_states_high():
     return [(lze_model, "lp", states), tables_changed(widen)]
 
 
+def rep0_state5_head(tables, models):
+    # rep 0 of state 5 priced with isMatch and isRep alone
+    tables.rep_bits[0][5] = prices.path_price(models.other, lp.state_path("rep", 5, 0)[:2])
+
+
+def rebuilt_with(change):
+    build = prices.PriceTables.__init__
+
+    def rebuild(tables, models):
+        build(tables, models)
+        change(tables, models)
+    return (prices.PriceTables, "__init__", rebuild)
+
+
 def search(name, predicate, make, seed, tries=20000, lag=FREE_LAG):
     rng = random.Random(seed)
     for _ in range(tries):
@@ -390,6 +404,8 @@ def price_window_streams():
                alphabet_data([b"ab ", b"ab1", b"abc 1", b"a b", b"xy0", b"ab", b"abc"], 12, WINDOW), 305, tries=1),
         search("price window rep 2", lambda result: changes(result, rep2),
                alphabet_data([b"abcd", b"ab c", b"abc", b"abcde"], 24, WINDOW), 1220, tries=1),
+        search("price window rep 0 state 5", lambda result: changes(result, rebuilt_with(rep0_state5_head)),
+               alphabet_data([b"abcd", b"ab c", b"abc", b"abcde", b"ab"], 16, WINDOW), 62, tries=1),
     ]
 
 
