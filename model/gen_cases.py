@@ -303,6 +303,52 @@ def rebuilt_with(change):
     return (prices.PriceTables, "__init__", rebuild)
 
 
+class StateBitsFrom:
+    # price tables whose state bits of one state are read from another
+    def __init__(self, tables, state, source):
+        self.__dict__.update(tables.__dict__)
+        for name in ["lit_bits", "match_bits", "shortrep_bits"]:
+            row = list(getattr(tables, name))
+            row[state] = row[source]
+            setattr(self, name, row)
+        self.rep_bits = [list(row) for row in tables.rep_bits]
+        for row in self.rep_bits:
+            row[state] = row[source]
+
+    match_price = prices.PriceTables.match_price
+    rep_price = prices.PriceTables.rep_price
+    footer = prices.PriceTables.footer
+
+
+def short_rep_end_as_state_11():
+    # a node entered by a short rep from below state 7 prices its arcs with the bits of state 11
+    offer = lze_model.offer_arcs
+
+    def offer_altered(window, i, node, tables, plain_price, matched_price):
+        if node.arc is not None and node.arc.kind == "shortrep" and node.state == 9:
+            tables = StateBitsFrom(tables, 9, 11)
+        return offer(window, i, node, tables, plain_price, matched_price)
+    return (lze_model, "offer_arcs", offer_altered)
+
+
+def slot_one_neighbour():
+    # the second slot macro read one slot off (slot ^ 1): candidate 1 matches, and R1 matches
+    # until R0 first moves in the window, since R1 takes its price from that macro at the window start
+    offer = lze_model.offer_arcs
+
+    def offer_altered(window, i, node, tables, plain_price, matched_price):
+        arcs = offer(window, i, node, tables, plain_price, matched_price)
+        moved = any(beat.cand0_len >= 2 and beat.cand0_dist != window.r0[j] for j, beat in enumerate(window.beats[:i]))
+        for index, (end, price, entry) in enumerate(arcs):
+            arc = entry.arc
+            if arc.kind == "match" and (arc.q == 3 or (arc.q == 1 and not moved)):
+                c = min(arc.length - 2, 3)
+                slot = lp.dist_slot(arc.dist)
+                arcs[index] = (end, price + tables.slot_price[c][slot ^ 1] - tables.slot_price[c][slot], entry)
+        return arcs
+    return (lze_model, "offer_arcs", offer_altered)
+
+
 def search(name, predicate, make, seed, tries=20000, lag=FREE_LAG):
     rng = random.Random(seed)
     for _ in range(tries):
@@ -419,6 +465,10 @@ def stepped_price_streams():
         search("stepped rep states", lambda result: changes(result, *rep_states_high()), text, 266, tries=1, lag=lag),
         search("stepped rep length 20", lambda result: changes(result, tables_changed(rep_len_high)), period_data, 1121,
                tries=1, lag=lag),
+        search("stepped short rep state", lambda result: changes(result, short_rep_end_as_state_11()), distance_data,
+               186, tries=1, lag=lag),
+        search("stepped slot neighbour", lambda result: changes(result, slot_one_neighbour()), text, 22, tries=1,
+               lag=lag),
     ]
 
 
