@@ -8,9 +8,9 @@ import lze_model
 import lzma_paths as lp
 import prices
 from gen_logp import bit_price
-from lze_model import FREE_LAG, STEPPED_LAG, WINDOW, Trace, encode_stream, literal_prices
+from lze_model import FREE_LAG, STEPPED_LAG, WINDOW, Node, Trace, encode_stream, literal_prices
 from matchfinder import beats_from_bytes, match_length
-from range_coder import StreamCoder
+from range_coder import Decision, StreamCoder
 
 CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 WORKLOAD_SIZE = 8192
@@ -49,7 +49,7 @@ def chunk_data(rng, size):
 
 
 def run(data, lag=FREE_LAG):
-    beats = beats_from_bytes(data)
+    beats = data if isinstance(data, list) else beats_from_bytes(data)
     trace = Trace()
     result = encode_stream(beats, keep_decisions=True, trace=trace, lag=lag)
     result.beats = beats
@@ -349,6 +349,35 @@ def slot_one_neighbour():
     return (lze_model, "offer_arcs", offer_altered)
 
 
+def held_r0_misses_rep1():
+    # at a node entered by a match or rep, the R0 lane no longer finds rep 1, and the arc is
+    # priced as rep 2 or 3 where that holds the distance, else as a match
+    offer = lze_model.offer_arcs
+
+    def offer_altered(window, i, node, tables, plain_price, matched_price):
+        arcs = offer(window, i, node, tables, plain_price, matched_price)
+        if node.arc is None or node.arc.kind not in ("match", "rep"):
+            return arcs
+        s = node.state
+        reps = node.reps
+        for index, (end, price, entry) in enumerate(arcs):
+            arc = entry.arc
+            if arc.kind != "rep" or arc.q != 0 or arc.rep_index != 1:
+                continue
+            k = next((k for k in (2, 3) if reps[k] == arc.dist), None)
+            if k is None:
+                price = tables.match_price(s, arc.dist, arc.length)
+                changed = Node(state=lp.next_state_match(s), reps=(arc.dist,) + reps[:3], flag=entry.flag,
+                               arc=Decision("match", arc.length, dist=arc.dist, q=0))
+            else:
+                price = tables.rep_price(s, k, arc.length)
+                changed = Node(state=lp.next_state_rep(s), reps=(arc.dist,) + reps[:k] + reps[k + 1:],
+                               flag=entry.flag, arc=Decision("rep", arc.length, dist=arc.dist, rep_index=k, q=0))
+            arcs[index] = (end, price, changed)
+        return arcs
+    return (lze_model, "offer_arcs", offer_altered)
+
+
 def search(name, predicate, make, seed, tries=20000, lag=FREE_LAG):
     rng = random.Random(seed)
     for _ in range(tries):
@@ -455,6 +484,17 @@ def price_window_streams():
     ]
 
 
+def sparse_streams():
+    # one-window streams with candidates left out, whose bytes depend on the rep flags of a node
+    # entered by a match or rep
+    letters = sparse_beats(alphabet_data([b"abcd", b"ab c", b"abc", b"abcde", b"ab"], 16, WINDOW))
+    return [
+        search(f"sparse held rep 1, seed {seed}", lambda result: changes(result, held_r0_misses_rep1()), letters,
+               seed, tries=1)
+        for seed in (17, 163, 313)
+    ]
+
+
 def stepped_price_streams():
     # stepped streams whose bytes depend on single entries of the rebuilt prices
     text = lambda rng: text_data(rng, rng.randint(40, 2 * WINDOW), vocab_size=rng.randint(4, 20), phrase_count=4)
@@ -500,6 +540,22 @@ def settled_beats(data, lead):
     retrack(beats, data)
     assert all(b.rep0_len == b.rep1_len == b.cand0_len == b.cand1_len == 0 for b in beats[:lead])
     return beats
+
+
+def sparse_beats(make, keeps=(0.3, 0.5, 0.7)):
+    # a match finder that offers each candidate only at some positions, so that the R0 and R1
+    # lanes often offer a distance that no candidate repeats
+    def sparse(rng):
+        data = make(rng)
+        keep = rng.choice(keeps)
+        beats = beats_from_bytes(data)
+        for beat in beats:
+            if rng.random() >= keep:
+                beat.cand0_len = beat.cand0_dist = 0
+            if rng.random() >= keep:
+                beat.cand1_len = beat.cand1_dist = 0
+        return retrack(beats, data)
+    return sparse
 
 
 def settled_window(beats):
@@ -590,6 +646,8 @@ def main():
     lags = {name: FREE_LAG for name in cases}
     cases["price_window"] = price_window_streams()
     lags["price_window"] = FREE_LAG
+    cases["sparse_candidates"] = sparse_streams()
+    lags["sparse_candidates"] = FREE_LAG
     cases["stepped"] = stepped_streams()
     lags["stepped"] = STEPPED_LAG
     cases["stepped_prices"] = stepped_price_streams()
