@@ -349,31 +349,31 @@ def slot_one_neighbour():
     return (lze_model, "offer_arcs", offer_altered)
 
 
-def held_r0_misses_rep1():
-    # at a node entered by a match or rep, the R0 lane no longer finds rep 1, and the arc is
-    # priced as rep 2 or 3 where that holds the distance, else as a match
+def rep_missed(lane, index, held=True):
+    # lane q no longer finds rep k of a node entered by a match or rep (held), or of a node entered
+    # otherwise; the arc is priced as the next rep that holds the distance, else as a match
     offer = lze_model.offer_arcs
 
     def offer_altered(window, i, node, tables, plain_price, matched_price):
         arcs = offer(window, i, node, tables, plain_price, matched_price)
-        if node.arc is None or node.arc.kind not in ("match", "rep"):
+        if (node.arc is not None and node.arc.kind in ("match", "rep")) != held:
             return arcs
         s = node.state
         reps = node.reps
-        for index, (end, price, entry) in enumerate(arcs):
+        for position, (end, price, entry) in enumerate(arcs):
             arc = entry.arc
-            if arc.kind != "rep" or arc.q != 0 or arc.rep_index != 1:
+            if arc.kind != "rep" or arc.q != lane or arc.rep_index != index:
                 continue
-            k = next((k for k in (2, 3) if reps[k] == arc.dist), None)
+            k = next((k for k in range(index + 1, 4) if reps[k] == arc.dist), None)
             if k is None:
                 price = tables.match_price(s, arc.dist, arc.length)
                 changed = Node(state=lp.next_state_match(s), reps=(arc.dist,) + reps[:3], flag=entry.flag,
-                               arc=Decision("match", arc.length, dist=arc.dist, q=0))
+                               arc=Decision("match", arc.length, dist=arc.dist, q=lane))
             else:
                 price = tables.rep_price(s, k, arc.length)
                 changed = Node(state=lp.next_state_rep(s), reps=(arc.dist,) + reps[:k] + reps[k + 1:],
-                               flag=entry.flag, arc=Decision("rep", arc.length, dist=arc.dist, rep_index=k, q=0))
-            arcs[index] = (end, price, changed)
+                               flag=entry.flag, arc=Decision("rep", arc.length, dist=arc.dist, rep_index=k, q=lane))
+            arcs[position] = (end, price, changed)
         return arcs
     return (lze_model, "offer_arcs", offer_altered)
 
@@ -485,14 +485,17 @@ def price_window_streams():
 
 
 def sparse_streams():
-    # one-window streams with candidates left out, whose bytes depend on the rep flags of a node
-    # entered by a match or rep
+    # one-window streams with candidates left out, each of whose bytes depend on one lane finding one rep
     letters = sparse_beats(alphabet_data([b"abcd", b"ab c", b"abc", b"abcde", b"ab"], 16, WINDOW))
-    return [
-        search(f"sparse held rep 1, seed {seed}", lambda result: changes(result, held_r0_misses_rep1()), letters,
-               seed, tries=1)
-        for seed in (17, 163, 313)
-    ]
+    picks = [(17, 0, 1, True), (163, 0, 1, True), (313, 0, 1, True), (1189, 0, 2, True), (3804, 0, 3, True),
+             (171, 1, 2, True), (1014, 1, 3, True), (424, 3, 2, True), (1791, 3, 3, True), (139, 0, 1, False),
+             (616, 1, 2, False), (2043, 1, 3, False), (2588, 3, 2, False), (2683, 3, 3, False)]
+    streams = []
+    for seed, lane, index, held in picks:
+        missed = rep_missed(lane, index, held)
+        streams.append(search(f"sparse lane {lane} rep {index}", lambda result: changes(result, missed), letters,
+                              seed, tries=1))
+    return streams
 
 
 def stepped_price_streams():
