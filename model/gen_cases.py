@@ -8,9 +8,9 @@ import lze_model
 import lzma_paths as lp
 import prices
 from gen_logp import bit_price
-from lze_model import FREE_LAG, STEPPED_LAG, WINDOW, Trace, encode_stream, literal_prices
+from lze_model import FREE_LAG, STEPPED_LAG, WINDOW, Node, Trace, encode_stream, literal_prices
 from matchfinder import beats_from_bytes, match_length
-from range_coder import StreamCoder
+from range_coder import Decision, StreamCoder
 
 CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 WORKLOAD_SIZE = 8192
@@ -49,7 +49,7 @@ def chunk_data(rng, size):
 
 
 def run(data, lag=FREE_LAG):
-    beats = beats_from_bytes(data)
+    beats = data if isinstance(data, list) else beats_from_bytes(data)
     trace = Trace()
     result = encode_stream(beats, keep_decisions=True, trace=trace, lag=lag)
     result.beats = beats
@@ -289,6 +289,95 @@ def rep_states_high():
     return [(lze_model, "lp", states), tables_changed(widen)]
 
 
+def rep0_state5_head(tables, models):
+    # rep 0 of state 5 priced with isMatch and isRep alone
+    tables.rep_bits[0][5] = prices.path_price(models.other, lp.state_path("rep", 5, 0)[:2])
+
+
+def rebuilt_with(change):
+    build = prices.PriceTables.__init__
+
+    def rebuild(tables, models):
+        build(tables, models)
+        change(tables, models)
+    return (prices.PriceTables, "__init__", rebuild)
+
+
+class StateBitsFrom:
+    # price tables whose state bits of one state are read from another
+    def __init__(self, tables, state, source):
+        self.__dict__.update(tables.__dict__)
+        for name in ["lit_bits", "match_bits", "shortrep_bits"]:
+            row = list(getattr(tables, name))
+            row[state] = row[source]
+            setattr(self, name, row)
+        self.rep_bits = [list(row) for row in tables.rep_bits]
+        for row in self.rep_bits:
+            row[state] = row[source]
+
+    match_price = prices.PriceTables.match_price
+    rep_price = prices.PriceTables.rep_price
+    footer = prices.PriceTables.footer
+
+
+def short_rep_end_as_state_11():
+    # a node entered by a short rep from below state 7 prices its arcs with the bits of state 11
+    offer = lze_model.offer_arcs
+
+    def offer_altered(window, i, node, tables, plain_price, matched_price):
+        if node.arc is not None and node.arc.kind == "shortrep" and node.state == 9:
+            tables = StateBitsFrom(tables, 9, 11)
+        return offer(window, i, node, tables, plain_price, matched_price)
+    return (lze_model, "offer_arcs", offer_altered)
+
+
+def slot_one_neighbour():
+    # the second slot macro read one slot off (slot ^ 1): candidate 1 matches, and R1 matches
+    # until R0 first moves in the window, since R1 takes its price from that macro at the window start
+    offer = lze_model.offer_arcs
+
+    def offer_altered(window, i, node, tables, plain_price, matched_price):
+        arcs = offer(window, i, node, tables, plain_price, matched_price)
+        moved = any(beat.cand0_len >= 2 and beat.cand0_dist != window.r0[j] for j, beat in enumerate(window.beats[:i]))
+        for index, (end, price, entry) in enumerate(arcs):
+            arc = entry.arc
+            if arc.kind == "match" and (arc.q == 3 or (arc.q == 1 and not moved)):
+                c = min(arc.length - 2, 3)
+                slot = lp.dist_slot(arc.dist)
+                arcs[index] = (end, price + tables.slot_price[c][slot ^ 1] - tables.slot_price[c][slot], entry)
+        return arcs
+    return (lze_model, "offer_arcs", offer_altered)
+
+
+def rep_missed(lane, index, held=True):
+    # lane q no longer finds rep k of a node entered by a match or rep (held), or of a node entered
+    # otherwise; the arc is priced as the next rep that holds the distance, else as a match
+    offer = lze_model.offer_arcs
+
+    def offer_altered(window, i, node, tables, plain_price, matched_price):
+        arcs = offer(window, i, node, tables, plain_price, matched_price)
+        if (node.arc is not None and node.arc.kind in ("match", "rep")) != held:
+            return arcs
+        s = node.state
+        reps = node.reps
+        for position, (end, price, entry) in enumerate(arcs):
+            arc = entry.arc
+            if arc.kind != "rep" or arc.q != lane or arc.rep_index != index:
+                continue
+            k = next((k for k in range(index + 1, 4) if reps[k] == arc.dist), None)
+            if k is None:
+                price = tables.match_price(s, arc.dist, arc.length)
+                changed = Node(state=lp.next_state_match(s), reps=(arc.dist,) + reps[:3], flag=entry.flag,
+                               arc=Decision("match", arc.length, dist=arc.dist, q=lane))
+            else:
+                price = tables.rep_price(s, k, arc.length)
+                changed = Node(state=lp.next_state_rep(s), reps=(arc.dist,) + reps[:k] + reps[k + 1:],
+                               flag=entry.flag, arc=Decision("rep", arc.length, dist=arc.dist, rep_index=k, q=lane))
+            arcs[position] = (end, price, changed)
+        return arcs
+    return (lze_model, "offer_arcs", offer_altered)
+
+
 def search(name, predicate, make, seed, tries=20000, lag=FREE_LAG):
     rng = random.Random(seed)
     for _ in range(tries):
@@ -390,7 +479,23 @@ def price_window_streams():
                alphabet_data([b"ab ", b"ab1", b"abc 1", b"a b", b"xy0", b"ab", b"abc"], 12, WINDOW), 305, tries=1),
         search("price window rep 2", lambda result: changes(result, rep2),
                alphabet_data([b"abcd", b"ab c", b"abc", b"abcde"], 24, WINDOW), 1220, tries=1),
+        search("price window rep 0 state 5", lambda result: changes(result, rebuilt_with(rep0_state5_head)),
+               alphabet_data([b"abcd", b"ab c", b"abc", b"abcde", b"ab"], 16, WINDOW), 62, tries=1),
     ]
+
+
+def sparse_streams():
+    # one-window streams with candidates left out, each of whose bytes depend on one lane finding one rep
+    letters = sparse_beats(alphabet_data([b"abcd", b"ab c", b"abc", b"abcde", b"ab"], 16, WINDOW))
+    picks = [(17, 0, 1, True), (163, 0, 1, True), (313, 0, 1, True), (1189, 0, 2, True), (3804, 0, 3, True),
+             (171, 1, 2, True), (1014, 1, 3, True), (424, 3, 2, True), (1791, 3, 3, True), (139, 0, 1, False),
+             (616, 1, 2, False), (2043, 1, 3, False), (2588, 3, 2, False), (2683, 3, 3, False)]
+    streams = []
+    for seed, lane, index, held in picks:
+        missed = rep_missed(lane, index, held)
+        streams.append(search(f"sparse lane {lane} rep {index}", lambda result: changes(result, missed), letters,
+                              seed, tries=1))
+    return streams
 
 
 def stepped_price_streams():
@@ -403,6 +508,10 @@ def stepped_price_streams():
         search("stepped rep states", lambda result: changes(result, *rep_states_high()), text, 266, tries=1, lag=lag),
         search("stepped rep length 20", lambda result: changes(result, tables_changed(rep_len_high)), period_data, 1121,
                tries=1, lag=lag),
+        search("stepped short rep state", lambda result: changes(result, short_rep_end_as_state_11()), distance_data,
+               186, tries=1, lag=lag),
+        search("stepped slot neighbour", lambda result: changes(result, slot_one_neighbour()), text, 22, tries=1,
+               lag=lag),
     ]
 
 
@@ -411,11 +520,8 @@ def literal_lead(size):
     return bytes(b"a "[i % 2] for i in range(size))
 
 
-def settled_beats(data, lead):
-    # no candidate in the lead, so it is coded as literals whatever the prices
-    beats = beats_from_bytes(data)
-    for beat in beats[:lead]:
-        beat.cand0_len = beat.cand0_dist = beat.cand1_len = beat.cand1_dist = 0
+def retrack(beats, data):
+    # R0 and R1 fields again after candidates were dropped
     r0 = 0
     r1 = 0
     for pos, beat in enumerate(beats):
@@ -426,8 +532,33 @@ def settled_beats(data, lead):
         if beat.cand0_len >= 2 and beat.cand0_dist != r0:
             r1 = r0
             r0 = beat.cand0_dist
+    return beats
+
+
+def settled_beats(data, lead):
+    # no candidate in the lead, so it is coded as literals whatever the prices
+    beats = beats_from_bytes(data)
+    for beat in beats[:lead]:
+        beat.cand0_len = beat.cand0_dist = beat.cand1_len = beat.cand1_dist = 0
+    retrack(beats, data)
     assert all(b.rep0_len == b.rep1_len == b.cand0_len == b.cand1_len == 0 for b in beats[:lead])
     return beats
+
+
+def sparse_beats(make, keeps=(0.3, 0.5, 0.7)):
+    # a match finder that offers each candidate only at some positions, so that the R0 and R1
+    # lanes often offer a distance that no candidate repeats
+    def sparse(rng):
+        data = make(rng)
+        keep = rng.choice(keeps)
+        beats = beats_from_bytes(data)
+        for beat in beats:
+            if rng.random() >= keep:
+                beat.cand0_len = beat.cand0_dist = 0
+            if rng.random() >= keep:
+                beat.cand1_len = beat.cand1_dist = 0
+        return retrack(beats, data)
+    return sparse
 
 
 def settled_window(beats):
@@ -518,6 +649,8 @@ def main():
     lags = {name: FREE_LAG for name in cases}
     cases["price_window"] = price_window_streams()
     lags["price_window"] = FREE_LAG
+    cases["sparse_candidates"] = sparse_streams()
+    lags["sparse_candidates"] = FREE_LAG
     cases["stepped"] = stepped_streams()
     lags["stepped"] = STEPPED_LAG
     cases["stepped_prices"] = stepped_price_streams()
