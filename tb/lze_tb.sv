@@ -337,6 +337,7 @@ module lze_tb;
   lzma_decoder decoder = new;
   byte unsigned received[$];
   int byte_stall_percent = 0;
+  int byte_pace = 0;
   longint last_byte_cycle = 0;
   int streams_checked = 0;
   stream_record last_checked;
@@ -351,7 +352,8 @@ module lze_tb;
   int positions_done = 0;
   int bytes_sent = 0;
 
-  always @(posedge clk) byte_ready <= !chance(byte_stall_percent);
+  // with byte_pace set, byte_ready rises only once in that many cycles
+  always @(posedge clk) byte_ready <= !chance(byte_stall_percent) && (byte_pace == 0 || clk_cycle % byte_pace == 0);
 
   function automatic void check_stream(stream_record s, byte unsigned got[$]);
     string where;
@@ -915,8 +917,27 @@ module lze_tb;
       offer_all(directed);
       drain(settled_names[n]);
     end
+
+    // cache flushes of three bytes and more
+    directed.delete();
+    load_case("cache_runs", directed);
+    offer_all(directed);
+    drain("cache_runs");
+
+    // late window positions priced from their own literals
+    directed.delete();
+    load_case("stepped_gather", directed);
+    foreach (directed[i]) begin
+      if (!directed[i].stepped) fail($sformatf("stepped_gather stream %0d has no stepped flag", i));
+      offer_stepped(directed[i]);
+      drain($sformatf("stepped_gather stream %0d", i));
+    end
     check_counters();
   endtask
+
+  // one byte beat in PACE cycles carries a quarter of the far copies' coder rate
+  localparam int PACE = 128;
+  stream_record paced[$];
 
   task automatic test_random();
     deadline_ns = 300000.0;
@@ -938,6 +959,16 @@ module lze_tb;
       drain("random");
       $display("random round %0d done at %0.0f ns", round, $realtime);
     end
+
+    // far copies with the byte stream paced below the coder's rate, so the
+    // coder stalls on a full byte cache with its probability queue full
+    load_case("far_paced", paced);
+    cand_gap_percent = 0;
+    byte_stall_percent = 0;
+    byte_pace = PACE;
+    offer_all(paced);
+    drain("paced output");
+    byte_pace = 0;
     stop_polling();
     cand_gap_percent = 0;
     byte_stall_percent = 0;
