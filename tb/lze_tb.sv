@@ -29,6 +29,7 @@ module lze_tb;
     bit single_window;
     bit stepped;
     bit settled;
+    bit overlapped;
     int model_cycles;
     logic [127:0] beats[$];
     byte unsigned literals[$];
@@ -367,12 +368,12 @@ module lze_tb;
       while (decoder.out[mismatch] == s.literals[mismatch]) mismatch++;
       fail($sformatf("%s decodes to a wrong byte at position %0d", where, mismatch));
     end
-    if ((s.single_window || s.stepped || s.settled) && got != s.model) begin
+    if ((s.single_window || s.stepped || s.settled || s.overlapped) && got != s.model) begin
       mismatch = 0;
       while (mismatch < got.size() && mismatch < s.model.size() && got[mismatch] == s.model[mismatch]) mismatch++;
       fail($sformatf("%s differs from the model at byte %0d", where, mismatch));
     end
-    if (!s.single_window && !s.stepped && !s.settled && got.size() * 100 > s.model_length * 103 + 1600)
+    if (!s.single_window && !s.stepped && !s.settled && !s.overlapped && got.size() * 100 > s.model_length * 103 + 1600)
       fail($sformatf("%s is more than 3%% + 16 bytes longer than the model", where));
     streams_checked++;
     last_checked = s;
@@ -888,6 +889,30 @@ module lze_tb;
     end
   endtask
 
+  // window 1 of an overlap stream is offered this many cycles after the
+  // stream's first byte beat, so that it is relaxed while window 0 is coded
+  // and after the first rebuild that a decision of window 0 could start
+  localparam int OVERLAP_DELAY = 100;
+  int overlap_delay = OVERLAP_DELAY;
+  initial void'($value$plusargs("overlap_delay=%d", overlap_delay));
+
+  task automatic offer_overlapped(stream_record s, int delay);
+    int sent;
+    longint start;
+    sent = bytes_sent;
+    for (int i = 0; i < 32; i++) begin
+      cand_queue.push_back(s.beats[i]);
+      cand_owner.push_back(s);
+    end
+    start = clk_cycle;
+    while (bytes_sent == sent && clk_cycle - start < STEP_PATIENCE) @(negedge clk);
+    repeat (delay) @(negedge clk);
+    for (int i = 32; i < s.positions; i++) begin
+      cand_queue.push_back(s.beats[i]);
+      cand_owner.push_back(s);
+    end
+  endtask
+
   task automatic test_directed();
     deadline_ns = 600000.0;
     check_decoder();
@@ -931,6 +956,16 @@ module lze_tb;
       if (!directed[i].stepped) fail($sformatf("stepped_gather stream %0d has no stepped flag", i));
       offer_stepped(directed[i]);
       drain($sformatf("stepped_gather stream %0d", i));
+    end
+
+    // window 1 is relaxed while window 0, all literals, is still coded, so it
+    // sees the initial tables and the model's lag of two windows is exact
+    directed.delete();
+    load_case("refresh_overlap", directed);
+    foreach (directed[i]) begin
+      directed[i].overlapped = 1;
+      offer_overlapped(directed[i], overlap_delay);
+      drain($sformatf("refresh_overlap stream %0d", i));
     end
     check_counters();
   endtask
