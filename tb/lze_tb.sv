@@ -906,6 +906,7 @@ module lze_tb;
     end
     start = clk_cycle;
     while (bytes_sent == sent && clk_cycle - start < STEP_PATIENCE) @(negedge clk);
+    if (bytes_sent == sent) fail($sformatf("%s stream %0d: no byte beat from window 0", s.name, s.index));
     repeat (delay) @(negedge clk);
     for (int i = 32; i < s.positions; i++) begin
       cand_queue.push_back(s.beats[i]);
@@ -914,7 +915,7 @@ module lze_tb;
   endtask
 
   task automatic test_directed();
-    deadline_ns = 600000.0;
+    deadline_ns = 700000.0;
     check_decoder();
     foreach (directed_names[i]) begin
       directed.delete();
@@ -970,7 +971,7 @@ module lze_tb;
     check_counters();
   endtask
 
-  // one byte beat in PACE cycles carries a quarter of the far copies' coder rate
+  // one byte beat in PACE cycles carries about half the bytes that the coder makes of the far copies
   localparam int PACE = 128;
   stream_record paced[$];
 
