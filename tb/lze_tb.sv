@@ -29,6 +29,7 @@ module lze_tb;
     bit single_window;
     bit stepped;
     bit settled;
+    bit overlapped;
     int model_cycles;
     logic [127:0] beats[$];
     byte unsigned literals[$];
@@ -337,6 +338,7 @@ module lze_tb;
   lzma_decoder decoder = new;
   byte unsigned received[$];
   int byte_stall_percent = 0;
+  int byte_pace = 0;
   longint last_byte_cycle = 0;
   int streams_checked = 0;
   stream_record last_checked;
@@ -351,7 +353,8 @@ module lze_tb;
   int positions_done = 0;
   int bytes_sent = 0;
 
-  always @(posedge clk) byte_ready <= !chance(byte_stall_percent);
+  // with byte_pace set, byte_ready rises only once in that many cycles
+  always @(posedge clk) byte_ready <= !chance(byte_stall_percent) && (byte_pace == 0 || clk_cycle % byte_pace == 0);
 
   function automatic void check_stream(stream_record s, byte unsigned got[$]);
     string where;
@@ -365,12 +368,12 @@ module lze_tb;
       while (decoder.out[mismatch] == s.literals[mismatch]) mismatch++;
       fail($sformatf("%s decodes to a wrong byte at position %0d", where, mismatch));
     end
-    if ((s.single_window || s.stepped || s.settled) && got != s.model) begin
+    if ((s.single_window || s.stepped || s.settled || s.overlapped) && got != s.model) begin
       mismatch = 0;
       while (mismatch < got.size() && mismatch < s.model.size() && got[mismatch] == s.model[mismatch]) mismatch++;
       fail($sformatf("%s differs from the model at byte %0d", where, mismatch));
     end
-    if (!s.single_window && !s.stepped && !s.settled && got.size() * 100 > s.model_length * 103 + 1600)
+    if (!s.single_window && !s.stepped && !s.settled && !s.overlapped && got.size() * 100 > s.model_length * 103 + 1600)
       fail($sformatf("%s is more than 3%% + 16 bytes longer than the model", where));
     streams_checked++;
     last_checked = s;
@@ -886,8 +889,33 @@ module lze_tb;
     end
   endtask
 
+  // window 1 of an overlap stream is offered this many cycles after the
+  // stream's first byte beat, so that it is relaxed while window 0 is coded
+  // and after the first rebuild that a decision of window 0 could start
+  localparam int OVERLAP_DELAY = 100;
+  int overlap_delay = OVERLAP_DELAY;
+  initial void'($value$plusargs("overlap_delay=%d", overlap_delay));
+
+  task automatic offer_overlapped(stream_record s, int delay);
+    int sent;
+    longint start;
+    sent = bytes_sent;
+    for (int i = 0; i < 32; i++) begin
+      cand_queue.push_back(s.beats[i]);
+      cand_owner.push_back(s);
+    end
+    start = clk_cycle;
+    while (bytes_sent == sent && clk_cycle - start < STEP_PATIENCE) @(negedge clk);
+    if (bytes_sent == sent) fail($sformatf("%s stream %0d: no byte beat from window 0", s.name, s.index));
+    repeat (delay) @(negedge clk);
+    for (int i = 32; i < s.positions; i++) begin
+      cand_queue.push_back(s.beats[i]);
+      cand_owner.push_back(s);
+    end
+  endtask
+
   task automatic test_directed();
-    deadline_ns = 600000.0;
+    deadline_ns = 700000.0;
     check_decoder();
     foreach (directed_names[i]) begin
       directed.delete();
@@ -915,8 +943,37 @@ module lze_tb;
       offer_all(directed);
       drain(settled_names[n]);
     end
+
+    // cache flushes of three bytes and more
+    directed.delete();
+    load_case("cache_runs", directed);
+    offer_all(directed);
+    drain("cache_runs");
+
+    // late window positions priced from their own literals
+    directed.delete();
+    load_case("stepped_gather", directed);
+    foreach (directed[i]) begin
+      if (!directed[i].stepped) fail($sformatf("stepped_gather stream %0d has no stepped flag", i));
+      offer_stepped(directed[i]);
+      drain($sformatf("stepped_gather stream %0d", i));
+    end
+
+    // window 1 is relaxed while window 0, all literals, is still coded, so it
+    // sees the initial tables and the model's lag of two windows is exact
+    directed.delete();
+    load_case("refresh_overlap", directed);
+    foreach (directed[i]) begin
+      directed[i].overlapped = 1;
+      offer_overlapped(directed[i], overlap_delay);
+      drain($sformatf("refresh_overlap stream %0d", i));
+    end
     check_counters();
   endtask
+
+  // one byte beat in PACE cycles carries about half the bytes that the coder makes of the far copies
+  localparam int PACE = 128;
+  stream_record paced[$];
 
   task automatic test_random();
     deadline_ns = 300000.0;
@@ -938,6 +995,16 @@ module lze_tb;
       drain("random");
       $display("random round %0d done at %0.0f ns", round, $realtime);
     end
+
+    // far copies with the byte stream paced below the coder's rate, so the
+    // coder stalls on a full byte cache with its probability queue full
+    load_case("far_paced", paced);
+    cand_gap_percent = 0;
+    byte_stall_percent = 0;
+    byte_pace = PACE;
+    offer_all(paced);
+    drain("paced output");
+    byte_pace = 0;
     stop_polling();
     cand_gap_percent = 0;
     byte_stall_percent = 0;
