@@ -199,3 +199,13 @@ stage that gives the figure.
      - every draw passes, 0 markers beyond stock rules, 294 distinct windows
      - 14,271
      - ``r18-drc-draws.rst``
+   * - r19
+     - 476315a (draw with seed 2), 1c7d806 (new cases and bench changes)
+     - mutant check alone with a second draw, before and after the new tests
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 14,271
+     - ``r19-mutant-draw-seed2.rst``
