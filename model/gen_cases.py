@@ -515,6 +515,104 @@ def stepped_price_streams():
     ]
 
 
+def broken_period_data(rng, size=2 * WINDOW):
+    # a period of 2 to 10 letters broken by a stray byte every 3 to 12 positions
+    period = rng.randint(2, 10)
+    out = bytearray(rng.choice(b"abcdefgh") for _ in range(period))
+    gap = rng.choice([(3, 6), (4, 8), (5, 10), (6, 12)])
+    next_break = period + rng.randint(*gap)
+    while len(out) < size:
+        if len(out) == next_break:
+            out.append(rng.choice(b"abcdefghxyz"))
+            next_break = len(out) + rng.randint(*gap)
+        else:
+            out.append(out[len(out) - period])
+    return bytes(out)
+
+
+def window_one_only(beats, data, offers):
+    # window 1 keeps only the candidates given here, so the lanes offer the R0 and R1 runs and these alone
+    for beat in beats[WINDOW:]:
+        beat.cand0_len = beat.cand0_dist = beat.cand1_len = beat.cand1_dist = 0
+    for pos, (field, dist) in offers.items():
+        setattr(beats[pos], field + "_dist", dist)
+        setattr(beats[pos], field + "_len", match_length(data, pos, dist))
+    return retrack(beats, data)
+
+
+def rep_tie_beats(rng):
+    # Window 0 codes a match at 3, one at 1 and a rep 0 of 21, so rep 1 is 3 and the rep high tree
+    # has moved. In window 1 distance 3 runs 27 from position 35 (its beat moves R0 there) and
+    # distance 1 three from 61, so rep 1 of 26 then rep 1 of 3 ties with rep 1 of 27 then rep 1 of 2.
+    letters = list(b"abcdghijklmnopqrstuvwxyz")
+    rng.shuffle(letters)
+    a, b, c, d, e, f, first, third = letters[:8]
+    out = bytearray([a, b, c, d])
+    for _ in range(3):
+        out.append(out[len(out) - 4])
+    out.append(e)
+    for _ in range(2):
+        out.append(out[len(out) - 2])
+    out.append(f)
+    while len(out) < WINDOW:
+        out.append(out[len(out) - 2])
+    out += bytes([first, out[31], third])
+    while len(out) < 62:
+        out.append(out[len(out) - 4])
+    out.append(out[60])
+    out.append(out[61])
+    data = bytes(out)
+    return window_one_only(beats_from_bytes(data), data, {35: ("cand0", 3)})
+
+
+def match_tie_beats(rng, start=43, far=10):
+    # Window 0 codes a match of 21 at 3, which moves the match high tree. In window 1 candidate 1
+    # offers a copy of 20 from 11 back at position 43 alone, and 3 runs three from 61, so a match of
+    # 18 then rep 1 of 3 ties with a match of 19 then rep 1 of 2.
+    first = list(b"abcdefghijkl")
+    second = list(b"mnopqrstuvwxyz")
+    rng.shuffle(first)
+    rng.shuffle(second)
+    out = bytearray(first[:4])
+    for _ in range(21):
+        out.append(out[len(out) - 4])
+    out += bytes(first[4:4 + WINDOW - len(out)])
+    block = second[:far + 1]
+    for pos in (start + 18, start + 19):
+        block[(pos - WINDOW) % (far + 1)] = block[(pos - 4 - WINDOW) % (far + 1)]
+    out += bytes(block)
+    while len(out) < start + 20:
+        out.append(out[len(out) - far - 1])
+    out.append(out[len(out) - 4])
+    data = bytes(out)
+    return window_one_only(beats_from_bytes(data), data, {start: ("cand1", far)})
+
+
+def rep_len_26_high(tables):
+    tables.rep_len[26] = tables.rep_len[64]
+
+
+def match_len_18_high(tables):
+    tables.match_len[18] = tables.match_len[64]
+
+
+def short_rep_5_as_11(tables):
+    tables.shortrep_bits[5] = tables.shortrep_bits[11]
+
+
+def stepped_tie_streams():
+    # two-window stepped streams whose bytes depend on single entries of the tables rebuilt after window 0
+    lag = STEPPED_LAG
+    return [
+        search("stepped rep length 26", lambda result: changes(result, tables_changed(rep_len_26_high)),
+               rep_tie_beats, 0, tries=1, lag=lag),
+        search("stepped match length 18", lambda result: changes(result, tables_changed(match_len_18_high)),
+               match_tie_beats, 0, tries=1, lag=lag),
+        search("stepped short rep state 5", lambda result: changes(result, tables_changed(short_rep_5_as_11)),
+               broken_period_data, 123, tries=1, lag=lag),
+    ]
+
+
 def literal_lead(size):
     # each byte coded in the other's context, so every model bit it codes takes one value
     return bytes(b"a "[i % 2] for i in range(size))
@@ -657,6 +755,8 @@ def main():
     lags["stepped_prices"] = STEPPED_LAG
     cases["settled_lead"] = settled_streams()
     lags["settled_lead"] = FREE_LAG
+    cases["stepped_ties"] = stepped_tie_streams()
+    lags["stepped_ties"] = STEPPED_LAG
     for name, streams in cases.items():
         info = write_case(name, streams, lags[name])
         positions = sum(info[3::4])
