@@ -9,6 +9,7 @@ import lzma_paths as lp
 import prices
 from gen_logp import bit_price
 from lze_model import FREE_LAG, STEPPED_LAG, WINDOW, Node, Trace, encode_stream, literal_prices
+from beat import Beat
 from matchfinder import beats_from_bytes, match_length
 from range_coder import Decision, StreamCoder
 
@@ -702,6 +703,74 @@ def settled_streams():
     return [settled_stream(tail) for tail in tails]
 
 
+def distinct_bytes(rng, size):
+    # random bytes, none equal to the one before, so the R0 and R1 lengths stay 0
+    out = bytearray()
+    while len(out) < size:
+        value = rng.randrange(256)
+        if not out or value != out[-1]:
+            out.append(value)
+    return out
+
+
+def tie_beats(data, ties):
+    # candidates only at the tie positions, candidate 0 first
+    beats = []
+    for pos, value in enumerate(data):
+        beat = Beat(literal=value, first=int(pos == 0), last=int(pos == len(data) - 1))
+        if pos in ties:
+            beat.cand0_dist, beat.cand1_dist = ties[pos]
+            beat.cand0_len = match_length(data, pos, beat.cand0_dist)
+            beat.cand1_len = match_length(data, pos, beat.cand1_dist)
+        beats.append(beat)
+    return retrack(beats, data)
+
+
+def special_tie_beats(rng, pair):
+    # three windows of literals, then window 3 copies 32 bytes that lie both 76 and 96 back (slot 12)
+    data = distinct_bytes(rng, 3 * WINDOW)
+    for pos in range(20, 52):
+        data[pos] = data[pos - 20]
+    data += data[20:52]
+    return tie_beats(bytes(data), {3 * WINDOW: pair})
+
+
+def align_tie_beats(rng, copies=8, lead=5, source=24):
+    # five windows of literals, then windows that each copy the same 32 bytes of period 8 from the
+    # next pair of distances 7 and 15 mod 16 in one slot, 32 further back each window
+    data = distinct_bytes(rng, lead * WINDOW)
+    for pos in range(source, source + 33):
+        data[pos] = data[pos - 8]
+    block = bytes(data[source:source + WINDOW])
+    ties = {}
+    for _ in range(copies):
+        near = len(data) - source - 1
+        ties[len(data)] = (near, near + 8)
+        data += block
+    return tie_beats(bytes(data), ties)
+
+
+def footer_set(index, value, table="special"):
+    def change(tables):
+        getattr(tables, table)[index] = value
+    return tables_changed(change)
+
+
+def footer_tie_streams():
+    # Every parse holds a wide margin but for a tie between two candidates of one slot whose footer
+    # entries no earlier window has coded, so the bytes are alike for every lag.
+    streams = [
+        (special_tie_beats(random.Random(41), (75, 95)), footer_set(75, 1023)),
+        (special_tie_beats(random.Random(41), (95, 75)), footer_set(75, 0)),
+        (align_tie_beats(random.Random(42)), footer_set(7, 80, "align")),
+    ]
+    for beats, change in streams:
+        result = run(beats)
+        outputs = {encode_stream(beats, lag=lag).output for lag in range(1, SETTLED_LAG + 2)}
+        assert outputs == {result.output} and changes(result, change, lag=FREE_LAG)
+    return [beats for beats, _ in streams]
+
+
 def random_streams(seed, count, longest):
     rng = random.Random(seed)
     return [random_data(rng, rng.randint(1, longest), index % 4) for index in range(count)]
@@ -757,6 +826,8 @@ def main():
     lags["settled_lead"] = FREE_LAG
     cases["stepped_ties"] = stepped_tie_streams()
     lags["stepped_ties"] = STEPPED_LAG
+    cases["footer_ties"] = footer_tie_streams()
+    lags["footer_ties"] = FREE_LAG
     for name, streams in cases.items():
         info = write_case(name, streams, lags[name])
         positions = sum(info[3::4])

@@ -87,7 +87,7 @@ class CaseTest(unittest.TestCase):
                   "r5_literal_takeover", "single_literal", "all_same", "r2_r3_full_buffer",
                   "r8_two_streams", "random_small", "random_window", "end_short_rep", "order_tie",
                   "short_rep_two", "stepped", "price_window", "sparse_candidates", "stepped_prices",
-                  "stepped_ties"}
+                  "stepped_ties", "footer_ties"}
         self.assertEqual(wanted - set(case_names()), set())
 
     def test_stepped_case(self):

@@ -740,7 +740,7 @@ module lze_tb;
                                "r4_end_match", "r5_literal_takeover", "end_short_rep", "r8_two_streams",
                                "price_window", "sparse_candidates", "r2_r3_full_buffer"};
   string stepped_names[$] = '{"stepped", "stepped_prices", "stepped_ties"};
-  string settled_names[$] = '{"settled_lead"};
+  string settled_names[$] = '{"settled_lead", "footer_ties"};
 
   function automatic stream_record longest(stream_record list[$], int limit);
     stream_record best;
