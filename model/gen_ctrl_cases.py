@@ -2,9 +2,14 @@
 import random
 
 import lze_model
+import lzma_paths as lp
+import prices
 import range_coder
-from gen_cases import altered, far_data, run, settled_beats, write_case
+from gen_cases import (SETTLED_LAG, altered, changes, far_data, retrack, run, search, settled_beats, settled_window,
+                       write_case)
+from gen_logp import bit_price
 from lze_model import FREE_LAG, STEPPED_LAG, WINDOW, encode_stream, literal_prices
+from matchfinder import beats_from_bytes, match_length
 from prices import PriceTables
 from range_coder import StreamCoder
 
@@ -12,6 +17,7 @@ CACHE_RUN_STREAMS = 4
 FAR_SIZE = 10 * WINDOW
 GATHER_POSITION = 19
 OVERLAP_STREAMS = 3
+PAIR_LEAD = 18
 
 
 def longest_cache_run(data):
@@ -133,12 +139,121 @@ def overlap_streams(seed):
     raise SystemExit("refresh_overlap: too few streams found")
 
 
+class RepBitsFlipped:
+    # price tables with one bit of one rep price inverted
+    def __init__(self, tables, index, state, mask):
+        self.__dict__.update(tables.__dict__)
+        self.rep_bits = [list(row) for row in tables.rep_bits]
+        self.rep_bits[index][state] ^= mask
+
+    match_price = PriceTables.match_price
+    rep_price = PriceTables.rep_price
+    footer = PriceTables.footer
+
+
+def short_rep_end_rep3_flipped():
+    # a node entered by a short rep prices rep 3 with bit 3 of its state bits inverted
+    offer = lze_model.offer_arcs
+
+    def offer_altered(window, i, node, tables, plain_price, matched_price):
+        if node.arc is not None and node.arc.kind == "shortrep":
+            tables = RepBitsFlipped(tables, 3, node.state, 8)
+        return offer(window, i, node, tables, plain_price, matched_price)
+    return (lze_model, "offer_arcs", offer_altered)
+
+
+def rep3_after_short_rep(rng):
+    # window 0 of copies and letters; window 1 copies at four distances, a byte at rep 0 and a copy at the oldest
+    # distance, which candidate 1 offers there and at some other positions
+    letters = b"abcdefghijklmnopqrstuvwxyz"[:rng.choice([6, 10, 26])]
+    out = bytearray(rng.choice(letters) for _ in range(rng.randint(4, 10)))
+    while len(out) < WINDOW + rng.randint(0, 8):
+        if rng.random() < 0.5:
+            back = rng.randint(0, min(len(out) - 1, 10))
+            for _ in range(rng.randint(2, 5)):
+                out.append(out[len(out) - back - 1])
+        else:
+            out.append(rng.choice(letters))
+    distances = rng.sample(range(0, 10), 4)
+    for back in distances:
+        for _ in range(rng.randint(2, 4)):
+            out.append(out[len(out) - back - 1])
+        if rng.random() < 0.3:
+            out.append(rng.choice(letters))
+    out.append(out[len(out) - distances[-1] - 1])
+    mark = len(out)
+    for _ in range(rng.randint(2, 5)):
+        out.append(out[len(out) - distances[0] - 1])
+    while len(out) < 2 * WINDOW:
+        out.append(rng.choice(letters))
+    data = bytes(out[:2 * WINDOW])
+    beats = beats_from_bytes(data)
+    for pos, beat in enumerate(beats):
+        if pos == mark or rng.random() < 0.3:
+            back = distances[0] if pos == mark else rng.choice(distances)
+            if match_length(data, pos, back) >= 2 and beat.cand0_dist != back:
+                beat.cand1_dist = back
+                beat.cand1_len = match_length(data, pos, back)
+    return retrack(beats, data)
+
+
+def rep3_streams():
+    flipped = short_rep_end_rep3_flipped()
+    return [search("stepped rep 3 after short rep", lambda result: changes(result, flipped), rep3_after_short_rep,
+                   1222, tries=1, lag=STEPPED_LAG)]
+
+
+def pair_lead(size):
+    # a letter twice, a space twice: each second byte is a short rep, each first a literal against the other byte
+    return (b"aa  " * (size // 4 + 1))[:size]
+
+
+def pair_beats(data, lead):
+    beats = beats_from_bytes(data)
+    for beat in beats[:lead]:
+        beat.cand0_len = beat.cand0_dist = beat.cand1_len = beat.cand1_dist = 0
+    return retrack(beats, data)
+
+
+def matched_low_second_bit(tables, literal, prev, mbyte):
+    # bit 6 cleared in the level 1 price of a literal below 0x40 against a match byte below 0x40
+    path = lp.literal_path(literal, prev, mbyte)
+    total = sum(bit_price(tables.lit_probs[index], bit) for index, bit in path)
+    if mbyte >> 6 == 0 and literal >> 6 == 0:
+        total -= bit_price(tables.lit_probs[path[1][0]], 0) & 64
+    return total
+
+
+def pair_settled_streams(seed):
+    # the pair lead trains the level 1 matched node of context 0 towards 1 until it stands still, then one window
+    # of letters, digits and spaces whose bytes change under matched_low_second_bit
+    rng = random.Random(seed)
+    lead = PAIR_LEAD * WINDOW
+    alphabets = [b"a 0", b"a 01", b"a 0.", b"aa 0 1", b"a 0123", b" 0a", b"0 a,"]
+    cleared = (PriceTables, "matched_lit", matched_low_second_bit)
+    for _ in range(200):
+        alphabet = rng.choice(alphabets)
+        beats = pair_beats(pair_lead(lead) + bytes(rng.choice(alphabet) for _ in range(WINDOW)), lead)
+        result = encode_stream(beats, keep_decisions=True)
+        result.beats = beats
+        kinds = [decision.kind for window in result.decisions[:PAIR_LEAD] for decision in window]
+        assert kinds == ["lit", "shortrep"] * (lead // 2)
+        assert settled_window(beats) <= PAIR_LEAD - SETTLED_LAG
+        if len({encode_stream(beats, lag=lag).output for lag in range(1, SETTLED_LAG + 1)}) != 1:
+            continue
+        if changes(result, cleared, lag=FREE_LAG):
+            return [beats]
+    raise SystemExit("settled_pairs: no stream found")
+
+
 def main():
     cases = {
         "cache_runs": (cache_run_streams(41), FREE_LAG),
         "far_paced": ([far_data(random.Random(43), FAR_SIZE), far_data(random.Random(44), FAR_SIZE)], FREE_LAG),
         "stepped_gather": (gather_streams(40), STEPPED_LAG),
         "refresh_overlap": (overlap_streams(45), FREE_LAG),
+        "stepped_rep3": (rep3_streams(), STEPPED_LAG),
+        "settled_pairs": (pair_settled_streams(2), FREE_LAG),
     }
     for name, (streams, lag) in cases.items():
         info = write_case(name, streams, lag)
