@@ -3,6 +3,7 @@ import random
 
 import lze_model
 import lzma_paths as lp
+from beat import Beat
 import prices
 import range_coder
 from gen_cases import (SETTLED_LAG, altered, changes, far_data, retrack, run, search, settled_beats, settled_window,
@@ -18,6 +19,8 @@ FAR_SIZE = 10 * WINDOW
 GATHER_POSITION = 19
 OVERLAP_STREAMS = 3
 PAIR_LEAD = 18
+FOOTER_TARGET = 100
+FOOTER_PHASES = (90, 200, 200, 170, 170)
 
 
 def longest_cache_run(data):
@@ -246,6 +249,109 @@ def pair_settled_streams(seed):
     raise SystemExit("settled_pairs: no stream found")
 
 
+def footer_phases(target):
+    # distances of the target's slot that leave its reverse footer path at bit j - 1, deepest first
+    slot = lp.dist_slot(target)
+    base, bits = lp.slot_base(slot)
+    value = target - base
+    phases = []
+    for j in range(bits, 0, -1):
+        wanted = (value & ((1 << (j - 1)) - 1)) | ((((value >> (j - 1)) & 1) ^ 1) << (j - 1))
+        phases.append([base + w for w in range(1 << bits) if w & ((1 << j) - 1) == wanted])
+    return phases
+
+
+def footer_lead(rng, target=FOOTER_TARGET, counts=FOOTER_PHASES, near_events=84):
+    # copies of two bytes: near ones with a literal after each, then the phases of footer_phases back to back.
+    # A distance that is still a rep is skipped, and when a phase has none left a copy from 64 to 95 back evicts one
+    data = bytearray(rng.randrange(256) for _ in range(4))
+    starts = {}
+    reps = [0, 0, 0, 0]
+    plan = [([1, 2, 3], near_events)] + list(zip(footer_phases(target), counts))
+    last = None
+    for index, (members, count) in enumerate(plan):
+        used = 0
+        while used < count:
+            pos = len(data)
+
+            def usable(d):
+                return d not in reps and (last is None or data[pos - d - 1] != data[pos - last - 1])
+            choice = [d for d in members if index == 0 or usable(d)]
+            if choice:
+                d = rng.choice(choice)
+                used += 1
+            else:
+                d = rng.choice([e for e in range(64, 96) if usable(e)])
+            data += data[pos - d - 1:pos - d + 1]
+            starts[pos] = d
+            reps = [d] + [r for r in reps if r != d][:3]
+            if index == 0:
+                taken = {data[len(data) - r - 1] for r in reps}
+                data.append(rng.choice([b for b in range(256) if b not in taken]))
+            else:
+                last = d
+    return data, starts
+
+
+def offered_beats(data, starts):
+    # beats whose only candidates are the given copies, at their own lengths
+    beats = [Beat(literal=value) for value in data]
+    for pos, d in starts.items():
+        beats[pos].cand0_dist = d
+        beats[pos].cand0_len = match_length(data, pos, d)
+    beats[0].first = 1
+    beats[-1].last = 1
+    return retrack(beats, data)
+
+
+def r1_footer_cleared():
+    # matches of the R1 lane priced with bit 9 of the footer cleared
+    offer = lze_model.offer_arcs
+
+    def offer_altered(window, i, node, tables, plain_price, matched_price):
+        arcs = offer(window, i, node, tables, plain_price, matched_price)
+        for index, (end, price, entry) in enumerate(arcs):
+            if entry.arc.kind == "match" and entry.arc.q == 1:
+                arcs[index] = (end, price - (tables.footer(entry.arc.dist) & 512), entry)
+        return arcs
+    return (lze_model, "offer_arcs", offer_altered)
+
+
+def footer_streams(seed):
+    # the lead trains every node of the target's footer path against it, so its special price reaches 512 and more.
+    # The last window offers the target as candidate 0, then another distance, so that R1 holds the target where
+    # the bytes repeat it, and its bytes change under r1_footer_cleared
+    lead, starts = footer_lead(random.Random(seed))
+    coder = StreamCoder(bytes(lead))
+    for window in encode_stream(offered_beats(lead, starts), keep_decisions=True).decisions:
+        for decision in window:
+            coder.code(decision)
+    assert PriceTables(coder.models).special[FOOTER_TARGET] >= 512
+    end = (len(lead) // WINDOW + 2) * WINDOW
+    rng = random.Random(seed)
+    cleared = r1_footer_cleared()
+    for _ in range(200):
+        data = bytearray(lead)
+        offered = dict(starts)
+        data += bytes(rng.randrange(256) for _ in range(end - WINDOW + rng.randint(0, 6) - len(data)))
+        for back in (FOOTER_TARGET, rng.randint(4, 60)):
+            offered[len(data)] = back
+            data += data[len(data) - back - 1:len(data) - back + 1]
+            data += bytes(rng.randrange(256) for _ in range(rng.randint(0, 4)))
+        for _ in range(rng.randint(2, 6)):
+            data.append(data[len(data) - FOOTER_TARGET - 1])
+        data += bytes(rng.randrange(256) for _ in range(end - len(data)))
+        beats = offered_beats(bytes(data[:end]), offered)
+        parses = [encode_stream(beats, keep_decisions=True, lag=lag).decisions[:-1] for lag in (1, 2, 3)]
+        if any([(d.kind, d.length, d.dist) for window in parse for d in window] !=
+               [(d.kind, d.length, d.dist) for window in parses[0] for d in window] for parse in parses[1:]):
+            continue
+        result = run(beats, STEPPED_LAG)
+        if changes(result, cleared):
+            return [beats]
+    raise SystemExit("trained_footer: no stream found")
+
+
 def main():
     cases = {
         "cache_runs": (cache_run_streams(41), FREE_LAG),
@@ -254,6 +360,7 @@ def main():
         "refresh_overlap": (overlap_streams(45), FREE_LAG),
         "stepped_rep3": (rep3_streams(), STEPPED_LAG),
         "settled_pairs": (pair_settled_streams(2), FREE_LAG),
+        "trained_footer": (footer_streams(1), STEPPED_LAG),
     }
     for name, (streams, lag) in cases.items():
         info = write_case(name, streams, lag)
