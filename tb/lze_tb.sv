@@ -863,23 +863,31 @@ module lze_tb;
   int step_margin = STEP_MARGIN;
   initial void'($value$plusargs("step_margin=%d", step_margin));
 
-  task automatic offer_stepped(stream_record s);
+  // windows that start before step_from are offered free-running, and their
+  // wait grows with the positions offered
+  task automatic offer_stepped(stream_record s, int step_from = 0);
     logic [31:0] coded;
     longint start;
+    longint patience;
     int base;
+    int waited_at;
     base = positions_done;
+    waited_at = 0;
     for (int first = 0; first < s.positions; first += 32) begin
       for (int i = first; i < first + 32 && i < s.positions; i++) begin
         cand_queue.push_back(s.beats[i]);
         cand_owner.push_back(s);
       end
       if (first + 32 >= s.positions) break;
+      if (first + 32 < step_from) continue;
       start = clk_cycle;
-      while (cand_queue.size() > 0 && clk_cycle - start < STEP_PATIENCE) @(negedge clk);
+      patience = STEP_PATIENCE + 32 * (first + 32 - waited_at);
+      waited_at = first + 32;
+      while (cand_queue.size() > 0 && clk_cycle - start < patience) @(negedge clk);
 
       // every offered position coded
       do reg_read(POSITIONS, coded);
-      while (coded !== base + first + 32 && clk_cycle - start < STEP_PATIENCE);
+      while (coded !== base + first + 32 && clk_cycle - start < patience);
       if (coded !== base + first + 32) begin
         fail($sformatf("%s stream %0d window %0d: POSITIONS reads %0d, expected %0d", s.name, s.index, first / 32,
                        coded, base + first + 32));
@@ -915,7 +923,7 @@ module lze_tb;
   endtask
 
   task automatic test_directed();
-    deadline_ns = 700000.0;
+    deadline_ns = 800000.0;
     check_decoder();
     foreach (directed_names[i]) begin
       directed.delete();
@@ -957,6 +965,16 @@ module lze_tb;
       if (!directed[i].stepped) fail($sformatf("stepped_gather stream %0d has no stepped flag", i));
       offer_stepped(directed[i]);
       drain($sformatf("stepped_gather stream %0d", i));
+    end
+
+    // a lead whose parse no table order changes, free-running, then the last
+    // window stepped
+    directed.delete();
+    load_case("trained_footer", directed);
+    foreach (directed[i]) begin
+      if (!directed[i].stepped) fail($sformatf("trained_footer stream %0d has no stepped flag", i));
+      offer_stepped(directed[i], (directed[i].positions - 1) / 32 * 32);
+      drain($sformatf("trained_footer stream %0d", i));
     end
 
     // window 1 is relaxed while window 0, all literals, is still coded, so it
