@@ -209,3 +209,14 @@ stage that gives the figure.
      - 
      - 14,271
      - ``r19-mutant-draw-seed2.rst``
+   * - r20
+     - 3a70fed (draw with seed 3), a2b488c (new cases and bench changes)
+     - mutant check alone with a third draw, the three draws again, and the
+       whole sign-off on the new testbench
+     - +65.4 (sign-off)
+     - 0
+     - +8.7 at FF
+     - 
+     - drc passes
+     - 14,271
+     - ``r20-mutant-draw-seed3.rst``
