@@ -149,6 +149,16 @@ power 104.91 mW, 6.739 cycles per byte), so ``runs/signoff.csv`` did not
 change: the workload run, which gives the activity for power and the
 throughput figure, is the same as before. The gate-level runs of the longer
 directed run pass on both netlists from every start. ``make ci`` on a clean
-clone of a2b488c passed its eight steps (function checks 731 s). The ECO
-configuration and ``make signoff`` were not run again, since neither the
-layout nor the flow changed.
+clone of a2b488c passed its eight steps (function checks 731 s). The whole
+ECO configuration and ``make signoff`` were not run again, since neither the
+layout nor the flow changed. On this machine ``make eco`` rebuilt the ECO
+database at 03:05 UTC, its DEF again equal byte for byte to the frozen one,
+and the frozen check alone was tried again with sign-off 1.6d:
+
+.. code-block:: text
+
+   signoff run signoff/lze_engine_eco.toml --only frozen -j 4 --out build/signoff/eco_frozen
+   OPEN  frozen       0 of 1 items passed, 18 s
+           error run: frozen.start is the final layout itself [open: tool: ...]
+
+The item stays in ``signoff/pending``.
