@@ -499,6 +499,27 @@ def sparse_streams():
     return streams
 
 
+def r0_room_cut():
+    # the R0 lane takes the horizon with bit 1 inverted when it cuts an arc to the window's end,
+    # so where H has bit 1 set its arcs to nodes H-1 and H are lost
+    offer = lze_model.offer_arcs
+
+    def offer_altered(window, i, node, tables, plain_price, matched_price):
+        arcs = offer(window, i, node, tables, plain_price, matched_price)
+        room = ((window.horizon ^ 2) - i) % 64
+        return [(end, price, entry) for end, price, entry in arcs
+                if entry.arc.kind not in ("match", "rep") or entry.arc.q != 0 or entry.arc.length <= room]
+    return (lze_model, "offer_arcs", offer_altered)
+
+
+def room_streams():
+    # one-window streams with candidates left out whose bytes depend on an R0 arc to the last nodes
+    letters = sparse_beats(alphabet_data([b"abcd", b"ab c", b"abc", b"abcde", b"ab"], 4, WINDOW))
+    cut = r0_room_cut()
+    return [search("room R0 lane", lambda result: changes(result, cut), letters, seed, tries=1)
+            for seed in (129, 174)]
+
+
 def stepped_price_streams():
     # stepped streams whose bytes depend on single entries of the rebuilt prices
     text = lambda rng: text_data(rng, rng.randint(40, 2 * WINDOW), vocab_size=rng.randint(4, 20), phrase_count=4)
@@ -818,6 +839,8 @@ def main():
     lags["price_window"] = FREE_LAG
     cases["sparse_candidates"] = sparse_streams()
     lags["sparse_candidates"] = FREE_LAG
+    cases["lane_room"] = room_streams()
+    lags["lane_room"] = FREE_LAG
     cases["stepped"] = stepped_streams()
     lags["stepped"] = STEPPED_LAG
     cases["stepped_prices"] = stepped_price_streams()
