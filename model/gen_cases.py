@@ -520,6 +520,46 @@ def room_streams():
             for seed in (129, 174)]
 
 
+def copies_and_runs(rng):
+    # letters with copies from four distances and runs of the previous byte
+    size = rng.randint(40, 96)
+    distances = rng.sample(range(3, 24), 4)
+    out = bytearray(rng.choice(b"abcdefghijklmnop") for _ in range(24))
+    while len(out) < size:
+        draw = rng.random()
+        if draw < 0.45:
+            d = rng.choice(distances)
+            for _ in range(rng.randint(2, 6)):
+                out.append(out[len(out) - d - 1])
+        elif draw < 0.7:
+            for _ in range(rng.randint(1, 4)):
+                out.append(out[-1])
+        else:
+            out.append(rng.choice(b"abcdefghijklmnopqrstuvwxyz"))
+    return bytes(out[:size])
+
+
+def held_rep3(result):
+    # window 1 starts with four reps other than 0 and a rep 0 to 2 of 3 or more, then a match at
+    # distance 0, so rep 3 of the node the rep reaches is read from node 0 and differs from 0
+    reps = (0, 0, 0, 0)
+    for decision in result.decisions[0]:
+        if decision.kind == "match":
+            reps = (decision.dist,) + reps[:3]
+        elif decision.kind == "rep":
+            k = decision.rep_index
+            reps = (reps[k],) + reps[:k] + reps[k + 1:]
+    window = result.decisions[1]
+    first, second = window[0], window[1]
+    return (0 not in reps and first.kind == "rep" and first.rep_index < 3 and first.length >= 3
+            and second.kind == "match" and second.dist == 0)
+
+
+def stepped_held_streams():
+    make = sparse_beats(copies_and_runs, keeps=(0.5, 0.7, 0.9, 1.0))
+    return [search("stepped held rep 3", held_rep3, make, 45, tries=1, lag=STEPPED_LAG)]
+
+
 def stepped_price_streams():
     # stepped streams whose bytes depend on single entries of the rebuilt prices
     text = lambda rng: text_data(rng, rng.randint(40, 2 * WINDOW), vocab_size=rng.randint(4, 20), phrase_count=4)
@@ -847,6 +887,8 @@ def main():
     lags["stepped_prices"] = STEPPED_LAG
     cases["settled_lead"] = settled_streams()
     lags["settled_lead"] = FREE_LAG
+    cases["stepped_held"] = stepped_held_streams()
+    lags["stepped_held"] = STEPPED_LAG
     cases["stepped_ties"] = stepped_tie_streams()
     lags["stepped_ties"] = STEPPED_LAG
     cases["footer_ties"] = footer_tie_streams()
