@@ -499,6 +499,67 @@ def sparse_streams():
     return streams
 
 
+def r0_room_cut():
+    # the R0 lane takes the horizon with bit 1 inverted when it cuts an arc to the window's end,
+    # so where H has bit 1 set its arcs to nodes H-1 and H are lost
+    offer = lze_model.offer_arcs
+
+    def offer_altered(window, i, node, tables, plain_price, matched_price):
+        arcs = offer(window, i, node, tables, plain_price, matched_price)
+        room = ((window.horizon ^ 2) - i) % 64
+        return [(end, price, entry) for end, price, entry in arcs
+                if entry.arc.kind not in ("match", "rep") or entry.arc.q != 0 or entry.arc.length <= room]
+    return (lze_model, "offer_arcs", offer_altered)
+
+
+def room_streams():
+    # one-window streams with candidates left out whose bytes depend on an R0 arc to the last nodes
+    letters = sparse_beats(alphabet_data([b"abcd", b"ab c", b"abc", b"abcde", b"ab"], 4, WINDOW))
+    cut = r0_room_cut()
+    return [search("room R0 lane", lambda result: changes(result, cut), letters, seed, tries=1)
+            for seed in (129, 174)]
+
+
+def copies_and_runs(rng):
+    # letters with copies from four distances and runs of the previous byte
+    size = rng.randint(40, 96)
+    distances = rng.sample(range(3, 24), 4)
+    out = bytearray(rng.choice(b"abcdefghijklmnop") for _ in range(24))
+    while len(out) < size:
+        draw = rng.random()
+        if draw < 0.45:
+            d = rng.choice(distances)
+            for _ in range(rng.randint(2, 6)):
+                out.append(out[len(out) - d - 1])
+        elif draw < 0.7:
+            for _ in range(rng.randint(1, 4)):
+                out.append(out[-1])
+        else:
+            out.append(rng.choice(b"abcdefghijklmnopqrstuvwxyz"))
+    return bytes(out[:size])
+
+
+def held_rep3(result):
+    # window 1 starts with four reps other than 0 and a rep 0 to 2 of 3 or more, then a match at
+    # distance 0, so rep 3 of the node the rep reaches is read from node 0 and differs from 0
+    reps = (0, 0, 0, 0)
+    for decision in result.decisions[0]:
+        if decision.kind == "match":
+            reps = (decision.dist,) + reps[:3]
+        elif decision.kind == "rep":
+            k = decision.rep_index
+            reps = (reps[k],) + reps[:k] + reps[k + 1:]
+    window = result.decisions[1]
+    first, second = window[0], window[1]
+    return (0 not in reps and first.kind == "rep" and first.rep_index < 3 and first.length >= 3
+            and second.kind == "match" and second.dist == 0)
+
+
+def stepped_held_streams():
+    make = sparse_beats(copies_and_runs, keeps=(0.5, 0.7, 0.9, 1.0))
+    return [search("stepped held rep 3", held_rep3, make, 45, tries=1, lag=STEPPED_LAG)]
+
+
 def stepped_price_streams():
     # stepped streams whose bytes depend on single entries of the rebuilt prices
     text = lambda rng: text_data(rng, rng.randint(40, 2 * WINDOW), vocab_size=rng.randint(4, 20), phrase_count=4)
@@ -818,12 +879,16 @@ def main():
     lags["price_window"] = FREE_LAG
     cases["sparse_candidates"] = sparse_streams()
     lags["sparse_candidates"] = FREE_LAG
+    cases["lane_room"] = room_streams()
+    lags["lane_room"] = FREE_LAG
     cases["stepped"] = stepped_streams()
     lags["stepped"] = STEPPED_LAG
     cases["stepped_prices"] = stepped_price_streams()
     lags["stepped_prices"] = STEPPED_LAG
     cases["settled_lead"] = settled_streams()
     lags["settled_lead"] = FREE_LAG
+    cases["stepped_held"] = stepped_held_streams()
+    lags["stepped_held"] = STEPPED_LAG
     cases["stepped_ties"] = stepped_tie_streams()
     lags["stepped_ties"] = STEPPED_LAG
     cases["footer_ties"] = footer_tie_streams()
