@@ -652,7 +652,14 @@ module lze_tb;
   bit model_known = 0;
   int pt_beats_checked = 0;
 
+  // pt_in_valid at the last two edges; a valid output needs a beat two edges back, in every cycle,
+  // reset release included
+  logic [1:0] pt_offered = '0;
+
   always @(posedge pt_clk) begin
+    if (pt_cycle >= 6 && pt_out_valid !== 1'b0 && pt_offered[1] !== 1'b1)
+      fail($sformatf("pt_out_valid is %b with no beat offered two cycles earlier", pt_out_valid));
+    pt_offered = {pt_offered[0], pt_in_valid};
     if (!pt_skip_check) begin
       if (pt_out_valid !== model_valid2)
         fail($sformatf("pt_out_valid is %b, expected %b", pt_out_valid, model_valid2));
