@@ -1095,6 +1095,17 @@ module lze_tb;
       if (value !== previous) fail($sformatf("a write changed the counter at address %0d", address));
     end
 
+    // IDLE clear with a stream open whose first window is not complete, before anything is coded
+    offer(directed[0]);
+    start = beats_accepted;
+    while (beats_accepted - start < 5) @(negedge clk);
+    cand_pause = 1;
+    repeat (SETTLE) @(negedge reg_clk);
+    read_status(value);
+    if (value[1] !== 1'b0) fail("STATUS.IDLE is set while a stream is open");
+    cand_pause = 0;
+    drain("open stream");
+
     // HOLD stops intake and releasing it resumes
     set_hold(1);
     offer_some(small_streams, 0, 5);
