@@ -352,6 +352,16 @@ def footer_streams(seed):
     raise SystemExit("trained_footer: no stream found")
 
 
+def byte_runs(seed, size=10 * WINDOW):
+    # runs of 2 to 9 equal letters, each broken by one stray byte, so that reps and short reps follow each other
+    # in state 11
+    rng = random.Random(seed)
+    data = bytearray()
+    while len(data) < size:
+        data += bytes([rng.choice(b"ab")]) * rng.randint(2, 9) + bytes([rng.choice(b"xyz")])
+    return [bytes(data[:size])]
+
+
 def main():
     cases = {
         "cache_runs": (cache_run_streams(41), FREE_LAG),
@@ -361,6 +371,7 @@ def main():
         "stepped_rep3": (rep3_streams(), STEPPED_LAG),
         "settled_pairs": (pair_settled_streams(2), FREE_LAG),
         "trained_footer": (footer_streams(1), STEPPED_LAG),
+        "byte_runs": (byte_runs(3), FREE_LAG),
     }
     for name, (streams, lag) in cases.items():
         info = write_case(name, streams, lag)

@@ -1041,6 +1041,7 @@ module lze_tb;
     logic [31:0] previous;
     longint start;
     logic [3:0] read_only[5];
+    stream_record runs[$];
     read_only = '{ID, STATUS, STREAMS, POSITIONS, BYTES};
     deadline_ns = 160000.0;
     load_case("random_small", small_streams);
@@ -1105,6 +1106,12 @@ module lze_tb;
     if (value[1] !== 1'b0) fail("STATUS.IDLE is set while a stream is open");
     cand_pause = 0;
     drain("open stream");
+
+    // reps and short reps back to back in state 11, offered to an idle engine; the coder reads the
+    // state's isMatch word in the cycle that writes it back
+    load_case("byte_runs", runs);
+    offer_all(runs);
+    drain("byte_runs");
 
     // HOLD stops intake and releasing it resumes
     set_hold(1);
