@@ -652,7 +652,14 @@ module lze_tb;
   bit model_known = 0;
   int pt_beats_checked = 0;
 
+  // pt_in_valid at the last two edges; a valid output needs a beat two edges back, in every cycle,
+  // reset release included
+  logic [1:0] pt_offered = '0;
+
   always @(posedge pt_clk) begin
+    if (pt_cycle >= 6 && pt_out_valid !== 1'b0 && pt_offered[1] !== 1'b1)
+      fail($sformatf("pt_out_valid is %b with no beat offered two cycles earlier", pt_out_valid));
+    pt_offered = {pt_offered[0], pt_in_valid};
     if (!pt_skip_check) begin
       if (pt_out_valid !== model_valid2)
         fail($sformatf("pt_out_valid is %b, expected %b", pt_out_valid, model_valid2));
@@ -1034,6 +1041,7 @@ module lze_tb;
     logic [31:0] previous;
     longint start;
     logic [3:0] read_only[5];
+    stream_record runs[$];
     read_only = '{ID, STATUS, STREAMS, POSITIONS, BYTES};
     deadline_ns = 160000.0;
     load_case("random_small", small_streams);
@@ -1087,6 +1095,23 @@ module lze_tb;
       reg_read(address, value);
       if (value !== previous) fail($sformatf("a write changed the counter at address %0d", address));
     end
+
+    // IDLE clear with a stream open whose first window is not complete, before anything is coded
+    offer(directed[0]);
+    start = beats_accepted;
+    while (beats_accepted - start < 5) @(negedge clk);
+    cand_pause = 1;
+    repeat (SETTLE) @(negedge reg_clk);
+    read_status(value);
+    if (value[1] !== 1'b0) fail("STATUS.IDLE is set while a stream is open");
+    cand_pause = 0;
+    drain("open stream");
+
+    // reps and short reps back to back in state 11, offered to an idle engine; the coder reads the
+    // state's isMatch word in the cycle that writes it back
+    load_case("byte_runs", runs);
+    offer_all(runs);
+    drain("byte_runs");
 
     // HOLD stops intake and releasing it resumes
     set_hold(1);
