@@ -220,3 +220,14 @@ stage that gives the figure.
      - drc passes
      - 14,271
      - ``r20-mutant-draw-seed3.rst``
+   * - r21
+     - e9aaa64 (draw with seed 4), 2b4a64b (new cases and bench checks)
+     - mutant check alone with a fourth draw, the four draws again, and the
+       whole sign-off on the new testbench
+     - +65.4 (sign-off)
+     - 0
+     - +8.7 at FF
+     - 
+     - drc passes
+     - 14,271
+     - ``r21-mutant-draw-seed4.rst``
