@@ -1,5 +1,5 @@
 r19: mutants of a second draw and the tests that answer them
-===========================================================
+============================================================
 
 The sign-off draws its 30 mutants over all modules and 20 in control logic
 from the RTL's own text, so the default draw has been answered since run r15.
