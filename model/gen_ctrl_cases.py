@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import copy
 import random
 
 import lze_model
@@ -12,7 +13,7 @@ from gen_logp import bit_price
 from lze_model import FREE_LAG, STEPPED_LAG, WINDOW, encode_stream, literal_prices
 from matchfinder import beats_from_bytes, match_length
 from prices import PriceTables
-from range_coder import StreamCoder
+from range_coder import Models, StreamCoder
 
 CACHE_RUN_STREAMS = 4
 FAR_SIZE = 10 * WINDOW
@@ -21,6 +22,13 @@ OVERLAP_STREAMS = 3
 PAIR_LEAD = 18
 FOOTER_TARGET = 100
 FOOTER_PHASES = (90, 200, 200, 170, 170)
+REP_LEADS = (36, 39)
+REP_UNIT = b"abcXabcY"
+FETCH_DEPTH = 2
+TRAINED = 256
+TREE_ROUTE = list(range(lp.OM_SPECIAL // 8, lp.OM_SPECIAL // 8 + 16)) + [
+    57, 58, 59, 60, 61, 63, 64, 67, 68, 75, 76, 77, 78, 91, 92, 93, 94, 95, 96, 97, 98, 101, 102, 103, 109, 110,
+    111, 112]
 
 
 def longest_cache_run(data):
@@ -362,6 +370,96 @@ def byte_runs(seed, size=10 * WINDOW):
     return [bytes(data[:size])]
 
 
+def rep_lead_beats(data, lead):
+    # the lead repeats abcX abcY: after the first copy of abc, each abc is a rep 0 of length 3 at position state 0
+    # and each X or Y a literal against the other one. Only the first copy keeps its candidates
+    beats = beats_from_bytes(data)
+    for pos, beat in enumerate(beats[:lead]):
+        if pos != 4:
+            beat.cand0_len = beat.cand0_dist = beat.cand1_len = beat.cand1_dist = 0
+    return retrack(beats, data)
+
+
+def tree_word_stale(beat):
+    # the tree tables of the last window rebuilt with the macro 0 lanes of one tree beat read from the beat
+    # FETCH_DEPTH reads earlier, which the fetch store still holds when that beat is taken before its macro 0 word
+    # has come. The first beats meet the words of the previous rebuild's last beats
+    def stale(tables, models):
+        moved = list(models.other)
+        for lane in range(4):
+            moved[8 * TREE_ROUTE[beat] + lane] = models.other[8 * TREE_ROUTE[beat - FETCH_DEPTH] + lane]
+        read = Models()
+        read.lit = models.lit
+        read.other = moved
+        tree = PriceTables(read)
+        out = copy.copy(tables)
+        for name in ("special", "align", "match_len", "rep_len"):
+            setattr(out, name, getattr(tree, name))
+        return out
+    return stale
+
+
+def last_window_altered(beats, alter, lag=FREE_LAG):
+    # the stream's bytes with the tables of its last window altered
+    parse = lze_model.parse_window
+    build = PriceTables.__init__
+    windows = (len(beats) + WINDOW - 1) // WINDOW
+    calls = 0
+
+    def rebuild(tables, models):
+        build(tables, models)
+        tables.models = models
+
+    def parse_with(window, start, tables, trace=None):
+        nonlocal calls
+        calls += 1
+        if calls == windows:
+            tables = alter(tables, tables.models)
+        return parse(window, start, tables, trace)
+
+    with altered(PriceTables, "__init__", rebuild), altered(lze_model, "parse_window", parse_with):
+        return encode_stream(beats, lag=lag).output
+
+
+def trained_tree_beats(beats):
+    # tree beats with a macro 0 lane that the lead has moved by TRAINED or more from its initial value
+    coder = StreamCoder(bytes(b.literal for b in beats))
+    for decision in [d for window in encode_stream(beats, keep_decisions=True).decisions[:-1] for d in window]:
+        coder.code(decision)
+    return [n for n, address in enumerate(TREE_ROUTE)
+            if any(abs(coder.models.other[8 * address + lane] - lp.PROB_INIT) >= TRAINED for lane in range(4))]
+
+
+def rep_settled_stream(rng, lead_windows):
+    # the rep lead until the models stand still, then one window of pieces of the lead, whose bytes change when its
+    # tree tables read any beat that holds a trained macro 0 word stale
+    lead = lead_windows * WINDOW
+    head = (REP_UNIT * (lead // len(REP_UNIT) + 1))[:lead]
+    pieces = [b"abc", b"ab", b"bc", b"a", b"c", b"X", b"Y", b"Z", b"q", b"abcX", b"abcY"]
+    for _ in range(200):
+        tail = bytearray()
+        while len(tail) < WINDOW:
+            tail += rng.choice(pieces)
+        beats = rep_lead_beats(head + bytes(tail[:WINDOW]), lead)
+        result = encode_stream(beats, keep_decisions=True)
+        kinds = [(d.kind, d.length) for window in result.decisions[:lead_windows] for d in window]
+        assert kinds == [("lit", 1)] * 4 + [("match", 3)] + [("lit", 1), ("rep", 3)] * ((lead - 7) // 4) + [("lit", 1)]
+        assert settled_window(beats) <= lead_windows - SETTLED_LAG
+        if len({encode_stream(beats, lag=lag).output for lag in range(1, SETTLED_LAG + 2)}) != 1:
+            continue
+        trained = trained_tree_beats(beats)
+        assert trained
+        if all(last_window_altered(beats, tree_word_stale(beat)) != result.output for beat in trained):
+            return beats
+    raise SystemExit("settled_reps: no stream found")
+
+
+def rep_settled_streams(seed):
+    # one stream per lead length, so that each last window's rebuild meets the coder at another point
+    rng = random.Random(seed)
+    return [rep_settled_stream(rng, lead_windows) for lead_windows in REP_LEADS]
+
+
 def main():
     cases = {
         "cache_runs": (cache_run_streams(41), FREE_LAG),
@@ -372,6 +470,7 @@ def main():
         "settled_pairs": (pair_settled_streams(2), FREE_LAG),
         "trained_footer": (footer_streams(1), STEPPED_LAG),
         "byte_runs": (byte_runs(3), FREE_LAG),
+        "settled_reps": (rep_settled_streams(6), FREE_LAG),
     }
     for name, (streams, lag) in cases.items():
         info = write_case(name, streams, lag)
