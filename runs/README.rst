@@ -231,3 +231,14 @@ stage that gives the figure.
      - drc passes
      - 14,271
      - ``r21-mutant-draw-seed4.rst``
+   * - r22
+     - 204b81e
+     - settled streams with a trained rep length coder, the seed-4 draw
+       again, and the whole sign-off on the new testbench
+     - +65.4 (sign-off)
+     - 0
+     - +8.7 at FF
+     - 
+     - drc passes
+     - 14,271
+     - ``r22-settled-reps.rst``
