@@ -832,6 +832,66 @@ def footer_tie_streams():
     return [beats for beats, _ in streams]
 
 
+def slot_without_bit_7(d):
+    # the slot of a distance from 128 to 255 taken from its next lower set bit, and slot 0 where there is none
+    if d >> 7 != 1:
+        return lp.dist_slot(d)
+    top = (d & 0x7E).bit_length() - 1
+    if top < 1:
+        return 0
+    return 2 * top + ((d >> (top - 1)) & 1)
+
+
+def slot_macro_0_bit_7_lost():
+    # the first slot macro addressed with slot_without_bit_7: candidate 0 matches, R0 matches, and R1 matches
+    # once R0 has moved in the window, since R0 and R1 take their prices from that macro
+    offer = lze_model.offer_arcs
+
+    def offer_altered(window, i, node, tables, plain_price, matched_price):
+        arcs = offer(window, i, node, tables, plain_price, matched_price)
+        moved = any(beat.cand0_len >= 2 and beat.cand0_dist != window.r0[j] for j, beat in enumerate(window.beats[:i]))
+        for index, (end, price, entry) in enumerate(arcs):
+            arc = entry.arc
+            if arc.kind == "match" and (arc.q in (0, 2) or (arc.q == 1 and moved)):
+                c = min(arc.length - 2, 3)
+                row = tables.slot_price[c]
+                price += row[slot_without_bit_7(arc.dist)] - row[lp.dist_slot(arc.dist)]
+                arcs[index] = (end, price, entry)
+        return arcs
+    return (lze_model, "offer_arcs", offer_altered)
+
+
+def far_slot_beats(rng, far, near):
+    # windows of literals, then a last window that copies 32 bytes found at distances far and near, offered as
+    # candidates 0 and 1 at its first position
+    start = (far // WINDOW + 1) * WINDOW
+    source = start - near - 1
+    while True:
+        data = distinct_bytes(rng, start)
+        for pos in range(source, source + WINDOW):
+            data[pos] = data[pos - far + near]
+        data += data[source:source + WINDOW]
+        if all(data[pos] != data[pos - 1] for pos in range(1, len(data))):
+            return tie_beats(bytes(data), {start: (far, near)})
+
+
+def far_slot_streams():
+    # No match is coded before the last window, so its slot trees, special and align prices are the initial ones
+    # under any lag, and a copy from slot 12 or 13 costs 16 less than one from slot 14 or 15 (176 against 192).
+    # Priced from a lower slot, the far copy would cost 160 and win.
+    lost = slot_macro_0_bit_7_lost()
+    streams = []
+    for seed, far, near in ((51, 150, 100), (52, 230, 70)):
+        beats = far_slot_beats(random.Random(seed), far, near)
+        result = run(beats)
+        outputs = {encode_stream(beats, lag=lag).output for lag in range(1, SETTLED_LAG + 2)}
+        last = result.decisions[-1]
+        assert len(last) == 1 and (last[0].kind, last[0].dist, last[0].length) == ("match", near, WINDOW)
+        assert outputs == {result.output} and changes(result, lost, lag=FREE_LAG)
+        streams.append(beats)
+    return streams
+
+
 def random_streams(seed, count, longest):
     rng = random.Random(seed)
     return [random_data(rng, rng.randint(1, longest), index % 4) for index in range(count)]
@@ -893,6 +953,8 @@ def main():
     lags["stepped_ties"] = STEPPED_LAG
     cases["footer_ties"] = footer_tie_streams()
     lags["footer_ties"] = FREE_LAG
+    cases["far_slots"] = far_slot_streams()
+    lags["far_slots"] = FREE_LAG
     for name, streams in cases.items():
         info = write_case(name, streams, lags[name])
         positions = sum(info[3::4])

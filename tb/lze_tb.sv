@@ -747,7 +747,7 @@ module lze_tb;
                                "r4_end_match", "r5_literal_takeover", "end_short_rep", "r8_two_streams",
                                "price_window", "sparse_candidates", "lane_room", "r2_r3_full_buffer"};
   string stepped_names[$] = '{"stepped", "stepped_prices", "stepped_held", "stepped_ties", "stepped_rep3"};
-  string settled_names[$] = '{"settled_lead", "footer_ties", "settled_pairs", "settled_reps"};
+  string settled_names[$] = '{"settled_lead", "footer_ties", "settled_pairs", "settled_reps", "far_slots"};
 
   function automatic stream_record longest(stream_record list[$], int limit);
     stream_record best;
