@@ -18,8 +18,14 @@ from range_coder import Models, StreamCoder
 CACHE_RUN_STREAMS = 4
 FAR_SIZE = 10 * WINDOW
 GATHER_POSITION = 19
+MATCHED_POSITION = 18
 OVERLAP_STREAMS = 3
 PAIR_LEAD = 18
+LOW_PAIR = b"a "
+HIGH_PAIR = b"\xc3\xa9"
+LOW_ALPHABETS = [b"a 0", b"a 01", b"a 0.", b"aa 0 1", b"a 0123", b" 0a", b"0 a,"]
+HIGH_ALPHABETS = [b"\xc3\xa9\xc3\xa8", b"\xc3\xa9\xc3\xc2", b"\xc3\xa9\xe2\xc3 ", b"\xc3\xa9\xd0\xc3\xc3",
+                  b"\xc3\xc3\xa9a"]
 FOOTER_TARGET = 100
 FOOTER_PHASES = (90, 200, 200, 170, 170)
 REP_LEADS = (36, 39)
@@ -82,18 +88,27 @@ def gather_replaced(position):
     return gather
 
 
-def gather_streams(seed):
-    # two-window stepped streams of a small alphabet whose bytes change under gather_replaced
+def matched_bit_cleared(position, mask):
+    # bits of the matched literal price of one window position cleared, in every window
+    def gather(window, tables):
+        plain, matched = literal_prices(window, tables)
+        if position < len(matched):
+            matched[position] &= ~mask
+        return plain, matched
+    return gather
+
+
+def gather_streams(seed, gather=gather_replaced(GATHER_POSITION), name="stepped_gather"):
+    # two-window stepped streams of a small alphabet whose bytes change under the given literal prices
     rng = random.Random(seed)
-    replaced = gather_replaced(GATHER_POSITION)
     for _ in range(20000):
         size = rng.randint(3, 6)
         data = bytes(rng.choice(b"abcdefgh"[:size]) for _ in range(2 * WINDOW))
         result = run(data, STEPPED_LAG)
-        with altered(lze_model, "literal_prices", replaced):
+        with altered(lze_model, "literal_prices", gather):
             if encode_stream(result.beats, lag=STEPPED_LAG).output != result.output:
                 return [data]
-    raise SystemExit("stepped_gather: no stream found")
+    raise SystemExit(f"{name}: no stream found")
 
 
 def overlap_lead(rng):
@@ -214,9 +229,10 @@ def rep3_streams():
                    1222, tries=1, lag=STEPPED_LAG)]
 
 
-def pair_lead(size):
-    # a letter twice, a space twice: each second byte is a short rep, each first a literal against the other byte
-    return (b"aa  " * (size // 4 + 1))[:size]
+def pair_lead(size, pair=LOW_PAIR):
+    # each byte of the pair twice: each second byte is a short rep, each first a literal against the other byte
+    unit = bytes([pair[0], pair[0], pair[1], pair[1]])
+    return (unit * (size // 4 + 1))[:size]
 
 
 def pair_beats(data, lead):
@@ -235,16 +251,26 @@ def matched_low_second_bit(tables, literal, prev, mbyte):
     return total
 
 
-def pair_settled_streams(seed):
-    # the pair lead trains the level 1 matched node of context 0 towards 1 until it stands still, then one window
-    # of letters, digits and spaces whose bytes change under matched_low_second_bit
+def matched_high_second_bit(tables, literal, prev, mbyte):
+    # bit 5 cleared in the level 1 price of a literal from 0xC0 up against a match byte from 0xC0 up
+    path = lp.literal_path(literal, prev, mbyte)
+    total = sum(bit_price(tables.lit_probs[index], bit) for index, bit in path)
+    if mbyte >> 6 == 3 and literal >> 6 == 3:
+        total -= bit_price(tables.lit_probs[path[1][0]], 1) & 32
+    return total
+
+
+def pair_settled_streams(seed, pair=LOW_PAIR, alphabets=LOW_ALPHABETS, cleared=matched_low_second_bit,
+                         name="settled_pairs"):
+    # the pair lead trains the level 1 matched node that each byte reaches in the other's context towards its own
+    # bit 6 until the models stand still, then one window of the given alphabets whose bytes change under the
+    # cleared price
     rng = random.Random(seed)
     lead = PAIR_LEAD * WINDOW
-    alphabets = [b"a 0", b"a 01", b"a 0.", b"aa 0 1", b"a 0123", b" 0a", b"0 a,"]
-    cleared = (PriceTables, "matched_lit", matched_low_second_bit)
+    cleared = (PriceTables, "matched_lit", cleared)
     for _ in range(200):
         alphabet = rng.choice(alphabets)
-        beats = pair_beats(pair_lead(lead) + bytes(rng.choice(alphabet) for _ in range(WINDOW)), lead)
+        beats = pair_beats(pair_lead(lead, pair) + bytes(rng.choice(alphabet) for _ in range(WINDOW)), lead)
         result = encode_stream(beats, keep_decisions=True)
         result.beats = beats
         kinds = [decision.kind for window in result.decisions[:PAIR_LEAD] for decision in window]
@@ -254,7 +280,7 @@ def pair_settled_streams(seed):
             continue
         if changes(result, cleared, lag=FREE_LAG):
             return [beats]
-    raise SystemExit("settled_pairs: no stream found")
+    raise SystemExit(f"{name}: no stream found")
 
 
 def footer_phases(target):
@@ -471,10 +497,14 @@ def main():
         "trained_footer": (footer_streams(1), STEPPED_LAG),
         "byte_runs": (byte_runs(3), FREE_LAG),
         "settled_reps": (rep_settled_streams(6), FREE_LAG),
+        "stepped_matched": (gather_streams(47, matched_bit_cleared(MATCHED_POSITION, 8), "stepped_matched"),
+                            STEPPED_LAG),
+        "settled_high_pairs": (pair_settled_streams(3, HIGH_PAIR, HIGH_ALPHABETS, matched_high_second_bit,
+                                                    "settled_high_pairs"), FREE_LAG),
     }
     for name, (streams, lag) in cases.items():
         info = write_case(name, streams, lag)
-        print(f"{name:16s} streams {info[1]:3d} positions {sum(info[3::4]):6d} bytes {info[2]:5d}")
+        print(f"{name:18s} streams {info[1]:3d} positions {sum(info[3::4]):6d} bytes {info[2]:5d}")
 
 
 if __name__ == "__main__":
