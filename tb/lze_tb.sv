@@ -746,8 +746,9 @@ module lze_tb;
   string directed_names[$] = '{"single_literal", "all_same", "r1_literal_pairs", "r4_abcabc", "r4_rep1_full",
                                "r4_end_match", "r5_literal_takeover", "end_short_rep", "r8_two_streams",
                                "price_window", "sparse_candidates", "lane_room", "r2_r3_full_buffer"};
-  string stepped_names[$] = '{"stepped", "stepped_prices", "stepped_held", "stepped_ties", "stepped_rep3"};
-  string settled_names[$] = '{"settled_lead", "footer_ties", "settled_pairs", "settled_reps"};
+  string stepped_names[$] = '{"stepped", "stepped_prices", "stepped_held", "stepped_ties", "stepped_rep3",
+                              "stepped_matched"};
+  string settled_names[$] = '{"settled_lead", "footer_ties", "settled_pairs", "settled_reps", "settled_high_pairs"};
 
   function automatic stream_record longest(stream_record list[$], int limit);
     stream_record best;
@@ -930,7 +931,7 @@ module lze_tb;
   endtask
 
   task automatic test_directed();
-    deadline_ns = 800000.0;
+    deadline_ns = 900000.0;
     check_decoder();
     foreach (directed_names[i]) begin
       directed.delete();
