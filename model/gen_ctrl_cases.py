@@ -7,8 +7,8 @@ import lzma_paths as lp
 from beat import Beat
 import prices
 import range_coder
-from gen_cases import (SETTLED_LAG, altered, changes, far_data, retrack, run, search, settled_beats, settled_window,
-                       write_case)
+from gen_cases import (SETTLED_LAG, altered, changes, distinct_bytes, far_data, rebuilt_with, retrack, run, search,
+                       settled_beats, settled_window, tables_changed, tie_beats, write_case)
 from gen_logp import bit_price
 from lze_model import FREE_LAG, STEPPED_LAG, WINDOW, encode_stream, literal_prices
 from matchfinder import beats_from_bytes, match_length
@@ -26,6 +26,10 @@ REP_LEADS = (36, 39)
 REP_UNIT = b"abcXabcY"
 FETCH_DEPTH = 2
 TRAINED = 256
+TIE_FAR = 63
+TIE_NEAR = 15
+TIE_STRAY = 11
+TIE_REPS = 4
 TREE_ROUTE = list(range(lp.OM_SPECIAL // 8, lp.OM_SPECIAL // 8 + 16)) + [
     57, 58, 59, 60, 61, 63, 64, 67, 68, 75, 76, 77, 78, 91, 92, 93, 94, 95, 96, 97, 98, 101, 102, 103, 109, 110,
     111, 112]
@@ -460,6 +464,87 @@ def rep_settled_streams(seed):
     return [rep_settled_stream(rng, lead_windows) for lead_windows in REP_LEADS]
 
 
+def lead_fixed(beats):
+    # lags 1 to 3 give the same decisions in every window but the last
+    parses = [[(d.kind, d.length, d.dist) for window in encode_stream(beats, keep_decisions=True, lag=lag).decisions[:-1]
+               for d in window] for lag in (1, 2, 3)]
+    return parses[0] == parses[1] == parses[2]
+
+
+def footer_tail_tie(rng, pair=(124, 112), lead=4):
+    # four windows of literals, then a window that copies 32 bytes lying both 125 and 113 back (slot 13),
+    # offered as candidates 0 and 1 at its first position
+    far, near = pair
+    data = distinct_bytes(rng, lead * WINDOW)
+    source = lead * WINDOW - far - 1
+    for pos in range(source + far - near, source + far - near + WINDOW):
+        data[pos] = data[pos - far + near]
+    data += data[source:source + WINDOW]
+    return tie_beats(bytes(data), {lead * WINDOW: pair})
+
+
+def special_112_from_align(tables):
+    # align entry 15 is the last footer price that a rebuild drives on bus 1
+    tables.special[112] = tables.align[15]
+
+
+def rep_tail_tie(rng, reps=TIE_REPS, stray=TIE_STRAY, far=TIE_FAR, near=TIE_NEAR):
+    # Windows of stray bytes and one block, whose copies 32 back are reps of 21 that train the rep length coder's
+    # high tree on lengths 18 to 25 alone. The next window copies 4 bytes from far back and then 4 from near back,
+    # so that the last window starts with reps (near, far). The last window copies 30 bytes from far back and its
+    # last three from near back, so rep 1 of 29 then rep 1 of 3 ties with rep 1 of 30 then rep 1 of 2, since no
+    # window codes a length that tells them apart.
+    block = bytearray(rng.sample(range(256), WINDOW - stray))
+
+    # the byte where the two runs of the last window meet
+    block[WINDOW - 3 - stray] = block[WINDOW - 3 - stray - near - 1]
+    data = bytearray()
+    starts = {}
+
+    def stray_byte():
+        return rng.choice([b for b in range(256) if b not in block and b not in data[-WINDOW:]])
+
+    def copy(back, count):
+        starts[len(data)] = back
+        for _ in range(count):
+            data.append(data[len(data) - back - 1])
+
+    for window in range(reps + 2):
+        for _ in range(stray):
+            data.append(stray_byte())
+        if window == 1:
+            starts[len(data)] = WINDOW - 1
+        data += block
+    base = len(data)
+    copy(far, 4)
+    while len(data) < base + WINDOW // 2:
+        data.append(stray_byte())
+    copy(near, 4)
+    while len(data) < base + WINDOW:
+        data.append(stray_byte())
+    copy(far, WINDOW - 2)
+    for _ in range(2):
+        data.append(data[len(data) - near - 1])
+    return offered_beats(bytes(data), starts)
+
+
+def rep_len_29_from_65(tables, models):
+    # the high-tree leaf after length 64 is the last length price that a rebuild drives on bus 1
+    tables.rep_len[29] = prices.path_price(models.other, lp.length_path(lp.OM_REP_LEN, 65))
+
+
+def tail_tie_streams():
+    # the last window of each holds a tie that one table entry decides, with the lead coded alike under any lag
+    streams = [
+        (footer_tail_tie(random.Random(47)), tables_changed(special_112_from_align)),
+        (rep_tail_tie(random.Random(48)), rebuilt_with(rep_len_29_from_65)),
+    ]
+    for beats, change in streams:
+        result = run(beats, STEPPED_LAG)
+        assert lead_fixed(beats) and changes(result, change)
+    return [beats for beats, _ in streams]
+
+
 def main():
     cases = {
         "cache_runs": (cache_run_streams(41), FREE_LAG),
@@ -471,6 +556,7 @@ def main():
         "trained_footer": (footer_streams(1), STEPPED_LAG),
         "byte_runs": (byte_runs(3), FREE_LAG),
         "settled_reps": (rep_settled_streams(6), FREE_LAG),
+        "tail_ties": (tail_tie_streams(), STEPPED_LAG),
     }
     for name, (streams, lag) in cases.items():
         info = write_case(name, streams, lag)

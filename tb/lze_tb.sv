@@ -929,8 +929,18 @@ module lze_tb;
     end
   endtask
 
+  task automatic offer_lead_case(string name);
+    directed.delete();
+    load_case(name, directed);
+    foreach (directed[i]) begin
+      if (!directed[i].stepped) fail($sformatf("%s stream %0d has no stepped flag", name, i));
+      offer_stepped(directed[i], (directed[i].positions - 1) / 32 * 32);
+      drain($sformatf("%s stream %0d", name, i));
+    end
+  endtask
+
   task automatic test_directed();
-    deadline_ns = 800000.0;
+    deadline_ns = 900000.0;
     check_decoder();
     foreach (directed_names[i]) begin
       directed.delete();
@@ -976,13 +986,7 @@ module lze_tb;
 
     // a lead whose parse no table order changes, free-running, then the last
     // window stepped
-    directed.delete();
-    load_case("trained_footer", directed);
-    foreach (directed[i]) begin
-      if (!directed[i].stepped) fail($sformatf("trained_footer stream %0d has no stepped flag", i));
-      offer_stepped(directed[i], (directed[i].positions - 1) / 32 * 32);
-      drain($sformatf("trained_footer stream %0d", i));
-    end
+    offer_lead_case("trained_footer");
 
     // window 1 is relaxed while window 0, all literals, is still coded, so it
     // sees the initial tables and the model's lag of two windows is exact
@@ -993,6 +997,9 @@ module lze_tb;
       offer_overlapped(directed[i], overlap_delay);
       drain($sformatf("refresh_overlap stream %0d", i));
     end
+
+    // last-window ties that one rebuilt table entry decides
+    offer_lead_case("tail_ties");
     check_counters();
   endtask
 
