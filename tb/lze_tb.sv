@@ -1042,6 +1042,7 @@ module lze_tb;
     longint start;
     logic [3:0] read_only[5];
     stream_record runs[$];
+    stream_record single[$];
     read_only = '{ID, STATUS, STREAMS, POSITIONS, BYTES};
     deadline_ns = 160000.0;
     load_case("random_small", small_streams);
@@ -1112,6 +1113,23 @@ module lze_tb;
     load_case("byte_runs", runs);
     offer_all(runs);
     drain("byte_runs");
+
+    // IDLE clear while a coded stream's bytes wait for byte_ready
+    load_case("single_literal", single);
+    byte_stall_percent = 100;
+    offer(single[0]);
+    start = clk_cycle;
+    do reg_read(POSITIONS, value);
+    while (value !== positions_done + single[0].positions && clk_cycle - start < 40000);
+    if (value !== positions_done + single[0].positions)
+      fail($sformatf("POSITIONS reads %0d with the byte stream stalled", value));
+    repeat (SETTLE) @(negedge reg_clk);
+    for (int i = 0; i < 3; i++) begin
+      read_status(value);
+      if (value[1] !== 1'b0) fail("STATUS.IDLE is set while the stream's bytes wait for byte_ready");
+    end
+    byte_stall_percent = 0;
+    drain("held bytes");
 
     // HOLD stops intake and releasing it resumes
     set_hold(1);
@@ -1376,9 +1394,45 @@ module lze_tb;
     end
   endtask
 
-  // after an engine reset that lands between streams, the next stream is coded in full
+  // the next stream follows the last beat of a two-position window after this
+  // many cycles, and 12 more at each further split, so that its beats arrive
+  // after the window has loaded and before its slot is released
+  localparam int TAIL_PAUSE = 8;
+
+  // window 0 of s is coded before the rest of s is offered, so the last window
+  // loads from an empty buffer, and next follows pause cycles after the last
+  // beat of s, while that window is parsed
+  task automatic offer_split(stream_record s, stream_record next, int pause);
+    logic [31:0] coded;
+    longint start;
+    int target;
+    target = positions_done + 32;
+    for (int i = 0; i < 32; i++) begin
+      cand_queue.push_back(s.beats[i]);
+      cand_owner.push_back(s);
+    end
+    start = clk_cycle;
+    do reg_read(POSITIONS, coded);
+    while (coded !== target && clk_cycle - start < STEP_PATIENCE);
+    if (coded !== target) begin
+      fail($sformatf("%s stream %0d: POSITIONS reads %0d, expected %0d", s.name, s.index, coded, target));
+      return;
+    end
+
+    for (int i = 32; i < s.positions; i++) begin
+      cand_queue.push_back(s.beats[i]);
+      cand_owner.push_back(s);
+    end
+    while (cand_queue.size() > 0) @(negedge clk);
+    repeat (pause) @(negedge clk);
+    offer(next);
+  endtask
+
+  // the next stream is coded in full after an engine reset that lands between
+  // streams, and after a short last window
   task automatic test_first_flag();
     logic [31:0] value;
+    int splits;
     deadline_ns = 60000.0;
     load_case("random_window", windows);
     load_case("r8_two_streams", directed);
@@ -1422,6 +1476,19 @@ module lze_tb;
     drain("empty marker");
     offer(directed[1]);
     drain("after an empty marker");
+
+    // a last window of two positions, released while the beats of the next
+    // stream arrive back to back
+    load_case("random_small", small_streams);
+    splits = 0;
+    foreach (small_streams[i]) begin
+      if (small_streams[i].positions == 34 && i + 1 < small_streams.size()) begin
+        offer_split(small_streams[i], small_streams[i + 1], TAIL_PAUSE + 12 * splits);
+        drain($sformatf("random_small stream %0d, split", i));
+        splits++;
+      end
+    end
+    if (splits != 2) fail($sformatf("random_small holds %0d streams of 34 positions, not 2", splits));
     check_counters();
   endtask
 
