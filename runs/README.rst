@@ -242,3 +242,14 @@ stage that gives the figure.
      - drc passes
      - 14,271
      - ``r22-settled-reps.rst``
+   * - r23
+     - 7d23b10 (draw with seed 5), 035f102 (new cases and bench checks)
+     - mutant check alone with a fifth draw, the five draws again, and the
+       whole sign-off on the new testbench
+     - +65.4 (sign-off)
+     - 0
+     - +8.7 at FF
+     - 
+     - drc passes
+     - 14,271
+     - ``r23-mutant-draw-seed5.rst``
