@@ -928,6 +928,59 @@ def write_case(name, streams, lag=FREE_LAG):
     return info
 
 
+def held_pointer_forced(mask):
+    # Reps 1 to 3 of a node are kept as pointers to the nodes whose rep 0 they are (33 to 35 for reps 1 to 3 of
+    # node 0). An arc of 3 or more reaches its node through the held entry, which looks its reps up from the source
+    # node's pointers and passes its rep 3 pointer on ORed with mask. Arcs of 2, literals and short reps carry the
+    # source node's reps and pointers as they are
+    offer = lze_model.offer_arcs
+    rep0 = {}
+
+    def offer_altered(window, i, node, tables, plain_price, matched_price):
+        if i == 0:
+            rep0.clear()
+            rep0.update({33: node.reps[1], 34: node.reps[2], 35: node.reps[3]})
+            node.pointers = (33, 34, 35)
+        rep0[i] = node.reps[0]
+        arcs = offer(window, i, node, tables, plain_price, matched_price)
+        for _, _, entry in arcs:
+            arc = entry.arc
+            if arc.kind in ("lit", "shortrep"):
+                entry.pointers = node.pointers
+                continue
+            k = arc.rep_index if arc.kind == "rep" else 3
+            base = node.pointers
+            pointers = (base[0] if k == 0 else i, base[1] if k <= 1 else base[0], base[1] if k == 3 else base[2])
+            if arc.length >= 3:
+                entry.reps = (arc.dist,) + tuple(rep0[p] for p in pointers)
+                pointers = pointers[:2] + (pointers[2] | mask,)
+            entry.pointers = pointers
+        return arcs
+    return (lze_model, "offer_arcs", offer_altered)
+
+
+def held_pointer_streams():
+    # a held rep 3 pointer to rep 2 of node 0 read as rep 3 of node 0
+    make = sparse_beats(lambda rng: copies_and_runs(rng)[:2 * WINDOW], keeps=(0.5, 0.7, 0.9, 1.0))
+    lag = STEPPED_LAG
+
+    def odd_pointer_changes(result):
+        return not changes(result, held_pointer_forced(0)) and changes(result, held_pointer_forced(1))
+    return [search("stepped held pointer", odd_pointer_changes, make, 13, tries=1, lag=lag)]
+
+
+def rep2_state1_cleared(tables):
+    tables.rep_bits[2][1] &= ~16
+
+
+def rep2_state1_streams():
+    # a rep 2 from state 1 priced without its bit 4, which breaks a near tie
+    window_chunks = lambda rng: chunk_data(rng, rng.randint(12, WINDOW))
+    cleared = tables_changed(rep2_state1_cleared)
+    return [search("rep 2 in state 1", lambda result: changes(result, cleared, lag=FREE_LAG), window_chunks, 5,
+                   tries=200)]
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     cases = {"workload": [text_data(random.Random(1), WORKLOAD_SIZE)]}
@@ -955,6 +1008,10 @@ def main():
     lags["footer_ties"] = FREE_LAG
     cases["far_slots"] = far_slot_streams()
     lags["far_slots"] = FREE_LAG
+    cases["stepped_held_pointer"] = held_pointer_streams()
+    lags["stepped_held_pointer"] = STEPPED_LAG
+    cases["rep2_state1"] = rep2_state1_streams()
+    lags["rep2_state1"] = FREE_LAG
     for name, streams in cases.items():
         info = write_case(name, streams, lags[name])
         positions = sum(info[3::4])

@@ -844,6 +844,8 @@ module lze_tb;
     load_case("random_small", model_streams);
     load_case("random_window", model_streams);
     load_case("workload", model_streams);
+    load_case("stepped_held_pointer", model_streams);
+    load_case("rep2_state1", model_streams);
     foreach (stepped_names[n]) load_case(stepped_names[n], model_streams);
     foreach (settled_names[n]) load_case(settled_names[n], model_streams);
     checked = 0;
@@ -1052,6 +1054,8 @@ module lze_tb;
     logic [3:0] read_only[5];
     stream_record runs[$];
     stream_record single[$];
+    stream_record stepped[$];
+    stream_record rep2[$];
     read_only = '{ID, STATUS, STREAMS, POSITIONS, BYTES};
     deadline_ns = 160000.0;
     load_case("random_small", small_streams);
@@ -1122,6 +1126,19 @@ module lze_tb;
     load_case("byte_runs", runs);
     offer_all(runs);
     drain("byte_runs");
+
+    // a rep 3 pointer that a held entry passes on, window 1 offered after window 0 is coded
+    load_case("stepped_held_pointer", stepped);
+    foreach (stepped[i]) begin
+      if (!stepped[i].stepped) fail($sformatf("stepped_held_pointer stream %0d has no stepped flag", i));
+      offer_stepped(stepped[i]);
+      drain($sformatf("stepped_held_pointer stream %0d", i));
+    end
+
+    // a rep 2 from state 1 against a near tie
+    load_case("rep2_state1", rep2);
+    offer_all(rep2);
+    drain("rep2_state1");
 
     // IDLE clear while a coded stream's bytes wait for byte_ready
     load_case("single_literal", single);
