@@ -1052,6 +1052,7 @@ module lze_tb;
     logic [3:0] read_only[5];
     stream_record runs[$];
     stream_record single[$];
+    longint coded_at;
     read_only = '{ID, STATUS, STREAMS, POSITIONS, BYTES};
     deadline_ns = 160000.0;
     load_case("random_small", small_streams);
@@ -1158,6 +1159,35 @@ module lze_tb;
     repeat (40) @(negedge reg_clk);
     set_hold(0);
     drain("hold mid-stream");
+    check_counters();
+
+    // IDLE clear while a lone literal is coded, before its first byte reaches the output
+    // only the coder is busy there, for about 26 cycles, which a snapshot every 54 cycles can miss, so each
+    // offer starts at a fixed phase of reg_clk and the next one 8 cycles later. byte_ready is held low to keep
+    // the stream open until those snapshots have been read
+    byte_stall_percent = 100;
+    for (int offset = 0; offset < 56; offset += 8) begin
+      do @(negedge reg_clk);
+      while (reg_cycle % 60 != 0);
+      repeat (offset) @(negedge clk);
+      start = beats_accepted;
+      offer(single[0]);
+      while (beats_accepted == start) @(negedge clk);
+      start = clk_cycle;
+      repeat (SETTLE) @(negedge reg_clk);
+      coded_at = -1;
+      while ((coded_at < 0 || reg_cycle < coded_at + SETTLE) && clk_cycle - start < 40000) begin
+        read_status(value);
+        if (value[1] !== 1'b0)
+          fail($sformatf("STATUS.IDLE is set while a lone literal is coded (offset %0d)", offset));
+        if (coded_at < 0 && byte_valid === 1'b1) coded_at = reg_cycle;
+      end
+      if (coded_at < 0) fail("no byte beat from a lone literal");
+      byte_stall_percent = 0;
+      drain("lone literal");
+      byte_stall_percent = 100;
+    end
+    byte_stall_percent = 0;
     check_counters();
   endtask
 
