@@ -928,6 +928,35 @@ def write_case(name, streams, lag=FREE_LAG):
     return info
 
 
+def state_lane_stale(moves):
+    # every rebuild prices some state bits from other probabilities, given as (read, used) pairs
+    build = prices.PriceTables.__init__
+
+    def rebuild(tables, models):
+        other = list(models.other)
+        for read, used in moves:
+            other[read] = models.other[used]
+        build(tables, types.SimpleNamespace(lit=models.lit, other=other))
+    return (prices.PriceTables, "__init__", rebuild)
+
+
+# A slot fetch store read one entry off gives the state 11 lane of a state beat the state 7 lane of the beat
+# before it, and the state 3 lane the state 11 lane of the beat after it
+STATE_11_FROM_7 = [(lp.OM_IS_MATCH + 11, lp.OM_IS_REP0_LONG + 7), (lp.OM_IS_REP_G0 + 11, lp.OM_IS_REP + 7),
+                   (lp.OM_IS_REP_G2 + 11, lp.OM_IS_REP_G1 + 7)]
+STATE_3_FROM_11 = [(lp.OM_IS_MATCH + 3, lp.OM_IS_MATCH + 11), (lp.OM_IS_REP_G0 + 3, lp.OM_IS_MATCH + 11),
+                   (lp.OM_IS_REP_G2 + 3, lp.OM_IS_REP_G0 + 11)]
+
+
+def stepped_state_lane_streams():
+    # a stepped stream whose second window changes when state 11 reads its bits from state 7, with or without
+    # state 3 reading its own from state 11
+    text = lambda rng: text_data(rng, rng.randint(40, 2 * WINDOW), vocab_size=rng.randint(4, 20), phrase_count=4)
+    wanted = lambda result: (changes(result, state_lane_stale(STATE_11_FROM_7))
+                             and changes(result, state_lane_stale(STATE_11_FROM_7 + STATE_3_FROM_11)))
+    return [search("stepped state lanes", wanted, text, 5, tries=200, lag=STEPPED_LAG)]
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     cases = {"workload": [text_data(random.Random(1), WORKLOAD_SIZE)]}
@@ -955,6 +984,8 @@ def main():
     lags["footer_ties"] = FREE_LAG
     cases["far_slots"] = far_slot_streams()
     lags["far_slots"] = FREE_LAG
+    cases["stepped_lanes"] = stepped_state_lane_streams()
+    lags["stepped_lanes"] = STEPPED_LAG
     for name, streams in cases.items():
         info = write_case(name, streams, lags[name])
         positions = sum(info[3::4])

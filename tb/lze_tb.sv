@@ -747,7 +747,7 @@ module lze_tb;
                                "r4_end_match", "r5_literal_takeover", "end_short_rep", "r8_two_streams",
                                "price_window", "sparse_candidates", "lane_room", "r2_r3_full_buffer"};
   string stepped_names[$] = '{"stepped", "stepped_prices", "stepped_held", "stepped_ties", "stepped_rep3",
-                              "stepped_matched"};
+                              "stepped_matched", "stepped_lanes"};
   string settled_names[$] = '{"settled_lead", "footer_ties", "settled_pairs", "settled_reps", "settled_high_pairs",
                               "far_slots"};
 
