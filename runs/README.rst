@@ -253,3 +253,14 @@ stage that gives the figure.
      - drc passes
      - 14,271
      - ``r23-mutant-draw-seed5.rst``
+   * - r24
+     - 0e9fa06 (draw with seed 6), 01932a3 (new cases and bench checks)
+     - mutant check alone with a sixth draw, the six draws again, and the
+       whole sign-off on the new testbench
+     - +65.4 (sign-off)
+     - 0
+     - +8.7 at FF
+     - 
+     - drc passes
+     - 14,271
+     - ``r24-mutant-draw-seed6.rst``
