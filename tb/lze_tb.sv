@@ -1330,6 +1330,26 @@ module lze_tb;
     register_reset(4);
     drain("after a register reset released HOLD");
     check_counters();
+    snapshots_across_register_reset();
+  endtask
+
+  // the first read after a register reset sees the cleared snapshots, before
+  // the first mailbox transfer brings the engine's values back
+  task automatic snapshots_across_register_reset();
+    logic [31:0] value;
+    logic [3:0] cleared [4] = '{STATUS, STREAMS, POSITIONS, BYTES};
+    foreach (cleared[i]) begin
+      fork
+        register_reset(4);
+        begin
+          repeat (2) @(negedge reg_clk);
+          reg_read(cleared[i], value);
+          if (value !== 0)
+            fail($sformatf("register %0d reads %h in the first cycle after a register reset", cleared[i], value));
+        end
+      join
+      check_counters();
+    end
   endtask
 
   // sweeps of the reset start across the mailbox round
