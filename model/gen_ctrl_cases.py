@@ -571,6 +571,64 @@ def tail_tie_streams():
     return [beats for beats, _ in streams]
 
 
+STALL_LEAD = 10
+STALL_STREAMS = 6
+STALL_HITS = 2
+STALL_PIECES = [b" i", b" h", b" a", b"ih", b" ih", b" hi", b" ai", b" e", b" d", b"i", b" "]
+STALL_TARGETS = ((2, 4), (2, 5), (3, 4), (3, 5), (13, 5), (14, 5), (24, 5), (25, 5))
+
+
+def word_swapped(position, level):
+    # the bit of one level of one last-window literal priced from the same lane of the other of its context's
+    # words 5 and 11, which both sit in literal macro 5
+    def change(tables, path):
+        index, bit = path[level]
+        word = index % lp.LIT_SIZE >> 2
+        if word not in (5, 11):
+            return 0
+        other = index + (24 if word == 5 else -24)
+        return bit_price(tables.lit_probs[other], bit) - bit_price(tables.lit_probs[index], bit)
+
+    def gather(window, tables):
+        plain, matched = literal_prices(window, tables)
+        if window.is_last and position < len(plain):
+            beat = window.beats[position]
+            prev = window.beats[position - 1].literal if position else window.prev
+            plain[position] += change(tables, lp.literal_path(beat.literal, prev))
+            matched[position] += change(tables, lp.literal_path(beat.literal, prev, beat.rep0_byte))
+        return plain, matched
+    return gather
+
+
+def stall_settled_streams(seed):
+    # the lead of a and space trains one lane of each of words 5 and 11 of context 0 (nodes 22 and 44, on the path
+    # of a), then one window of pieces of h, i, d, e, a and spaces whose bytes change under at least STALL_HITS of
+    # the STALL_TARGETS, each alone. Only a literal from 0x40 to 0x7F in context 0 reads either word
+    rng = random.Random(seed)
+    lead = STALL_LEAD * WINDOW
+    found = []
+    for _ in range(5000):
+        tail = bytearray()
+        while len(tail) < WINDOW:
+            tail += rng.choice(STALL_PIECES)
+        data = bytes(b"a "[i % 2] for i in range(lead)) + bytes(tail[:WINDOW])
+        beats = settled_beats(data, lead)
+        output = encode_stream(beats).output
+        hits = 0
+        for position, level in STALL_TARGETS:
+            if data[lead + position - 1] >> 6 != 0 or data[lead + position] >> 6 != 1:
+                continue
+            with altered(lze_model, "literal_prices", word_swapped(position, level)):
+                hits += encode_stream(beats).output != output
+        if hits < STALL_HITS or settled_window(beats) > STALL_LEAD - SETTLED_LAG:
+            continue
+        if len({encode_stream(beats, lag=lag).output for lag in range(1, SETTLED_LAG + 1)}) == 1:
+            found.append(beats)
+            if len(found) == STALL_STREAMS:
+                return found
+    raise SystemExit("settled_stalls: too few streams found")
+
+
 def main():
     cases = {
         "cache_runs": (cache_run_streams(41), FREE_LAG),
@@ -587,6 +645,7 @@ def main():
         "settled_high_pairs": (pair_settled_streams(3, HIGH_PAIR, HIGH_ALPHABETS, matched_high_second_bit,
                                                     "settled_high_pairs"), FREE_LAG),
         "tail_ties": (tail_tie_streams(), STEPPED_LAG),
+        "settled_stalls": (stall_settled_streams(7), FREE_LAG),
     }
     for name, (streams, lag) in cases.items():
         info = write_case(name, streams, lag)

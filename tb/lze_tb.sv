@@ -846,6 +846,7 @@ module lze_tb;
     load_case("workload", model_streams);
     load_case("stepped_held_pointer", model_streams);
     load_case("rep2_state1", model_streams);
+    load_case("settled_stalls", model_streams);
     foreach (stepped_names[n]) load_case(stepped_names[n], model_streams);
     foreach (settled_names[n]) load_case(settled_names[n], model_streams);
     checked = 0;
@@ -1056,6 +1057,7 @@ module lze_tb;
     stream_record single[$];
     stream_record stepped[$];
     stream_record rep2[$];
+    stream_record stalls[$];
     longint coded_at;
     read_only = '{ID, STATUS, STREAMS, POSITIONS, BYTES};
     deadline_ns = 160000.0;
@@ -1140,6 +1142,12 @@ module lze_tb;
     load_case("rep2_state1", rep2);
     offer_all(rep2);
     drain("rep2_state1");
+
+    // last windows gathered while the coder reads literal macro 5, matched byte for byte
+    load_case("settled_stalls", stalls);
+    foreach (stalls[i]) stalls[i].settled = 1;
+    offer_all(stalls);
+    drain("settled_stalls");
 
     // IDLE clear while a coded stream's bytes wait for byte_ready
     load_case("single_literal", single);
