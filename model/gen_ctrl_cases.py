@@ -629,6 +629,83 @@ def stall_settled_streams(seed):
     raise SystemExit("settled_stalls: too few streams found")
 
 
+def length_tie_window(rng, length):
+    # one window of letters with a copy of length bytes at one distance whose last byte also starts a copy of three
+    # at another, so that the copy and the next one can trade their shared byte
+    while True:
+        letters = bytes(rng.sample(b"abcdefghijklmnopqrstuvwxyz", rng.randint(4, 12)))
+        out = bytearray(rng.choice(letters) for _ in range(rng.randint(3, WINDOW - length - 3)))
+        distance = rng.randrange(len(out))
+        start = len(out)
+        for _ in range(length):
+            out.append(out[len(out) - distance - 1])
+        last = len(out) - 1
+        others = [other for other in range(last - 1) if other != distance and out[last - other - 1] == out[last]
+                  and out[last - other - 2] != out[last - 1]]
+        if not others:
+            continue
+        other = rng.choice(others)
+        for _ in range(2):
+            out.append(out[len(out) - other - 1])
+        if match_length(bytes(out), start, distance) == length:
+            return bytes(out)
+
+
+def match_len_19_moved(step):
+    def change(tables):
+        tables.match_len[19] += step
+    return tables_changed(change)
+
+
+def length_19_streams():
+    # one-window streams whose parse moves when match length 19 is priced one above or one below its value
+    streams = []
+    for seed, length, step in ((1, 20, 1), (2, 19, -1)):
+        moved = match_len_19_moved(step)
+        streams.append(search(f"match length 19 {step:+d}", lambda result: changes(result, moved, lag=FREE_LAG),
+                              lambda rng: length_tie_window(rng, length), seed, tries=5000))
+    return streams
+
+
+def slot_tie_beats(rng, pair):
+    # windows of literals, then a last window that copies 32 bytes found at both distances of the pair, offered as
+    # candidates 0 and 1 in that order at its first position
+    far = max(pair)
+    near = min(pair)
+    start = (far // WINDOW + 1) * WINDOW
+    source = start - near - 1
+    while True:
+        data = distinct_bytes(rng, start)
+        for pos in range(source, source + WINDOW):
+            data[pos] = data[pos - far + near]
+        data += data[source:source + WINDOW]
+        if all(data[pos] != data[pos - 1] for pos in range(1, len(data))):
+            return tie_beats(bytes(data), {start: pair})
+
+
+def special_35_from(source):
+    def change(tables):
+        tables.special[35] = source(tables)
+    return tables_changed(change)
+
+
+def entry_tie_streams():
+    # Ties that one table entry decides. No window before the special ties codes a match, so distances 35 and 43
+    # (slot 10) cost the same in every table and candidate 0 wins by order. Special entry 111 is the last footer
+    # price that a rebuild drives on bus 0
+    streams = length_19_streams()
+    for pair, change in (((35, 43), special_35_from(lambda tables: tables.special[111])),
+                         ((43, 35), special_35_from(lambda tables: 0))):
+        beats = slot_tie_beats(random.Random(61), pair)
+        result = run(beats, STEPPED_LAG)
+        outputs = {encode_stream(beats, lag=lag).output for lag in range(1, SETTLED_LAG + 2)}
+        last = result.decisions[-1]
+        assert len(last) == 1 and (last[0].kind, last[0].dist, last[0].length) == ("match", pair[0], WINDOW)
+        assert lead_fixed(beats) and outputs == {result.output} and changes(result, change)
+        streams.append(beats)
+    return streams
+
+
 def main():
     cases = {
         "cache_runs": (cache_run_streams(41), FREE_LAG),
@@ -646,6 +723,7 @@ def main():
                                                     "settled_high_pairs"), FREE_LAG),
         "tail_ties": (tail_tie_streams(), STEPPED_LAG),
         "settled_stalls": (stall_settled_streams(7), FREE_LAG),
+        "entry_ties": (entry_tie_streams(), STEPPED_LAG),
     }
     for name, (streams, lag) in cases.items():
         info = write_case(name, streams, lag)

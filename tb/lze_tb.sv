@@ -944,6 +944,17 @@ module lze_tb;
     end
   endtask
 
+  // ties that one table entry decides, with the last window stepped
+  task automatic offer_entry_ties();
+    stream_record ties[$];
+    load_case("entry_ties", ties);
+    foreach (ties[i]) begin
+      if (!ties[i].stepped) fail($sformatf("entry_ties stream %0d has no stepped flag", i));
+      offer_stepped(ties[i], (ties[i].positions - 1) / 32 * 32);
+      drain($sformatf("entry_ties stream %0d", i));
+    end
+  endtask
+
   task automatic test_directed();
     deadline_ns = 900000.0;
     check_decoder();
@@ -1148,6 +1159,9 @@ module lze_tb;
     foreach (stalls[i]) stalls[i].settled = 1;
     offer_all(stalls);
     drain("settled_stalls");
+
+    // ties that one table entry decides
+    offer_entry_ties();
 
     // IDLE clear while a coded stream's bytes wait for byte_ready
     load_case("single_literal", single);
