@@ -36,6 +36,9 @@ TIE_FAR = 63
 TIE_NEAR = 15
 TIE_STRAY = 11
 TIE_REPS = 4
+FAR_LEAD_WINDOWS = 1027
+FAR_LEAD_NEAR = 4000
+FAR_LEAD_PAIR = b"\x28\xa8"
 TREE_ROUTE = list(range(lp.OM_SPECIAL // 8, lp.OM_SPECIAL // 8 + 16)) + [
     57, 58, 59, 60, 61, 63, 64, 67, 68, 75, 76, 77, 78, 91, 92, 93, 94, 95, 96, 97, 98, 101, 102, 103, 109, 110,
     111, 112]
@@ -571,6 +574,71 @@ def tail_tie_streams():
     return [beats for beats, _ in streams]
 
 
+def slot_without_bit_15(d):
+    # the slot of a distance from 32,768 to 65,535 taken from its next lower set bit, and slot 0 where there is none
+    if d >> 15 != 1:
+        return lp.dist_slot(d)
+    top = (d & 0x7FFE).bit_length() - 1
+    if top < 1:
+        return 0
+    return 2 * top + ((d >> (top - 1)) & 1)
+
+
+def cand1_bit_15_lost():
+    # candidate 1 matches priced with slot_without_bit_15
+    offer = lze_model.offer_arcs
+
+    def offer_altered(window, i, node, tables, plain_price, matched_price):
+        arcs = offer(window, i, node, tables, plain_price, matched_price)
+        for index, (end, price, entry) in enumerate(arcs):
+            arc = entry.arc
+            if arc.kind == "match" and arc.q == 3:
+                row = tables.slot_price[min(arc.length - 2, 3)]
+                arcs[index] = (end, price + row[slot_without_bit_15(arc.dist)] - row[lp.dist_slot(arc.dist)], entry)
+        return arcs
+    return (lze_model, "offer_arcs", offer_altered)
+
+
+def far_lead_beats(rng, windows=FAR_LEAD_WINDOWS, near=FAR_LEAD_NEAR, pair=FAR_LEAD_PAIR):
+    # A block at position 0, again near + 1 before the last window, which copies it, and the pair alternating
+    # between them, offered as candidate 1 at distance 1 only. The block opens with the first byte of the pair, so
+    # that the rep of the window before the last one reaches its end. The last window offers the near copy as
+    # candidate 0 and the far one as candidate 1 at its first position
+    block = bytearray(pair[:1])
+    while len(block) < WINDOW:
+        value = rng.randrange(256)
+        if value not in pair and (not block or value != block[-1]):
+            block.append(value)
+    start = (windows - 1) * WINDOW
+    data = bytearray(pair * (windows * WINDOW // 2))
+    data[:WINDOW] = block
+    data[start - near - 1:start - near - 1 + WINDOW] = block
+    data[start:] = block
+    beats = tie_beats(bytes(data), {start: (near, start - 1)})
+    for pos in range(start):
+        length = match_length(data, pos, 1)
+        if length >= 2:
+            beats[pos].cand1_dist = 1
+            beats[pos].cand1_len = length
+    return beats
+
+
+def far_lead_streams():
+    # The lead codes one match at distance 1, and then the pair as reps of it, so that no slot tree moves after
+    # window 1, and the models stand still long before the last window. The near copy (slot 23) wins over the far
+    # one (slot 30, four more direct bits) under any lag. Priced from a lower slot, the far copy would win
+    beats = far_lead_beats(random.Random(53))
+    result = run(beats)
+    assert beats[-WINDOW].cand1_dist >> 15 == 1
+    last = result.decisions[-1]
+    assert len(last) == 1 and (last[0].kind, last[0].dist, last[0].length) == ("match", FAR_LEAD_NEAR, WINDOW)
+    assert [d.dist for window in result.decisions[:-1] for d in window if d.kind == "match"] == [1]
+    assert settled_window(beats) <= len(result.decisions) - 1 - SETTLED_LAG
+    assert {encode_stream(beats, lag=lag).output for lag in range(1, SETTLED_LAG + 2)} == {result.output}
+    assert changes(result, cand1_bit_15_lost(), lag=FREE_LAG)
+    return [beats]
+
+
 def main():
     cases = {
         "cache_runs": (cache_run_streams(41), FREE_LAG),
@@ -587,6 +655,7 @@ def main():
         "settled_high_pairs": (pair_settled_streams(3, HIGH_PAIR, HIGH_ALPHABETS, matched_high_second_bit,
                                                     "settled_high_pairs"), FREE_LAG),
         "tail_ties": (tail_tie_streams(), STEPPED_LAG),
+        "far_lead": (far_lead_streams(), FREE_LAG),
     }
     for name, (streams, lag) in cases.items():
         info = write_case(name, streams, lag)

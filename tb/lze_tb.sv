@@ -5,7 +5,7 @@ module lze_tb;
 
   localparam int K = 24;
   localparam string CASES = "tests/cases";
-  localparam int MAX_BEATS = 16384;
+  localparam int MAX_BEATS = 65536;
   localparam int MAX_BYTES = 16384;
   localparam int MAX_INFO = 1024;
 
@@ -1448,6 +1448,17 @@ module lze_tb;
       drain($sformatf("both resets %0d cycles apart", lead));
       check_counters();
     end
+    offer_far_lead();
+  endtask
+
+  // candidate 1 at a distance of 32,768 or more, after a lead coded as reps
+  task automatic offer_far_lead();
+    stream_record far[$];
+    load_case("far_lead", far);
+    foreach (far[i]) far[i].settled = 1;
+    offer_all(far);
+    drain("far_lead");
+    check_counters();
   endtask
 
   // the next stream follows the last beat of a two-position window after this
