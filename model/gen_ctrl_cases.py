@@ -7,8 +7,8 @@ import lzma_paths as lp
 from beat import Beat
 import prices
 import range_coder
-from gen_cases import (SETTLED_LAG, altered, changes, distinct_bytes, far_data, rebuilt_with, retrack, run, search,
-                       settled_beats, settled_window, tables_changed, tie_beats, write_case)
+from gen_cases import (SETTLED_LAG, altered, changes, chunk_data, distinct_bytes, far_data, rebuilt_with, retrack, run,
+                       search, settled_beats, settled_window, sparse_beats, tables_changed, tie_beats, write_case)
 from gen_logp import bit_price
 from lze_model import FREE_LAG, STEPPED_LAG, WINDOW, encode_stream, literal_prices
 from matchfinder import beats_from_bytes, match_length
@@ -639,6 +639,52 @@ def far_lead_streams():
     return [beats]
 
 
+def r0_lane_rep_11_flipped():
+    # reps of length 11 from the R0 lane priced with bit 3 of the rep length price inverted
+    offer = lze_model.offer_arcs
+
+    def offer_altered(window, i, node, tables, plain_price, matched_price):
+        arcs = offer(window, i, node, tables, plain_price, matched_price)
+        for index, (end, price, entry) in enumerate(arcs):
+            arc = entry.arc
+            if arc.kind == "rep" and arc.q == 0 and arc.length == 11:
+                arcs[index] = (end, price + (tables.rep_len[11] ^ 8) - tables.rep_len[11], entry)
+        return arcs
+    return (lze_model, "offer_arcs", offer_altered)
+
+
+def rep3_state5_flipped(tables):
+    tables.rep_bits[3][5] ^= 32
+
+
+def broken_runs(rng, size):
+    # a period of 2 to 8 broken by one stray byte every 9 to 13 positions, so that rep 0 runs last about 11
+    period = rng.randint(2, 8)
+    out = bytearray(rng.choice(b"abcdefgh") for _ in range(period))
+    gap = rng.choice([(10, 12), (11, 11), (9, 13), (11, 12), (10, 11)])
+    next_break = period + rng.randint(*gap)
+    while len(out) < size:
+        if len(out) == next_break:
+            out.append(rng.choice(b"abcdefghxyz"))
+            next_break = len(out) + rng.randint(*gap)
+        else:
+            out.append(out[len(out) - period])
+    return bytes(out)
+
+
+def rep_price_streams():
+    # two-window stepped streams whose second window changes with one bit of a rep price
+    keeps = (0.3, 0.5, 0.7, 1.0)
+    runs = sparse_beats(lambda rng: broken_runs(rng, rng.randint(WINDOW + 8, 2 * WINDOW)), keeps=keeps)
+    chunks = sparse_beats(lambda rng: chunk_data(rng, rng.randint(WINDOW + 8, 2 * WINDOW)), keeps=keeps)
+    rep_11 = r0_lane_rep_11_flipped()
+    rep3 = tables_changed(rep3_state5_flipped)
+    return [
+        search("stepped R0 lane rep 11", lambda result: changes(result, rep_11), runs, 699, tries=1, lag=STEPPED_LAG),
+        search("stepped rep 3 state 5", lambda result: changes(result, rep3), chunks, 1931, tries=1, lag=STEPPED_LAG),
+    ]
+
+
 def main():
     cases = {
         "cache_runs": (cache_run_streams(41), FREE_LAG),
@@ -656,6 +702,7 @@ def main():
                                                     "settled_high_pairs"), FREE_LAG),
         "tail_ties": (tail_tie_streams(), STEPPED_LAG),
         "far_lead": (far_lead_streams(), FREE_LAG),
+        "stepped_rep_prices": (rep_price_streams(), STEPPED_LAG),
     }
     for name, (streams, lag) in cases.items():
         info = write_case(name, streams, lag)

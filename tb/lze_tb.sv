@@ -1206,6 +1206,19 @@ module lze_tb;
     end
     byte_stall_percent = 0;
     check_counters();
+    offer_rep_price_case();
+  endtask
+
+  // a rep of 11 from the R0 lane and a rep 3 from state 5, each deciding a near tie in window 1
+  task automatic offer_rep_price_case();
+    stream_record reps[$];
+    load_case("stepped_rep_prices", reps);
+    foreach (reps[i]) begin
+      if (!reps[i].stepped) fail($sformatf("stepped_rep_prices stream %0d has no stepped flag", i));
+      offer_stepped(reps[i]);
+      drain($sformatf("stepped_rep_prices stream %0d", i));
+    end
+    check_counters();
   endtask
 
   function automatic int beats_total(stream_record list[$], int first, int count);
