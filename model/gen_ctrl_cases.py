@@ -7,8 +7,8 @@ import lzma_paths as lp
 from beat import Beat
 import prices
 import range_coder
-from gen_cases import (SETTLED_LAG, altered, changes, distinct_bytes, far_data, rebuilt_with, retrack, run, search,
-                       settled_beats, settled_window, tables_changed, tie_beats, write_case)
+from gen_cases import (SETTLED_LAG, altered, changes, chunk_data, distinct_bytes, far_data, rebuilt_with, retrack, run,
+                       search, settled_beats, settled_window, sparse_beats, tables_changed, tie_beats, write_case)
 from gen_logp import bit_price
 from lze_model import FREE_LAG, STEPPED_LAG, WINDOW, encode_stream, literal_prices
 from matchfinder import beats_from_bytes, match_length
@@ -36,6 +36,9 @@ TIE_FAR = 63
 TIE_NEAR = 15
 TIE_STRAY = 11
 TIE_REPS = 4
+FAR_LEAD_WINDOWS = 1027
+FAR_LEAD_NEAR = 4000
+FAR_LEAD_PAIR = b"\x28\xa8"
 TREE_ROUTE = list(range(lp.OM_SPECIAL // 8, lp.OM_SPECIAL // 8 + 16)) + [
     57, 58, 59, 60, 61, 63, 64, 67, 68, 75, 76, 77, 78, 91, 92, 93, 94, 95, 96, 97, 98, 101, 102, 103, 109, 110,
     111, 112]
@@ -706,6 +709,117 @@ def entry_tie_streams():
     return streams
 
 
+def slot_without_bit_15(d):
+    # the slot of a distance from 32,768 to 65,535 taken from its next lower set bit, and slot 0 where there is none
+    if d >> 15 != 1:
+        return lp.dist_slot(d)
+    top = (d & 0x7FFE).bit_length() - 1
+    if top < 1:
+        return 0
+    return 2 * top + ((d >> (top - 1)) & 1)
+
+
+def cand1_bit_15_lost():
+    # candidate 1 matches priced with slot_without_bit_15
+    offer = lze_model.offer_arcs
+
+    def offer_altered(window, i, node, tables, plain_price, matched_price):
+        arcs = offer(window, i, node, tables, plain_price, matched_price)
+        for index, (end, price, entry) in enumerate(arcs):
+            arc = entry.arc
+            if arc.kind == "match" and arc.q == 3:
+                row = tables.slot_price[min(arc.length - 2, 3)]
+                arcs[index] = (end, price + row[slot_without_bit_15(arc.dist)] - row[lp.dist_slot(arc.dist)], entry)
+        return arcs
+    return (lze_model, "offer_arcs", offer_altered)
+
+
+def far_lead_beats(rng, windows=FAR_LEAD_WINDOWS, near=FAR_LEAD_NEAR, pair=FAR_LEAD_PAIR):
+    # A block at position 0, again near + 1 before the last window, which copies it, and the pair alternating
+    # between them, offered as candidate 1 at distance 1 only. The block opens with the first byte of the pair, so
+    # that the rep of the window before the last one reaches its end. The last window offers the near copy as
+    # candidate 0 and the far one as candidate 1 at its first position
+    block = bytearray(pair[:1])
+    while len(block) < WINDOW:
+        value = rng.randrange(256)
+        if value not in pair and (not block or value != block[-1]):
+            block.append(value)
+    start = (windows - 1) * WINDOW
+    data = bytearray(pair * (windows * WINDOW // 2))
+    data[:WINDOW] = block
+    data[start - near - 1:start - near - 1 + WINDOW] = block
+    data[start:] = block
+    beats = tie_beats(bytes(data), {start: (near, start - 1)})
+    for pos in range(start):
+        length = match_length(data, pos, 1)
+        if length >= 2:
+            beats[pos].cand1_dist = 1
+            beats[pos].cand1_len = length
+    return beats
+
+
+def far_lead_streams():
+    # The lead codes one match at distance 1, and then the pair as reps of it, so that no slot tree moves after
+    # window 1, and the models stand still long before the last window. The near copy (slot 23) wins over the far
+    # one (slot 30, four more direct bits) under any lag. Priced from a lower slot, the far copy would win
+    beats = far_lead_beats(random.Random(53))
+    result = run(beats)
+    assert beats[-WINDOW].cand1_dist >> 15 == 1
+    last = result.decisions[-1]
+    assert len(last) == 1 and (last[0].kind, last[0].dist, last[0].length) == ("match", FAR_LEAD_NEAR, WINDOW)
+    assert [d.dist for window in result.decisions[:-1] for d in window if d.kind == "match"] == [1]
+    assert settled_window(beats) <= len(result.decisions) - 1 - SETTLED_LAG
+    assert {encode_stream(beats, lag=lag).output for lag in range(1, SETTLED_LAG + 2)} == {result.output}
+    assert changes(result, cand1_bit_15_lost(), lag=FREE_LAG)
+    return [beats]
+
+
+def r0_lane_rep_11_flipped():
+    # reps of length 11 from the R0 lane priced with bit 3 of the rep length price inverted
+    offer = lze_model.offer_arcs
+
+    def offer_altered(window, i, node, tables, plain_price, matched_price):
+        arcs = offer(window, i, node, tables, plain_price, matched_price)
+        for index, (end, price, entry) in enumerate(arcs):
+            arc = entry.arc
+            if arc.kind == "rep" and arc.q == 0 and arc.length == 11:
+                arcs[index] = (end, price + (tables.rep_len[11] ^ 8) - tables.rep_len[11], entry)
+        return arcs
+    return (lze_model, "offer_arcs", offer_altered)
+
+
+def rep3_state5_flipped(tables):
+    tables.rep_bits[3][5] ^= 32
+
+
+def broken_runs(rng, size):
+    # a period of 2 to 8 broken by one stray byte every 9 to 13 positions, so that rep 0 runs last about 11
+    period = rng.randint(2, 8)
+    out = bytearray(rng.choice(b"abcdefgh") for _ in range(period))
+    gap = rng.choice([(10, 12), (11, 11), (9, 13), (11, 12), (10, 11)])
+    next_break = period + rng.randint(*gap)
+    while len(out) < size:
+        if len(out) == next_break:
+            out.append(rng.choice(b"abcdefghxyz"))
+            next_break = len(out) + rng.randint(*gap)
+        else:
+            out.append(out[len(out) - period])
+    return bytes(out)
+
+
+def rep_price_streams():
+    # two-window stepped streams whose second window changes with one bit of a rep price
+    keeps = (0.3, 0.5, 0.7, 1.0)
+    runs = sparse_beats(lambda rng: broken_runs(rng, rng.randint(WINDOW + 8, 2 * WINDOW)), keeps=keeps)
+    chunks = sparse_beats(lambda rng: chunk_data(rng, rng.randint(WINDOW + 8, 2 * WINDOW)), keeps=keeps)
+    rep_11 = r0_lane_rep_11_flipped()
+    rep3 = tables_changed(rep3_state5_flipped)
+    return [
+        search("stepped R0 lane rep 11", lambda result: changes(result, rep_11), runs, 699, tries=1, lag=STEPPED_LAG),
+        search("stepped rep 3 state 5", lambda result: changes(result, rep3), chunks, 1931, tries=1, lag=STEPPED_LAG),
+    ]
+
+
 def main():
     cases = {
         "cache_runs": (cache_run_streams(41), FREE_LAG),
@@ -724,6 +838,8 @@ def main():
         "tail_ties": (tail_tie_streams(), STEPPED_LAG),
         "settled_stalls": (stall_settled_streams(7), FREE_LAG),
         "entry_ties": (entry_tie_streams(), STEPPED_LAG),
+        "far_lead": (far_lead_streams(), FREE_LAG),
+        "stepped_rep_prices": (rep_price_streams(), STEPPED_LAG),
     }
     for name, (streams, lag) in cases.items():
         info = write_case(name, streams, lag)

@@ -5,7 +5,7 @@ module lze_tb;
 
   localparam int K = 24;
   localparam string CASES = "tests/cases";
-  localparam int MAX_BEATS = 16384;
+  localparam int MAX_BEATS = 65536;
   localparam int MAX_BYTES = 16384;
   localparam int MAX_INFO = 1024;
 
@@ -1071,7 +1071,7 @@ module lze_tb;
     stream_record stalls[$];
     longint coded_at;
     read_only = '{ID, STATUS, STREAMS, POSITIONS, BYTES};
-    deadline_ns = 160000.0;
+    deadline_ns = 240000.0;
     load_case("random_small", small_streams);
     load_case("r2_r3_full_buffer", directed);
 
@@ -1227,6 +1227,19 @@ module lze_tb;
       byte_stall_percent = 100;
     end
     byte_stall_percent = 0;
+    check_counters();
+    offer_rep_price_case();
+  endtask
+
+  // a rep of 11 from the R0 lane and a rep 3 from state 5, each deciding a near tie in window 1
+  task automatic offer_rep_price_case();
+    stream_record reps[$];
+    load_case("stepped_rep_prices", reps);
+    foreach (reps[i]) begin
+      if (!reps[i].stepped) fail($sformatf("stepped_rep_prices stream %0d has no stepped flag", i));
+      offer_stepped(reps[i]);
+      drain($sformatf("stepped_rep_prices stream %0d", i));
+    end
     check_counters();
   endtask
 
@@ -1490,6 +1503,17 @@ module lze_tb;
       drain($sformatf("both resets %0d cycles apart", lead));
       check_counters();
     end
+    offer_far_lead();
+  endtask
+
+  // candidate 1 at a distance of 32,768 or more, after a lead coded as reps
+  task automatic offer_far_lead();
+    stream_record far[$];
+    load_case("far_lead", far);
+    foreach (far[i]) far[i].settled = 1;
+    offer_all(far);
+    drain("far_lead");
+    check_counters();
   endtask
 
   // the next stream follows the last beat of a two-position window after this
