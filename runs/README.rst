@@ -264,3 +264,14 @@ stage that gives the figure.
      - drc passes
      - 14,271
      - ``r24-mutant-draw-seed6.rst``
+   * - r25
+     - a19abbe (draw with seed 7), ae1ff47 (new cases and bench checks)
+     - mutant check alone with a seventh draw, the seven draws again, and
+       the whole sign-off on the new testbench
+     - +65.4 (sign-off)
+     - 0
+     - +8.7 at FF
+     - 
+     - drc passes
+     - 14,271
+     - ``r25-mutant-draw-seed7.rst``
