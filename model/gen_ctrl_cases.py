@@ -39,6 +39,10 @@ TIE_REPS = 4
 FAR_LEAD_WINDOWS = 1027
 FAR_LEAD_NEAR = 4000
 FAR_LEAD_PAIR = b"\x28\xa8"
+FAR_R0_RUN = (6, 20)
+FAR_MOVE = (27, 4)
+FAR_R1_RUN = 20
+FAR_R1_NEAR = 3001
 TREE_ROUTE = list(range(lp.OM_SPECIAL // 8, lp.OM_SPECIAL // 8 + 16)) + [
     57, 58, 59, 60, 61, 63, 64, 67, 68, 75, 76, 77, 78, 91, 92, 93, 94, 95, 96, 97, 98, 101, 102, 103, 109, 110,
     111, 112]
@@ -719,26 +723,77 @@ def slot_without_bit_15(d):
     return 2 * top + ((d >> (top - 1)) & 1)
 
 
-def cand1_bit_15_lost():
-    # candidate 1 matches priced with slot_without_bit_15
+def slot_sources(window, i):
+    # where the R0, R1, candidate 0 and candidate 1 lanes take their slot from at window position i. The candidate
+    # lanes read the slots of R0 and R1 at the window start, and each move of R0 hands R0's slot to R1 and gives R0
+    # the slot of candidate 0
+    moves = sum(beat.cand0_len >= 2 and beat.cand0_dist != window.r0[j] for j, beat in enumerate(window.beats[:i]))
+    held = ["start_r1", "start_r0"] + ["cand0"] * moves
+    return [held[-1], held[-2], "cand0", "cand1"]
+
+
+def bit_15_lost(*sources):
+    # matches priced with slot_without_bit_15 where their slot comes from one of the given sources
     offer = lze_model.offer_arcs
 
     def offer_altered(window, i, node, tables, plain_price, matched_price):
         arcs = offer(window, i, node, tables, plain_price, matched_price)
+        lanes = slot_sources(window, i)
         for index, (end, price, entry) in enumerate(arcs):
             arc = entry.arc
-            if arc.kind == "match" and arc.q == 3:
+            if arc.kind == "match" and lanes[arc.q] in sources:
                 row = tables.slot_price[min(arc.length - 2, 3)]
                 arcs[index] = (end, price + row[slot_without_bit_15(arc.dist)] - row[lp.dist_slot(arc.dist)], entry)
         return arcs
     return (lze_model, "offer_arcs", offer_altered)
 
 
+def far_tail(rng, data, block, source, pair):
+    # Three windows after the far one, each with a far copy (slot 30) that a near one (slot 22 or 23) of the same
+    # length beats, and stray bytes between the copies, none of which repeats the byte at a distance that the tail
+    # uses. In the first, candidate 0 copies the block from position 0 and candidate 1 from source, so R0 becomes
+    # the far distance, which no node takes. In the second, the R0 lane copies the pair from the far distance and
+    # candidate 1 from before source, and a copy of 3 from candidate 0 then moves R0, so that R1 holds the far
+    # distance at the start of the third. There the R1 lane and candidate 1 copy the pair to the end of the stream.
+    # A lane whose distance is not R0 at the end of its copy can use it only one byte short, so each candidate 1
+    # copy but the last runs one byte further than the far one
+    first = len(data)
+    second = first + WINDOW
+    third = second + WINDOW
+    far = first - 1
+    near = first - source - 1
+    run_start, run_end = FAR_R0_RUN
+    r0_near = second + run_end - source
+    move_at, move = FAR_MOVE
+    distances = {0, 1, FAR_LEAD_NEAR, far, near, r0_near, move, FAR_R1_NEAR}
+
+    def stray(end):
+        while len(data) < end:
+            pos = len(data)
+            taken = set(pair) | set(block) | {data[pos - d - 1] for d in distances}
+            data.append(rng.choice([value for value in range(256) if value not in taken]))
+
+    def copy(distance, end):
+        while len(data) < end:
+            data.append(data[len(data) - distance - 1])
+
+    copy(far, second)
+    copy(near, second + 1)
+    stray(second + run_start)
+    copy(r0_near, second + run_end + 2)
+    stray(second + move_at)
+    copy(move, second + move_at + 3)
+    stray(third + FAR_R1_RUN)
+    copy(FAR_R1_NEAR, third + WINDOW)
+    return {first: (far, near), second + run_start: (0, r0_near), second + move_at: (move, 0),
+            third + FAR_R1_RUN: (0, FAR_R1_NEAR)}
+
+
 def far_lead_beats(rng, windows=FAR_LEAD_WINDOWS, near=FAR_LEAD_NEAR, pair=FAR_LEAD_PAIR):
-    # A block at position 0, again near + 1 before the last window, which copies it, and the pair alternating
+    # A block at position 0, again near + 1 before the far window, which copies it, and the pair alternating
     # between them, offered as candidate 1 at distance 1 only. The block opens with the first byte of the pair, so
-    # that the rep of the window before the last one reaches its end. The last window offers the near copy as
-    # candidate 0 and the far one as candidate 1 at its first position
+    # that the rep of the window before the far one reaches its end. The far window offers the near copy as
+    # candidate 0 and the far one as candidate 1 at its first position, and the far_tail windows follow
     block = bytearray(pair[:1])
     while len(block) < WINDOW:
         value = rng.randrange(256)
@@ -749,28 +804,59 @@ def far_lead_beats(rng, windows=FAR_LEAD_WINDOWS, near=FAR_LEAD_NEAR, pair=FAR_L
     data[:WINDOW] = block
     data[start - near - 1:start - near - 1 + WINDOW] = block
     data[start:] = block
+    offers = far_tail(rng, data, block, start - near - 1, pair)
     beats = tie_beats(bytes(data), {start: (near, start - 1)})
     for pos in range(start):
         length = match_length(data, pos, 1)
         if length >= 2:
             beats[pos].cand1_dist = 1
             beats[pos].cand1_len = length
-    return beats
+    for pos, (first, second) in offers.items():
+        if first:
+            beats[pos].cand0_dist = first
+            beats[pos].cand0_len = match_length(data, pos, first)
+        if second:
+            beats[pos].cand1_dist = second
+            beats[pos].cand1_len = match_length(data, pos, second)
+    return retrack(beats, bytes(data))
 
 
 def far_lead_streams():
     # The lead codes one match at distance 1, and then the pair as reps of it, so that no slot tree moves after
-    # window 1, and the models stand still long before the last window. The near copy (slot 23) wins over the far
-    # one (slot 30, four more direct bits) under any lag. Priced from a lower slot, the far copy would win
+    # window 1, and the models stand still long before the far window. In the far window and each tail window the
+    # near copy wins over the far one (slot 30, four more direct bits) under any lag. Priced from a lower slot, the
+    # far copy would win. The candidate 1 copy of the far window runs one byte into the tail, so that it reaches
+    # the window end
     beats = far_lead_beats(random.Random(53))
     result = run(beats)
-    assert beats[-WINDOW].cand1_dist >> 15 == 1
-    last = result.decisions[-1]
-    assert len(last) == 1 and (last[0].kind, last[0].dist, last[0].length) == ("match", FAR_LEAD_NEAR, WINDOW)
-    assert [d.dist for window in result.decisions[:-1] for d in window if d.kind == "match"] == [1]
-    assert settled_window(beats) <= len(result.decisions) - 1 - SETTLED_LAG
+    lead = FAR_LEAD_WINDOWS * WINDOW
+    start = lead - WINDOW
+    far = beats[lead].cand0_dist
+    run_length = FAR_R0_RUN[1] - FAR_R0_RUN[0] + 1
+    r0_copy = beats[lead + WINDOW + FAR_R0_RUN[0]]
+    r1_copy = beats[lead + 2 * WINDOW + FAR_R1_RUN]
+    assert beats[start].cand1_dist >> 15 == 1 and far >> 15 == 1
+    assert (beats[start].cand1_len, beats[lead].cand0_len, beats[lead].cand1_len) == (WINDOW + 1, WINDOW, WINDOW + 1)
+    assert (r0_copy.rep0_len, r0_copy.cand1_len) == (run_length, run_length + 1)
+    assert r1_copy.rep1_len == r1_copy.cand1_len == WINDOW - FAR_R1_RUN
+
+    # the lead and the far window
+    assert [d.dist for window in result.decisions[:FAR_LEAD_WINDOWS - 1] for d in window if d.kind == "match"] == [1]
+    assert settled_window(beats[:lead]) <= FAR_LEAD_WINDOWS - 1 - SETTLED_LAG
+    parsed = [[(d.kind, d.dist, d.length) for d in window] for window in result.decisions[FAR_LEAD_WINDOWS - 1:]]
+    assert parsed[0] == [("match", FAR_LEAD_NEAR, WINDOW)]
+
+    # the tail
+    assert parsed[1] == [("match", beats[lead].cand1_dist, WINDOW)]
+    assert ("match", r0_copy.cand1_dist, run_length) in parsed[2]
+    assert parsed[3][-1] == ("match", FAR_R1_NEAR, WINDOW - FAR_R1_RUN)
+    assert all(dist != far for window in parsed for _, dist, _ in window)
+
     assert {encode_stream(beats, lag=lag).output for lag in range(1, SETTLED_LAG + 2)} == {result.output}
-    assert changes(result, cand1_bit_15_lost(), lag=FREE_LAG)
+
+    # each source of a far slot alone
+    for source in ("cand1", "cand0", "start_r0", "start_r1"):
+        assert changes(result, bit_15_lost(source), lag=FREE_LAG)
     return [beats]
 
 

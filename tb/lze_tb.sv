@@ -1506,7 +1506,8 @@ module lze_tb;
     offer_far_lead();
   endtask
 
-  // candidate 1 at a distance of 32,768 or more, after a lead coded as reps
+  // candidates 0 and 1, R0 and R1 at a distance of 32,768 or more, after a lead
+  // coded as reps
   task automatic offer_far_lead();
     stream_record far[$];
     load_case("far_lead", far);
