@@ -275,3 +275,14 @@ stage that gives the figure.
      - drc passes
      - 14,271
      - ``r25-mutant-draw-seed7.rst``
+   * - r26
+     - db991e2
+     - release run from an empty build folder on a new machine, whole
+       sign-off of the final and ECO databases, frozen check tried again
+     - +65.4 (sign-off)
+     - 0
+     - +8.7 at FF
+     - 
+     - drc passes
+     - 14,271
+     - ``r26-release-rebuild-2.rst``
