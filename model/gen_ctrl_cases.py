@@ -632,6 +632,72 @@ def stall_settled_streams(seed):
     raise SystemExit("settled_stalls: too few streams found")
 
 
+MACRO3_PAIR = b"\xfc\x3c"
+MACRO3_PIECES = [bytes.fromhex(piece) for piece in "3cfd 3dfd 3dfc 3cfc fd3d fc3d 3d fd fc 3c".split()]
+MACRO3_SEEDS = (353, 5233, 1082)
+MACRO3_HITS = 8
+MACRO3_SHARE = 0.4
+MACRO3_TRAINED = {(0, 15), (0, 63), (0, 254), (3, 39), (3, 158)}
+
+
+def level7_untrained(position):
+    # the level 7 bit of one last-window literal priced from an untrained lane
+    def change(tables, path):
+        index, bit = path[7]
+        return bit_price(lp.PROB_INIT, bit) - bit_price(tables.lit_probs[index], bit)
+
+    def gather(window, tables):
+        plain, matched = literal_prices(window, tables)
+        if window.is_last and position < len(plain):
+            beat = window.beats[position]
+            prev = window.beats[position - 1].literal if position else window.prev
+            plain[position] += change(tables, lp.literal_path(beat.literal, prev))
+            matched[position] += change(tables, lp.literal_path(beat.literal, prev, beat.rep0_byte))
+        return plain, matched
+    return gather
+
+
+def macro3_trained(beats, lead):
+    # (context, node) of every literal macro 3 lane that the lead moves from its initial value
+    coder = StreamCoder(bytes(beat.literal for beat in beats))
+    for window in encode_stream(beats, keep_decisions=True).decisions[:lead // WINDOW]:
+        for decision in window:
+            coder.code(decision)
+    return {(index // lp.LIT_SIZE, index % lp.LIT_SIZE) for index, value in enumerate(coder.models.lit)
+            if value != lp.PROB_INIT and (index % lp.LIT_SIZE >> 2) % 6 == 3}
+
+
+def stall_macro3_stream(seed):
+    # The lead alternates 0xFC in context 0 and 0x3C in context 3, whose bits are coded from literal macro 3 five
+    # times a pair, and trains their level 7 nodes 254 and 158 (lane 2) towards 0. A waiting level 7 read keeps its
+    # lane and is sent to a later word of its position, a first macro 3 word of a later position or row 0, and no
+    # lane 2 of those is trained. The last window holds pieces of 0x3C, 0x3D, 0xFC and 0xFD, and its bytes change
+    # under level7_untrained at MACRO3_HITS or more, and at least MACRO3_SHARE, of the positions that reach one of
+    # those nodes, each alone
+    rng = random.Random(seed)
+    lead = STALL_LEAD * WINDOW
+    for _ in range(20):
+        tail = bytearray()
+        while len(tail) < WINDOW:
+            tail += rng.choice(MACRO3_PIECES)
+        data = bytes(MACRO3_PAIR[i % 2] for i in range(lead)) + bytes(tail[:WINDOW])
+        beats = settled_beats(data, lead)
+        output = encode_stream(beats).output
+        targets = [p for p in range(WINDOW)
+                   if (data[lead + p - 1] >> 6, data[lead + p] >> 1) in ((0, 0x7E), (3, 0x1E))]
+        hits = 0
+        for position in targets:
+            with altered(lze_model, "literal_prices", level7_untrained(position)):
+                hits += encode_stream(beats).output != output
+        if hits < max(MACRO3_HITS, MACRO3_SHARE * len(targets)):
+            continue
+        assert macro3_trained(beats, lead) == MACRO3_TRAINED
+        assert settled_window(beats) <= STALL_LEAD - SETTLED_LAG
+        assert len({encode_stream(beats, lag=lag).output for lag in range(1, SETTLED_LAG + 1)}) == 1
+        return beats
+    raise SystemExit("settled_stalls: no macro 3 stream found")
+
+
 def length_tie_window(rng, length):
     # one window of letters with a copy of length bytes at one distance whose last byte also starts a copy of three
     # at another, so that the copy and the next one can trade their shared byte
@@ -836,7 +902,7 @@ def main():
         "settled_high_pairs": (pair_settled_streams(3, HIGH_PAIR, HIGH_ALPHABETS, matched_high_second_bit,
                                                     "settled_high_pairs"), FREE_LAG),
         "tail_ties": (tail_tie_streams(), STEPPED_LAG),
-        "settled_stalls": (stall_settled_streams(7), FREE_LAG),
+        "settled_stalls": (stall_settled_streams(7) + [stall_macro3_stream(seed) for seed in MACRO3_SEEDS], FREE_LAG),
         "entry_ties": (entry_tie_streams(), STEPPED_LAG),
         "far_lead": (far_lead_streams(), FREE_LAG),
         "stepped_rep_prices": (rep_price_streams(), STEPPED_LAG),

@@ -1154,7 +1154,7 @@ module lze_tb;
     offer_all(rep2);
     drain("rep2_state1");
 
-    // last windows gathered while the coder reads literal macro 5, matched byte for byte
+    // last windows gathered while the coder reads literal macro 5 or 3, matched byte for byte
     load_case("settled_stalls", stalls);
     foreach (stalls[i]) stalls[i].settled = 1;
     offer_all(stalls);
