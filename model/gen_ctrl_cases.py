@@ -692,6 +692,280 @@ def special_35_from(source):
     return tables_changed(change)
 
 
+MATCH_LENGTH_LEAD = ((14, 2, 3, 4), (22, 4), (24, 2), (26,), (28,))
+MATCH_LENGTH_TIES = ((29, True), (27, True), (25, True), (23, True), (15, True), (24, False), (26, False), (28, False),
+                     (30, False))
+REP_LENGTH_UNLOADED = (16, 18, 22, 24, 30)
+REP_LENGTH_LEAD = ((16, 4), (16, 6), (22,), (22,), (24,), (26,), (8,))
+REP_LENGTH_PAIRS = (27, 25, 23, 17)
+LENGTH_LEAD_PADS = 2
+LENGTH_TIE_TRIES = 150
+LENGTH_LAGS = (1, 2, 3, 4)
+
+
+class PlannedStream:
+    # bytes built a window at a time from planned copies and fresh bytes. A fresh byte repeats no byte at any
+    # distance used so far, so that the lanes find only the planned copies
+    def __init__(self, rng):
+        self.rng = rng
+        self.data = bytearray()
+        self.offers = {}
+        self.used = {0, 1, 2, 3}
+
+    def branch(self):
+        other = copy.copy(self)
+        other.data = bytearray(self.data)
+        other.offers = dict(self.offers)
+        other.used = set(self.used)
+        return other
+
+    def fresh(self):
+        pos = len(self.data)
+        taken = {self.data[pos - d - 1] for d in self.used if pos >= d + 1}
+        return self.rng.choice([value for value in range(256) if value not in taken])
+
+    def extend(self, size, copies=None, planted=None, offers=()):
+        # copies maps a position to its distance, planted a position to the earlier one whose byte it repeats
+        copies = copies or {}
+        planted = planted or {}
+        self.used.update(copies.values())
+        for pos in range(len(self.data), len(self.data) + size):
+            if pos in copies:
+                self.data.append(self.data[pos - copies[pos] - 1])
+            elif pos in planted:
+                self.data.append(self.data[planted[pos]])
+            else:
+                self.data.append(self.fresh())
+        self.offers.update(offers)
+
+    def beats(self):
+        return offered_beats(bytes(self.data), self.offers)
+
+
+def reps_after(decisions):
+    reps = (0, 0, 0, 0)
+    for window in decisions:
+        for decision in window:
+            if decision.kind == "match":
+                reps = (decision.dist,) + reps[:3]
+            elif decision.kind == "rep":
+                index = decision.rep_index
+                reps = (decision.dist,) + reps[:index] + reps[index + 1:]
+    return reps
+
+
+def end_tables(stream):
+    # the stepped parse of the stream so far and the tables after its last window
+    beats = stream.beats()
+    result = run(beats, STEPPED_LAG)
+    coder = StreamCoder(bytes(beat.literal for beat in beats))
+    for window in result.decisions:
+        for decision in window:
+            coder.code(decision)
+    return PriceTables(coder.models), result
+
+
+def free_near(stream):
+    # the lowest distance that is no rep where the stream so far ends
+    reps = reps_after(end_tables(stream)[1].decisions) if stream.data else (0, 0, 0, 0)
+    return min(d for d in range(1, 9) if d not in reps)
+
+
+def entry_changed(table, length, source):
+    def change(tables):
+        getattr(tables, table)[length] = source(tables)
+    return tables_changed(change)
+
+
+def length_faults(table, length, pair):
+    # the entry left at 0, as an entry never loaded reads in the testbench, and for a pair each entry loaded with
+    # the other's price, as a write from the other bus gives
+    faults = [entry_changed(table, length, lambda tables: 0)]
+    if pair:
+        faults += [entry_changed(table, length, lambda tables: getattr(tables, table)[length - 1]),
+                   entry_changed(table, length - 1, lambda tables: getattr(tables, table)[length])]
+    return faults
+
+
+def non_literals(window):
+    return [(decision.kind, decision.length, decision.dist) for decision in window if decision.kind != "lit"]
+
+
+def shared_copies(stream, length, near, far, extra, prefix, pad_matches):
+    # A pad window, then a window with a copy of length + 1 at near and a copy of extra + 1 at far that starts at
+    # the near copy's last byte but one. Length at near then extra at far competes with length - 1 then extra + 1.
+    # The pad holds the far copy's source and, with pad_matches, matches of 2 at near and far before it
+    out = stream.branch()
+    start = len(out.data) + WINDOW
+    first = start + prefix
+    last = first + length - 1
+    source = last - far - 1
+    period = first - near - 1
+    opening = start - WINDOW + 1
+    low = opening + 6 if pad_matches else start - WINDOW
+    if source < low or source + extra >= period or last + extra >= start + WINDOW or opening + 3 < far + 1:
+        return None
+    copies = {pos: near for pos in range(first, last + 2)}
+    copies.update({pos: far for pos in range(last + 2, last + extra + 1)})
+    offers = [(first, near), (last, far), (last + 1, far)]
+    if pad_matches:
+        copies.update({opening: near, opening + 1: near, opening + 3: far, opening + 4: far})
+        offers += [(opening, near), (opening + 3, far)]
+    planted = {period + (last - first) % (near + 1): source, period + (last + 1 - first) % (near + 1): source + 1}
+    out.extend(2 * WINDOW, copies, planted, offers)
+    data = bytes(out.data)
+    if match_length(data, first, near) != length + 1 or match_length(data, last, far) != extra + 1:
+        return None
+    if pad_matches and (match_length(data, opening, near) != 2 or match_length(data, opening + 3, far) != 2):
+        return None
+    return out
+
+
+def match_length_margin(tables, length, far, extra):
+    slot = lp.dist_slot(far)
+    price = tables.match_len
+    row = tables.slot_price
+    return (price[length] - price[length - 1] + price[extra] + row[min(extra - 2, 3)][slot]
+            - price[extra + 1] - row[min(extra - 1, 3)][slot])
+
+
+def rep_length_margin(tables, length, far, extra):
+    price = tables.rep_len
+    return price[length] - price[length - 1] + price[extra] - price[extra + 1]
+
+
+def length_tie(stream, earlier, length, pair, table):
+    # The first layout whose window codes length - 1 at near and extra + 1 at far, whose bytes are the same under
+    # lags 1 to 4 and change under every fault of length_faults at each of these lags. With one pad between ties,
+    # lags 3 and 4 price the window from the tables before the previous tie (earlier), so the margin must suit
+    # both. The match ties leave the pad to literals, the rep ties code their near and far distances there as
+    # matches, so that they are reps 1 and 0 at the window
+    tables, result = end_tables(stream)
+    older = end_tables(earlier)[0] if earlier else tables
+    reps = reps_after(result.decisions)
+    near = min(d for d in range(1, 9) if d not in reps)
+    rep = table == "rep_len"
+    margin = rep_length_margin if rep else match_length_margin
+
+    def budget(prices):
+        return prices[length] - prices[length - 1] if pair else prices[length]
+
+    shapes = []
+    for prefix in range(WINDOW - length - 1):
+        for extra in range(2, WINDOW - length - prefix + 1):
+            for far in range(length + prefix, length + prefix + WINDOW):
+                margins = [margin(each, length, far, extra) for each in (tables, older)]
+                if far not in reps and all(0 <= value < budget(getattr(each, table))
+                                           for value, each in zip(margins, (tables, older))):
+                    shapes.append((max(margins), prefix, extra, far))
+    stream.rng.shuffle(shapes)
+    shapes.sort(key=lambda shape: shape[0])
+    faults = length_faults(table, length, pair)
+    kind = "rep" if rep else "match"
+    tries = 0
+    for _, prefix, extra, far in shapes:
+        out = shared_copies(stream, length, near, far, extra, prefix, rep)
+        if out is None:
+            continue
+        tries += 1
+        if tries > LENGTH_TIE_TRIES:
+            break
+        beats = out.beats()
+        result = run(beats, STEPPED_LAG)
+        pad, tie = result.decisions[-2:]
+        if non_literals(pad) != ([("match", 2, near), ("match", 2, far)] if rep else []):
+            continue
+        if non_literals(tie) != [(kind, length - 1, near), (kind, extra + 1, far)]:
+            continue
+        if any(encode_stream(beats, lag=lag).output != result.output for lag in LENGTH_LAGS[1:]):
+            continue
+        if all(changes(result, fault, lag=lag) for fault in faults for lag in LENGTH_LAGS):
+            return out, faults
+    raise SystemExit(f"entry_ties: no window for {table} {length}")
+
+
+def match_length_lead(stream, lengths):
+    # a copy of the first length at a distance below 9, then copies of the others from 8 to 40 back
+    out = stream.branch()
+    near = free_near(stream)
+    start = len(out.data)
+    pos = start + near + 2
+    copies = {}
+    offers = []
+    for index, count in enumerate(lengths):
+        dist = out.rng.randint(8, 40) if index else near
+        copies.update({at: dist for at in range(pos, pos + count)})
+        offers.append((pos, dist))
+        pos += count + 1
+    assert pos <= start + WINDOW + 1
+    out.extend(WINDOW, copies, offers=offers)
+    return out
+
+
+def rep_length_lead(stream, lengths):
+    # a match of 2 at a distance below 9, then reps of the given lengths at it, each after a fresh byte
+    out = stream.branch()
+    near = free_near(stream)
+    start = len(out.data)
+    pos = max(start + 1, near + 2)
+    copies = {}
+    offers = []
+    for count in (2,) + tuple(lengths):
+        copies.update({at: near for at in range(pos, pos + count)})
+        offers.append((pos, near))
+        pos += count + 1
+    assert pos <= start + WINDOW + 1
+    out.extend(WINDOW, copies, offers=offers)
+    return out
+
+
+def match_length_stream(seed):
+    # Lead windows that code matches of 14, 22, 24, 26 and 28, so that the even entry of each pair is the cheaper
+    # one, and two windows of literals, then one tie per entry, each after a pad of literals. A pad codes no match
+    # price that a tie reads, and every tie suits the tables of lags 1 to 4
+    stream = PlannedStream(random.Random(seed))
+    for lengths in MATCH_LENGTH_LEAD:
+        stream = match_length_lead(stream, lengths)
+    stream.extend(LENGTH_LEAD_PADS * WINDOW)
+    faults = []
+    earlier = None
+    for length, pair in MATCH_LENGTH_TIES:
+        (stream, caught), earlier = length_tie(stream, earlier, length, pair, "match_len"), stream
+        faults += caught
+    return stream.beats(), faults
+
+
+def rep_length_stream(seed):
+    # One window of literals, the ties of entries checked only for an unloaded value while the tables are near
+    # their initial values, lead windows that code reps of 16 and 22 twice, of 24 and 26 once and of 4, 6 and 8,
+    # two windows of literals, then the ties of the pairs
+    stream = PlannedStream(random.Random(seed))
+    stream.extend(WINDOW)
+    faults = []
+    earlier = None
+    for length in REP_LENGTH_UNLOADED:
+        (stream, caught), earlier = length_tie(stream, earlier, length, False, "rep_len"), stream
+        faults += caught
+    for lengths in REP_LENGTH_LEAD:
+        stream = rep_length_lead(stream, lengths)
+    stream.extend(LENGTH_LEAD_PADS * WINDOW)
+    earlier = None
+    for length in REP_LENGTH_PAIRS:
+        (stream, caught), earlier = length_tie(stream, earlier, length, True, "rep_len"), stream
+        faults += caught
+    return stream.beats(), faults
+
+
+def length_entry_streams():
+    streams = []
+    for beats, faults in (match_length_stream(1), rep_length_stream(1)):
+        result = run(beats, STEPPED_LAG)
+        assert all(encode_stream(beats, lag=lag).output == result.output for lag in LENGTH_LAGS)
+        assert all(changes(result, fault, lag=lag) for fault in faults for lag in LENGTH_LAGS)
+        streams.append(beats)
+    return streams
+
+
 def entry_tie_streams():
     # Ties that one table entry decides. No window before the special ties codes a match, so distances 35 and 43
     # (slot 10) cost the same in every table and candidate 0 wins by order. Special entry 111 is the last footer
@@ -706,7 +980,7 @@ def entry_tie_streams():
         assert len(last) == 1 and (last[0].kind, last[0].dist, last[0].length) == ("match", pair[0], WINDOW)
         assert lead_fixed(beats) and outputs == {result.output} and changes(result, change)
         streams.append(beats)
-    return streams
+    return streams + length_entry_streams()
 
 
 def slot_without_bit_15(d):

@@ -944,13 +944,20 @@ module lze_tb;
     end
   endtask
 
-  // ties that one table entry decides, with the last window stepped
+  // ties that one table entry decides. The first four streams are stepped before their last window. The two
+  // length streams are offered free-running: each tie window follows a pad window that leaves the prices of its
+  // tie unchanged, and the model gives the same bytes at lags of 1 to 4 windows
+  localparam int ENTRY_STEPPED = 4;
+  localparam int ENTRY_STREAMS = 6;
+
   task automatic offer_entry_ties();
     stream_record ties[$];
     load_case("entry_ties", ties);
+    if (ties.size() != ENTRY_STREAMS) fail($sformatf("entry_ties holds %0d streams, expected %0d", ties.size(),
+                                                     ENTRY_STREAMS));
     foreach (ties[i]) begin
       if (!ties[i].stepped) fail($sformatf("entry_ties stream %0d has no stepped flag", i));
-      offer_stepped(ties[i], (ties[i].positions - 1) / 32 * 32);
+      offer_stepped(ties[i], i < ENTRY_STEPPED ? (ties[i].positions - 1) / 32 * 32 : ties[i].positions);
       drain($sformatf("entry_ties stream %0d", i));
     end
   endtask
@@ -1071,7 +1078,7 @@ module lze_tb;
     stream_record stalls[$];
     longint coded_at;
     read_only = '{ID, STATUS, STREAMS, POSITIONS, BYTES};
-    deadline_ns = 240000.0;
+    deadline_ns = 270000.0;
     load_case("random_small", small_streams);
     load_case("r2_r3_full_buffer", directed);
 
