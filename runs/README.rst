@@ -288,8 +288,8 @@ stage that gives the figure.
      - ``r26-release-rebuild-2.rst``
    * - r27
      - 4698b65, 26da0f2, b4cca73 (new streams), 6f4434b (sign-off)
-     - mutant check alone with draws 4, 6 and 7, and the whole sign-off on
-       the new testbench
+     - mutant check alone with draws 2 to 7, and the whole sign-off on the
+       new testbench
      - +65.4 (sign-off)
      - 0
      - +8.7 at FF

@@ -71,7 +71,9 @@ Mutant draws on the new testbench, each with ``--only mutants``:
 The seed 4 draw now catches ``parse_core.sv:252`` (bit 8 of the class 3 slot
 price that R1 takes at a window start stuck at 0), since the R1 copy of
 ``far_lead`` reaches slot 30, whose price exceeds 256. The draws with seeds 2,
-3 and 5 were not run again.
+3 and 5, run again from 22:00 to 22:14 UTC, give the same survivors as
+before (29 of 30 and 19 of 20, 28 of 30 and 19 of 20, 29 of 30 and 19 of
+20).
 
 The whole sign-off of the routed layout of r12 with the new testbench
 (commit 6f4434b, 20:56 to 21:38 UTC) passes:
