@@ -1246,6 +1246,134 @@ def rep_price_streams():
     ]
 
 
+def candidate_1_beats(data, offers):
+    # candidate 1 only at the offered positions and no candidate 0, so R0 and R1 stay 0
+    beats = []
+    for pos, value in enumerate(data):
+        beat = Beat(literal=value, first=int(pos == 0), last=int(pos == len(data) - 1))
+        if pos in offers:
+            beat.cand1_dist = offers[pos]
+            beat.cand1_len = match_length(data, pos, offers[pos])
+            assert beat.cand1_len >= 2
+        beats.append(beat)
+    return retrack(beats, data)
+
+
+def split_copy(rng, start, period, length, splits, size=WINDOW):
+    # distinct bytes, then a copy of length bytes at distance period - 1 that candidate 1 offers at its start and
+    # at the given offsets into it
+    out = distinct_bytes(rng, start)
+    while len(out) < start + length:
+        out.append(out[-period])
+    while len(out) < size:
+        value = rng.randrange(256)
+        if value != out[-1] and value != out[-period]:
+            out.append(value)
+    offers = {start + offset: period - 1 for offset in (0,) + splits}
+    return candidate_1_beats(bytes(out), offers)
+
+
+def held_node(node):
+    return node.arc is not None and node.arc.kind in ("match", "rep")
+
+
+def held_short_rep_from_lane_3_lost():
+    # a node entered by a match or rep offers no short rep when candidate 1 is the only lane to hit its rep 0
+    offer = lze_model.offer_arcs
+
+    def offer_altered(window, i, node, tables, plain_price, matched_price):
+        arcs = offer(window, i, node, tables, plain_price, matched_price)
+        if not held_node(node):
+            return arcs
+        beat = window.beats[i]
+        dists = [window.r0[i], window.r1[i], beat.cand0_dist, beat.cand1_dist]
+        lens = [beat.rep0_len, beat.rep1_len, beat.cand0_len, beat.cand1_len]
+        if [q for q in range(4) if dists[q] == node.reps[0] and lens[q] >= 1] == [3]:
+            arcs = [arc for arc in arcs if arc[2].arc.kind != "shortrep"]
+        return arcs
+    return (lze_model, "offer_arcs", offer_altered)
+
+
+def flagged_literal_at(node):
+    # the literal from a window node is coded against its own byte (a copy cut before its end reached the node)
+    # where the beat's byte at R0 differs
+    def wanted(result):
+        for window, decisions in zip(split_windows(result.beats), result.decisions):
+            pos = 0
+            before = None
+            for decision in decisions:
+                if pos == node and decision.kind == "lit" and before is not None and before.kind != "lit":
+                    source = window[node - before.length]
+                    lengths = [source.rep0_len, source.rep1_len, source.cand0_len, source.cand1_len]
+                    cut = before.length < lengths[before.q] if before.kind != "shortrep" else lengths[before.q] >= 2
+                    if cut and window[node].rep0_byte != window[node].literal:
+                        return True
+                before = decision
+                pos += decision.length
+        return False
+    return wanted
+
+
+def split_windows(beats):
+    return [beats[first:first + WINDOW] for first in range(0, len(beats), WINDOW)]
+
+
+def lane_3_slot(d):
+    # distances 4 to 31 take the slot of a top bit at 5
+    if 4 <= d < 32:
+        return 10 + ((d >> 4) & 1)
+    return lp.dist_slot(d)
+
+
+def lane_3_slot_high():
+    # candidate 1 matches priced at slot 10 or 11 for distances 4 to 31, and R1 matches too until R0 first moves in
+    # the window, since R1 takes its slot price from that lane at the window start
+    offer = lze_model.offer_arcs
+
+    def offer_altered(window, i, node, tables, plain_price, matched_price):
+        arcs = offer(window, i, node, tables, plain_price, matched_price)
+        moved = any(beat.cand0_len >= 2 and beat.cand0_dist != window.r0[j] for j, beat in enumerate(window.beats[:i]))
+        for index, (end, price, entry) in enumerate(arcs):
+            arc = entry.arc
+            if arc.kind == "match" and (arc.q == 3 or (arc.q == 1 and not moved)):
+                c = min(arc.length - 2, 3)
+                change = tables.slot_price[c][lane_3_slot(arc.dist)] - tables.slot_price[c][lp.dist_slot(arc.dist)]
+                arcs[index] = (end, price + change, entry)
+        return arcs
+    return (lze_model, "offer_arcs", offer_altered)
+
+
+def split_copy_streams():
+    # one-window copies that candidate 1 alone offers: one cut a byte short of node 15 and followed by a literal,
+    # one split by a short rep of two or more, then a stepped stream whose second window takes a candidate 1
+    # match at a distance below 32 by its trained slot price
+    flagged = flagged_literal_at(15)
+    short = held_short_rep_from_lane_3_lost()
+    chunks = sparse_beats(lambda rng: chunk_data(rng, rng.randint(WINDOW + 8, 2 * WINDOW)), keeps=(0.3, 0.5, 0.7, 1.0))
+    slot = lane_3_slot_high()
+    return [
+        search("node 15 literal after a cut copy", flagged, cut_at(15), 8, tries=50),
+        search("held short rep from candidate 1", lambda result: changes(result, short), split_at(17), 9, tries=50),
+        search("stepped candidate 1 slot", lambda result: changes(result, slot), chunks, 99, tries=1, lag=STEPPED_LAG),
+    ]
+
+
+def cut_at(node):
+    # a copy of candidate 1 that reaches node + 1, so that its arc is cut to end at node
+    def make(rng):
+        start = rng.randint(3, node - 4)
+        return split_copy(rng, start, rng.randint(2, min(start, 6)), node + 1 - start, ())
+    return make
+
+
+def split_at(offset):
+    # a copy of offset + 2 bytes, offered again by candidate 1 two bytes before its end
+    def make(rng):
+        start = rng.randint(2, WINDOW - offset - 3)
+        return split_copy(rng, start, rng.randint(2, min(start, 6)), offset + 2, (offset,))
+    return make
+
+
 def main():
     cases = {
         "cache_runs": (cache_run_streams(41), FREE_LAG),
@@ -1266,6 +1394,7 @@ def main():
         "entry_ties": (entry_tie_streams(), STEPPED_LAG),
         "far_lead": (far_lead_streams(), FREE_LAG),
         "stepped_rep_prices": (rep_price_streams(), STEPPED_LAG),
+        "split_copies": (split_copy_streams(), STEPPED_LAG),
     }
     for name, (streams, lag) in cases.items():
         info = write_case(name, streams, lag)

@@ -1558,6 +1558,18 @@ module lze_tb;
     offer(next);
   endtask
 
+  // copies that candidate 1 alone offers, in one window, and a stepped stream whose second window takes a candidate 1
+  // match by its trained slot price
+  task automatic offer_split_copies();
+    stream_record copies[$];
+    load_case("split_copies", copies);
+    foreach (copies[i]) begin
+      if (!copies[i].stepped) fail($sformatf("split_copies stream %0d has no stepped flag", i));
+      offer_stepped(copies[i]);
+      drain($sformatf("split_copies stream %0d", i));
+    end
+  endtask
+
   // the next stream is coded in full after an engine reset that lands between
   // streams, and after a short last window
   task automatic test_first_flag();
@@ -1619,6 +1631,7 @@ module lze_tb;
       end
     end
     if (splits != 2) fail($sformatf("random_small holds %0d streams of 34 positions, not 2", splits));
+    offer_split_copies();
     check_counters();
   endtask
 
