@@ -43,6 +43,7 @@ FAR_R0_RUN = (6, 20)
 FAR_MOVE = (27, 4)
 FAR_R1_RUN = 20
 FAR_R1_NEAR = 3001
+HELD_REP_SEED = 11
 TREE_ROUTE = list(range(lp.OM_SPECIAL // 8, lp.OM_SPECIAL // 8 + 16)) + [
     57, 58, 59, 60, 61, 63, 64, 67, 68, 75, 76, 77, 78, 91, 92, 93, 94, 95, 96, 97, 98, 101, 102, 103, 109, 110,
     111, 112]
@@ -1343,20 +1344,159 @@ def lane_3_slot_high():
     return (lze_model, "offer_arcs", offer_altered)
 
 
+class LaneStream:
+    # fresh bytes repeat no byte at any distance used so far, and copies are offered by candidate 0 or 1
+    def __init__(self, rng):
+        self.rng = rng
+        self.data = bytearray()
+        self.offers = {}
+        self.used = {0, 1, 2, 3}
+
+    def fresh(self, count=1):
+        for _ in range(count):
+            pos = len(self.data)
+            taken = {self.data[pos - d - 1] for d in self.used if pos >= d + 1}
+            self.data.append(self.rng.choice([value for value in range(256) if value not in taken]))
+
+    def copy(self, distance, length, lane=None, splits=()):
+        self.used.add(distance)
+        start = len(self.data)
+        for _ in range(length):
+            self.data.append(self.data[-distance - 1])
+        if lane is not None:
+            for offset in (0,) + tuple(splits):
+                self.offer(start + offset, lane, distance)
+
+    def offer(self, pos, lane, distance):
+        self.used.add(distance)
+        self.offers.setdefault(pos, {})[lane] = distance
+
+    def beats(self):
+        data = bytes(self.data)
+        beats = [Beat(literal=value) for value in data]
+        for pos, lanes in self.offers.items():
+            for lane, distance in lanes.items():
+                assert match_length(data, pos, distance) >= 2
+                setattr(beats[pos], lane + "_dist", distance)
+                setattr(beats[pos], lane + "_len", match_length(data, pos, distance))
+        beats[0].first = 1
+        beats[-1].last = 1
+        return retrack(beats, data)
+
+
+class ShortRepBitsFrom:
+    # price tables whose short rep bits of one state are read from another
+    def __init__(self, tables, state, source):
+        self.__dict__.update(tables.__dict__)
+        self.shortrep_bits = list(tables.shortrep_bits)
+        self.shortrep_bits[state] = tables.shortrep_bits[source]
+
+    match_price = PriceTables.match_price
+    rep_price = PriceTables.rep_price
+    footer = PriceTables.footer
+
+
+def held_short_rep_swapped():
+    # a node entered by a match or rep prices its short rep with the bits of state s ^ 2 (7 and 5, 8 and 10,
+    # 11 and 9)
+    offer = lze_model.offer_arcs
+
+    def offer_altered(window, i, node, tables, plain_price, matched_price):
+        if held_node(node):
+            tables = ShortRepBitsFrom(tables, node.state, node.state ^ 2)
+        return offer(window, i, node, tables, plain_price, matched_price)
+    return (lze_model, "offer_arcs", offer_altered)
+
+
+def held_rep0_bit_5_set():
+    # a node entered by a match or rep prices rep 0 with bit 5 of its state bits set
+    offer = lze_model.offer_arcs
+
+    def offer_altered(window, i, node, tables, plain_price, matched_price):
+        if held_node(node):
+            tables = RepBitsFlipped(tables, 0, node.state, 32 & ~tables.rep_bits[0][node.state])
+        return offer(window, i, node, tables, plain_price, matched_price)
+    return (lze_model, "offer_arcs", offer_altered)
+
+
+def free_windows_fixed(beats, count, lags=(1, 2, 3, 4)):
+    # the first count windows decide alike under every lag
+    parses = [[(d.kind, d.length, d.dist) for window in encode_stream(beats, keep_decisions=True, lag=lag).decisions[:count]
+               for d in window] for lag in lags]
+    return all(parse == parses[0] for parse in parses)
+
+
+def held_rep_stream(seed, chain_windows=3, slot_distances=range(32, 48)):
+    # A lead: a match of 2 at distance 1, then the byte two back at every second position, coded as short reps in
+    # state 6 after literals in state 9, which raises the short rep price of state 9, and a window of matches of 2
+    # at distances 32 to 47 in turn, which lowers the class 0 price of slot 10. In the next window a rep of 17 and
+    # a short rep from state 11 beat a rep of 18 by about 16, and the short rep price of state 9 would lose. In the
+    # last, a match of 2 at distance 4 beats one at 8 by a footer bit, which the trained class 0 price of slot 10
+    # for distance 8 would reverse, and a copy of 19 at a slot 10 distance to the stream's end is coded as a match
+    # of 2 and a rep 0, which beats one match by less than 32
+    rng = random.Random(seed)
+    stream = LaneStream(rng)
+    stream.fresh(2)
+    stream.copy(1, 2, "cand0")
+    while len(stream.data) < chain_windows * WINDOW:
+        stream.copy(1, 1)
+        stream.fresh()
+    del stream.data[chain_windows * WINDOW:]
+
+    near = rng.choice(slot_distances)
+    far = [d for d in slot_distances if d != near]
+    count = 0
+    while len(stream.data) + 3 <= (chain_windows + 1) * WINDOW:
+        stream.fresh()
+        stream.copy(far[count % len(far)], 2, "cand0")
+        count += 1
+    stream.fresh((chain_windows + 1) * WINDOW - len(stream.data))
+
+    stream.fresh(rng.randint(1, 5))
+    stream.copy(rng.choice([4, 5, 6, 7, 12, 13]), 2, "cand0")
+    stream.copy(far[(count - 1) % len(far)], 19, "cand1", (17,))
+    stream.fresh((chain_windows + 2) * WINDOW - len(stream.data))
+
+    # two bytes that repeat at distances 4 and 8, three at 8: candidate 0 offers the first with its one footer
+    # bit, candidate 1 the second with two, both at untrained slots
+    first = len(stream.data)
+    stream.offer(first + 9, "cand0", 4)
+    stream.fresh(4)
+    stream.copy(3, 2)
+    stream.fresh(3)
+    stream.copy(8, 3, "cand1")
+    stream.fresh()
+    stream.copy(near, 19, "cand1", (2,))
+    stream.fresh((chain_windows + 3) * WINDOW - len(stream.data))
+    return stream.beats()
+
+
+def window_changes(beats, window, alteration, lags):
+    # the decisions of one window change under the alteration at each lag
+    for lag in lags:
+        kept = encode_stream(beats, keep_decisions=True, lag=lag).decisions[window]
+        with altered(*alteration):
+            changed = encode_stream(beats, keep_decisions=True, lag=lag).decisions[window]
+        if [(d.kind, d.length, d.dist) for d in kept] == [(d.kind, d.length, d.dist) for d in changed]:
+            return False
+    return True
+
 def split_copy_streams():
     # one-window copies that candidate 1 alone offers: one cut a byte short of node 15 and followed by a literal,
-    # one split by a short rep of two or more, then a stepped stream whose second window takes a candidate 1
-    # match at a distance below 32 by its trained slot price
+    # one split by a short rep of two or more. Then a stream whose last two windows are decided by trained
+    # prices of a held node's short rep and rep 0 and of a candidate 1 slot
     flagged = flagged_literal_at(15)
     short = held_short_rep_from_lane_3_lost()
-    chunks = sparse_beats(lambda rng: chunk_data(rng, rng.randint(WINDOW + 8, 2 * WINDOW)), keeps=(0.3, 0.5, 0.7, 1.0))
-    slot = lane_3_slot_high()
+    held_reps = held_rep_stream(HELD_REP_SEED)
+    result = run(held_reps, STEPPED_LAG)
+    assert free_windows_fixed(held_reps, len(result.decisions) - 1)
+    assert window_changes(held_reps, len(result.decisions) - 2, held_short_rep_swapped(), (1, 2, 3))
+    assert changes(result, held_rep0_bit_5_set()) and changes(result, lane_3_slot_high())
     return [
         search("node 15 literal after a cut copy", flagged, cut_at(15), 8, tries=50),
         search("held short rep from candidate 1", lambda result: changes(result, short), split_at(17), 9, tries=50),
-        search("stepped candidate 1 slot", lambda result: changes(result, slot), chunks, 99, tries=1, lag=STEPPED_LAG),
+        held_reps,
     ]
-
 
 def cut_at(node):
     # a copy of candidate 1 that reaches node + 1, so that its arc is cut to end at node

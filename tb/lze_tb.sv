@@ -1558,14 +1558,14 @@ module lze_tb;
     offer(next);
   endtask
 
-  // copies that candidate 1 alone offers, in one window, and a stepped stream whose second window takes a candidate 1
-  // match by its trained slot price
+  // copies that candidate 1 alone offers and copies split by a rep or short rep. Only the last window of a stream
+  // is stepped, because the generator finds the same decisions in every earlier window at lags of 1 to 4
   task automatic offer_split_copies();
     stream_record copies[$];
     load_case("split_copies", copies);
     foreach (copies[i]) begin
       if (!copies[i].stepped) fail($sformatf("split_copies stream %0d has no stepped flag", i));
-      offer_stepped(copies[i]);
+      offer_stepped(copies[i], (copies[i].positions - 1) / 32 * 32);
       drain($sformatf("split_copies stream %0d", i));
     end
   endtask
