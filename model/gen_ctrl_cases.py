@@ -1426,7 +1426,7 @@ def free_windows_fixed(beats, count, lags=(1, 2, 3, 4)):
     return all(parse == parses[0] for parse in parses)
 
 
-def held_rep_stream(seed, chain_windows=3, slot_distances=range(32, 48)):
+def held_rep_stream(seed, chain_windows=4, slot_distances=range(32, 48)):
     # A lead: a match of 2 at distance 1, then the byte two back at every second position, coded as short reps in
     # state 6 after literals in state 9, which raises the short rep price of state 9, and a window of matches of 2
     # at distances 32 to 47 in turn, which lowers the class 0 price of slot 10. In the next window a rep of 17 and
@@ -1490,7 +1490,7 @@ def split_copy_streams():
     held_reps = held_rep_stream(HELD_REP_SEED)
     result = run(held_reps, STEPPED_LAG)
     assert free_windows_fixed(held_reps, len(result.decisions) - 1)
-    assert window_changes(held_reps, len(result.decisions) - 2, held_short_rep_swapped(), (1, 2, 3))
+    assert window_changes(held_reps, len(result.decisions) - 2, held_short_rep_swapped(), (1, 2, 3, 4))
     assert changes(result, held_rep0_bit_5_set()) and changes(result, lane_3_slot_high())
     return [
         search("node 15 literal after a cut copy", flagged, cut_at(15), 8, tries=50),
