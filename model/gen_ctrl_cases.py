@@ -1421,8 +1421,10 @@ def held_rep0_bit_5_set():
 
 def free_windows_fixed(beats, count, lags=(1, 2, 3, 4)):
     # the first count windows decide alike under every lag
-    parses = [[(d.kind, d.length, d.dist) for window in encode_stream(beats, keep_decisions=True, lag=lag).decisions[:count]
-               for d in window] for lag in lags]
+    parses = []
+    for lag in lags:
+        windows = encode_stream(beats, keep_decisions=True, lag=lag).decisions[:count]
+        parses.append([(d.kind, d.length, d.dist) for window in windows for d in window])
     return all(parse == parses[0] for parse in parses)
 
 
@@ -1481,6 +1483,7 @@ def window_changes(beats, window, alteration, lags):
             return False
     return True
 
+
 def split_copy_streams():
     # one-window copies that candidate 1 alone offers: one cut a byte short of node 15 and followed by a literal,
     # one split by a short rep of two or more. Then a stream whose last two windows are decided by trained
@@ -1497,6 +1500,7 @@ def split_copy_streams():
         search("held short rep from candidate 1", lambda result: changes(result, short), split_at(17), 9, tries=50),
         held_reps,
     ]
+
 
 def cut_at(node):
     # a copy of candidate 1 that reaches node + 1, so that its arc is cut to end at node
