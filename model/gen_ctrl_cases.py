@@ -43,6 +43,7 @@ FAR_R0_RUN = (6, 20)
 FAR_MOVE = (27, 4)
 FAR_R1_RUN = 20
 FAR_R1_NEAR = 3001
+HELD_REP_SEED = 11
 TREE_ROUTE = list(range(lp.OM_SPECIAL // 8, lp.OM_SPECIAL // 8 + 16)) + [
     57, 58, 59, 60, 61, 63, 64, 67, 68, 75, 76, 77, 78, 91, 92, 93, 94, 95, 96, 97, 98, 101, 102, 103, 109, 110,
     111, 112]
@@ -1246,6 +1247,277 @@ def rep_price_streams():
     ]
 
 
+def candidate_1_beats(data, offers):
+    # candidate 1 only at the offered positions and no candidate 0, so R0 and R1 stay 0
+    beats = []
+    for pos, value in enumerate(data):
+        beat = Beat(literal=value, first=int(pos == 0), last=int(pos == len(data) - 1))
+        if pos in offers:
+            beat.cand1_dist = offers[pos]
+            beat.cand1_len = match_length(data, pos, offers[pos])
+            assert beat.cand1_len >= 2
+        beats.append(beat)
+    return retrack(beats, data)
+
+
+def split_copy(rng, start, period, length, splits, size=WINDOW):
+    # distinct bytes, then a copy of length bytes at distance period - 1 that candidate 1 offers at its start and
+    # at the given offsets into it
+    out = distinct_bytes(rng, start)
+    while len(out) < start + length:
+        out.append(out[-period])
+    while len(out) < size:
+        value = rng.randrange(256)
+        if value != out[-1] and value != out[-period]:
+            out.append(value)
+    offers = {start + offset: period - 1 for offset in (0,) + splits}
+    return candidate_1_beats(bytes(out), offers)
+
+
+def held_node(node):
+    return node.arc is not None and node.arc.kind in ("match", "rep")
+
+
+def held_short_rep_from_lane_3_lost():
+    # a node entered by a match or rep offers no short rep when candidate 1 is the only lane to hit its rep 0
+    offer = lze_model.offer_arcs
+
+    def offer_altered(window, i, node, tables, plain_price, matched_price):
+        arcs = offer(window, i, node, tables, plain_price, matched_price)
+        if not held_node(node):
+            return arcs
+        beat = window.beats[i]
+        dists = [window.r0[i], window.r1[i], beat.cand0_dist, beat.cand1_dist]
+        lens = [beat.rep0_len, beat.rep1_len, beat.cand0_len, beat.cand1_len]
+        if [q for q in range(4) if dists[q] == node.reps[0] and lens[q] >= 1] == [3]:
+            arcs = [arc for arc in arcs if arc[2].arc.kind != "shortrep"]
+        return arcs
+    return (lze_model, "offer_arcs", offer_altered)
+
+
+def flagged_literal_at(node):
+    # the literal from a window node is coded against its own byte (a copy cut before its end reached the node)
+    # where the beat's byte at R0 differs
+    def wanted(result):
+        for window, decisions in zip(split_windows(result.beats), result.decisions):
+            pos = 0
+            before = None
+            for decision in decisions:
+                if pos == node and decision.kind == "lit" and before is not None and before.kind != "lit":
+                    source = window[node - before.length]
+                    lengths = [source.rep0_len, source.rep1_len, source.cand0_len, source.cand1_len]
+                    cut = before.length < lengths[before.q] if before.kind != "shortrep" else lengths[before.q] >= 2
+                    if cut and window[node].rep0_byte != window[node].literal:
+                        return True
+                before = decision
+                pos += decision.length
+        return False
+    return wanted
+
+
+def split_windows(beats):
+    return [beats[first:first + WINDOW] for first in range(0, len(beats), WINDOW)]
+
+
+def lane_3_slot(d):
+    # distances 4 to 31 take the slot of a top bit at 5
+    if 4 <= d < 32:
+        return 10 + ((d >> 4) & 1)
+    return lp.dist_slot(d)
+
+
+def lane_3_slot_high():
+    # candidate 1 matches priced at slot 10 or 11 for distances 4 to 31, and R1 matches too until R0 first moves in
+    # the window, since R1 takes its slot price from that lane at the window start
+    offer = lze_model.offer_arcs
+
+    def offer_altered(window, i, node, tables, plain_price, matched_price):
+        arcs = offer(window, i, node, tables, plain_price, matched_price)
+        moved = any(beat.cand0_len >= 2 and beat.cand0_dist != window.r0[j] for j, beat in enumerate(window.beats[:i]))
+        for index, (end, price, entry) in enumerate(arcs):
+            arc = entry.arc
+            if arc.kind == "match" and (arc.q == 3 or (arc.q == 1 and not moved)):
+                c = min(arc.length - 2, 3)
+                change = tables.slot_price[c][lane_3_slot(arc.dist)] - tables.slot_price[c][lp.dist_slot(arc.dist)]
+                arcs[index] = (end, price + change, entry)
+        return arcs
+    return (lze_model, "offer_arcs", offer_altered)
+
+
+class LaneStream:
+    # fresh bytes repeat no byte at any distance used so far, and copies are offered by candidate 0 or 1
+    def __init__(self, rng):
+        self.rng = rng
+        self.data = bytearray()
+        self.offers = {}
+        self.used = {0, 1, 2, 3}
+
+    def fresh(self, count=1):
+        for _ in range(count):
+            pos = len(self.data)
+            taken = {self.data[pos - d - 1] for d in self.used if pos >= d + 1}
+            self.data.append(self.rng.choice([value for value in range(256) if value not in taken]))
+
+    def copy(self, distance, length, lane=None, splits=()):
+        self.used.add(distance)
+        start = len(self.data)
+        for _ in range(length):
+            self.data.append(self.data[-distance - 1])
+        if lane is not None:
+            for offset in (0,) + tuple(splits):
+                self.offer(start + offset, lane, distance)
+
+    def offer(self, pos, lane, distance):
+        self.used.add(distance)
+        self.offers.setdefault(pos, {})[lane] = distance
+
+    def beats(self):
+        data = bytes(self.data)
+        beats = [Beat(literal=value) for value in data]
+        for pos, lanes in self.offers.items():
+            for lane, distance in lanes.items():
+                assert match_length(data, pos, distance) >= 2
+                setattr(beats[pos], lane + "_dist", distance)
+                setattr(beats[pos], lane + "_len", match_length(data, pos, distance))
+        beats[0].first = 1
+        beats[-1].last = 1
+        return retrack(beats, data)
+
+
+class ShortRepBitsFrom:
+    # price tables whose short rep bits of one state are read from another
+    def __init__(self, tables, state, source):
+        self.__dict__.update(tables.__dict__)
+        self.shortrep_bits = list(tables.shortrep_bits)
+        self.shortrep_bits[state] = tables.shortrep_bits[source]
+
+    match_price = PriceTables.match_price
+    rep_price = PriceTables.rep_price
+    footer = PriceTables.footer
+
+
+def held_short_rep_swapped():
+    # a node entered by a match or rep prices its short rep with the bits of state s ^ 2 (7 and 5, 8 and 10,
+    # 11 and 9)
+    offer = lze_model.offer_arcs
+
+    def offer_altered(window, i, node, tables, plain_price, matched_price):
+        if held_node(node):
+            tables = ShortRepBitsFrom(tables, node.state, node.state ^ 2)
+        return offer(window, i, node, tables, plain_price, matched_price)
+    return (lze_model, "offer_arcs", offer_altered)
+
+
+def held_rep0_bit_5_set():
+    # a node entered by a match or rep prices rep 0 with bit 5 of its state bits set
+    offer = lze_model.offer_arcs
+
+    def offer_altered(window, i, node, tables, plain_price, matched_price):
+        if held_node(node):
+            tables = RepBitsFlipped(tables, 0, node.state, 32 & ~tables.rep_bits[0][node.state])
+        return offer(window, i, node, tables, plain_price, matched_price)
+    return (lze_model, "offer_arcs", offer_altered)
+
+
+def free_windows_fixed(beats, count, lags=(1, 2, 3, 4)):
+    # the first count windows decide alike under every lag
+    parses = []
+    for lag in lags:
+        windows = encode_stream(beats, keep_decisions=True, lag=lag).decisions[:count]
+        parses.append([(d.kind, d.length, d.dist) for window in windows for d in window])
+    return all(parse == parses[0] for parse in parses)
+
+
+def held_rep_stream(seed, chain_windows=4, slot_distances=range(32, 48)):
+    # A lead: a match of 2 at distance 1, then the byte two back at every second position, coded as short reps in
+    # state 6 after literals in state 9, which raises the short rep price of state 9, and a window of matches of 2
+    # at distances 32 to 47 in turn, which lowers the class 0 price of slot 10. In the next window a rep of 17 and
+    # a short rep from state 11 beat a rep of 18 by about 16, and the short rep price of state 9 would lose. In the
+    # last, a match of 2 at distance 4 beats one at 8 by a footer bit, which the trained class 0 price of slot 10
+    # for distance 8 would reverse, and a copy of 19 at a slot 10 distance to the stream's end is coded as a match
+    # of 2 and a rep 0, which beats one match by less than 32
+    rng = random.Random(seed)
+    stream = LaneStream(rng)
+    stream.fresh(2)
+    stream.copy(1, 2, "cand0")
+    while len(stream.data) < chain_windows * WINDOW:
+        stream.copy(1, 1)
+        stream.fresh()
+    del stream.data[chain_windows * WINDOW:]
+
+    near = rng.choice(slot_distances)
+    far = [d for d in slot_distances if d != near]
+    count = 0
+    while len(stream.data) + 3 <= (chain_windows + 1) * WINDOW:
+        stream.fresh()
+        stream.copy(far[count % len(far)], 2, "cand0")
+        count += 1
+    stream.fresh((chain_windows + 1) * WINDOW - len(stream.data))
+
+    stream.fresh(rng.randint(1, 5))
+    stream.copy(rng.choice([4, 5, 6, 7, 12, 13]), 2, "cand0")
+    stream.copy(far[(count - 1) % len(far)], 19, "cand1", (17,))
+    stream.fresh((chain_windows + 2) * WINDOW - len(stream.data))
+
+    # two bytes that repeat at distances 4 and 8, three at 8: candidate 0 offers the first with its one footer
+    # bit, candidate 1 the second with two, both at untrained slots
+    first = len(stream.data)
+    stream.offer(first + 9, "cand0", 4)
+    stream.fresh(4)
+    stream.copy(3, 2)
+    stream.fresh(3)
+    stream.copy(8, 3, "cand1")
+    stream.fresh()
+    stream.copy(near, 19, "cand1", (2,))
+    stream.fresh((chain_windows + 3) * WINDOW - len(stream.data))
+    return stream.beats()
+
+
+def window_changes(beats, window, alteration, lags):
+    # the decisions of one window change under the alteration at each lag
+    for lag in lags:
+        kept = encode_stream(beats, keep_decisions=True, lag=lag).decisions[window]
+        with altered(*alteration):
+            changed = encode_stream(beats, keep_decisions=True, lag=lag).decisions[window]
+        if [(d.kind, d.length, d.dist) for d in kept] == [(d.kind, d.length, d.dist) for d in changed]:
+            return False
+    return True
+
+
+def split_copy_streams():
+    # one-window copies that candidate 1 alone offers: one cut a byte short of node 15 and followed by a literal,
+    # one split by a short rep of two or more. Then a stream whose last two windows are decided by trained
+    # prices of a held node's short rep and rep 0 and of a candidate 1 slot
+    flagged = flagged_literal_at(15)
+    short = held_short_rep_from_lane_3_lost()
+    held_reps = held_rep_stream(HELD_REP_SEED)
+    result = run(held_reps, STEPPED_LAG)
+    assert free_windows_fixed(held_reps, len(result.decisions) - 1)
+    assert window_changes(held_reps, len(result.decisions) - 2, held_short_rep_swapped(), (1, 2, 3, 4))
+    assert changes(result, held_rep0_bit_5_set()) and changes(result, lane_3_slot_high())
+    return [
+        search("node 15 literal after a cut copy", flagged, cut_at(15), 8, tries=50),
+        search("held short rep from candidate 1", lambda result: changes(result, short), split_at(17), 9, tries=50),
+        held_reps,
+    ]
+
+
+def cut_at(node):
+    # a copy of candidate 1 that reaches node + 1, so that its arc is cut to end at node
+    def make(rng):
+        start = rng.randint(3, node - 4)
+        return split_copy(rng, start, rng.randint(2, min(start, 6)), node + 1 - start, ())
+    return make
+
+
+def split_at(offset):
+    # a copy of offset + 2 bytes, offered again by candidate 1 two bytes before its end
+    def make(rng):
+        start = rng.randint(2, WINDOW - offset - 3)
+        return split_copy(rng, start, rng.randint(2, min(start, 6)), offset + 2, (offset,))
+    return make
+
+
 def main():
     cases = {
         "cache_runs": (cache_run_streams(41), FREE_LAG),
@@ -1266,6 +1538,7 @@ def main():
         "entry_ties": (entry_tie_streams(), STEPPED_LAG),
         "far_lead": (far_lead_streams(), FREE_LAG),
         "stepped_rep_prices": (rep_price_streams(), STEPPED_LAG),
+        "split_copies": (split_copy_streams(), STEPPED_LAG),
     }
     for name, (streams, lag) in cases.items():
         info = write_case(name, streams, lag)

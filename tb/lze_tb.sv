@@ -1558,6 +1558,18 @@ module lze_tb;
     offer(next);
   endtask
 
+  // copies that candidate 1 alone offers and copies split by a rep or short rep. Only the last window of a stream
+  // is stepped, because the generator finds the same decisions in every earlier window at lags of 1 to 4
+  task automatic offer_split_copies();
+    stream_record copies[$];
+    load_case("split_copies", copies);
+    foreach (copies[i]) begin
+      if (!copies[i].stepped) fail($sformatf("split_copies stream %0d has no stepped flag", i));
+      offer_stepped(copies[i], (copies[i].positions - 1) / 32 * 32);
+      drain($sformatf("split_copies stream %0d", i));
+    end
+  endtask
+
   // the next stream is coded in full after an engine reset that lands between
   // streams, and after a short last window
   task automatic test_first_flag();
@@ -1619,6 +1631,7 @@ module lze_tb;
       end
     end
     if (splits != 2) fail($sformatf("random_small holds %0d streams of 34 positions, not 2", splits));
+    offer_split_copies();
     check_counters();
   endtask
 
