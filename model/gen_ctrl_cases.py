@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import contextlib
 import copy
 import random
 
@@ -1246,6 +1247,143 @@ def rep_price_streams():
     ]
 
 
+SHORT_REP_UNIT = "EEENENNN"
+SHORT_REP_WINDOWS = 24
+SHORT_REP_FLIPPED = 8
+
+
+def short_rep_data(rng, windows, unit=SHORT_REP_UNIT, alphabet=b"aX", back=4):
+    # E copies the byte four back and N takes an alphabet byte that does not, so that after the first match each
+    # unit parses as a rep 0 of 3, a literal, a short rep at state 5 and three literals
+    data = bytearray(b"abcd")
+    while len(data) < windows * WINDOW:
+        for kind in unit:
+            if kind == "E":
+                data.append(data[-back])
+            else:
+                data.append(rng.choice([value for value in alphabet if value != data[-back]]))
+    return bytes(data[:windows * WINDOW])
+
+
+def state5_sums(models):
+    # the partial sums that a rebuild leaves in the state 5 short rep entry while it writes the state 5 bits
+    other = models.other
+    price = lambda index, bit: bit_price(other[index + 5], bit)
+    head = price(lp.OM_IS_MATCH, 1) + price(lp.OM_IS_REP, 1)
+    far = head + price(lp.OM_IS_REP_G0, 1)
+    return [price(lp.OM_IS_MATCH, 0), price(lp.OM_IS_MATCH, 1) + price(lp.OM_IS_REP, 0),
+            head + price(lp.OM_IS_REP_G0, 0), far + price(lp.OM_IS_REP_G1, 0),
+            far + price(lp.OM_IS_REP_G1, 1) + price(lp.OM_IS_REP_G2, 0)]
+
+
+def short_rep_priced_at(window_index, position, value):
+    # one node of one window prices its state 5 short rep at value
+    offer = lze_model.offer_arcs
+    parse = lze_model.parse_window
+    calls = 0
+
+    def parse_counting(window, start, tables, trace=None):
+        nonlocal calls
+        calls += 1
+        return parse(window, start, tables, trace)
+
+    def offer_altered(window, i, node, tables, plain_price, matched_price):
+        if calls - 1 == window_index and i == position and node.state == 5:
+            tables = copy.copy(tables)
+            tables.shortrep_bits = list(tables.shortrep_bits)
+            tables.shortrep_bits[5] = value
+        return offer(window, i, node, tables, plain_price, matched_price)
+    return [(lze_model, "parse_window", parse_counting), (lze_model, "offer_arcs", offer_altered)]
+
+
+STATE_KIND_FIELDS = {0: [("lit_bits", None)], 1: [("match_bits", None)], 3: [("rep_bits", 1)],
+                     4: [("rep_bits", 2), ("rep_bits", 3)], 5: [("shortrep_bits", None), ("rep_bits", 0)]}
+STATE_WRITES = [(group, kind) for group in range(3) for kind in sorted(STATE_KIND_FIELDS)]
+TREE_FIELDS = ["special", "align", "match_len", "rep_len"]
+
+
+def rebuild_mix(old, new, state_parts, tree_parts, literals_new):
+    # tables part way through a rebuild: the state entries in write order and then the slot prices, the tree
+    # tables in walk order, each taken from the new tables up to its own point, and the literal probabilities
+    # from either
+    mixed = copy.copy(old)
+    mixed.lit_bits = list(old.lit_bits)
+    mixed.match_bits = list(old.match_bits)
+    mixed.shortrep_bits = list(old.shortrep_bits)
+    mixed.rep_bits = [list(row) for row in old.rep_bits]
+    for group, kind in STATE_WRITES[:state_parts]:
+        for name, row in STATE_KIND_FIELDS[kind]:
+            for state in range(4 * group, 4 * group + 4):
+                if row is None:
+                    getattr(mixed, name)[state] = getattr(new, name)[state]
+                else:
+                    mixed.rep_bits[row][state] = new.rep_bits[row][state]
+    if state_parts > len(STATE_WRITES):
+        mixed.slot_price = new.slot_price
+    for name in TREE_FIELDS[:tree_parts]:
+        setattr(mixed, name, getattr(new, name))
+    if literals_new:
+        mixed.lit_probs = new.lit_probs
+    return mixed
+
+
+def parses_by_lag(beats, lag):
+    # window, start node, tables and decisions of each window at one lag
+    parse = lze_model.parse_window
+    seen = []
+
+    def parse_kept(window, start, tables, trace=None):
+        decisions, end = parse(window, start, tables, trace)
+        seen.append((window, start, tables, [(d.kind, d.length, d.dist) for d in decisions]))
+        return decisions, end
+    with altered(lze_model, "parse_window", parse_kept):
+        encode_stream(beats, lag=lag)
+    return seen
+
+
+def rebuild_mixes_agree(beats):
+    # every window parses alike with any mix of the tables before and after the rebuild it may meet
+    new = parses_by_lag(beats, STEPPED_LAG)
+    old = parses_by_lag(beats, FREE_LAG)
+    for (window, start, tables, decisions), (_, _, before, _) in zip(new, old):
+        for state_parts in range(len(STATE_WRITES) + 2):
+            for tree_parts in range(len(TREE_FIELDS) + 1):
+                for literals_new in (False, True):
+                    mixed = rebuild_mix(before, tables, state_parts, tree_parts, literals_new)
+                    got = lze_model.parse_window(window, start, mixed)[0]
+                    if [(d.kind, d.length, d.dist) for d in got] != decisions:
+                        return False
+    return True
+
+
+def rebuild_short_rep_stream(seed=0, windows=SHORT_REP_WINDOWS):
+    # A rebuild writes the state bits one beat per kind, so the short rep entry of a state passes through the sums
+    # of the kinds before it. From window SHORT_REP_FLIPPED on, either of the two sums before the last turns every
+    # state 5 short rep of the stream into a literal, and a window relaxed while the rebuild writes them changes
+    beats = rep_lead_beats(short_rep_data(random.Random(seed), windows), windows * WINDOW)
+    result = encode_stream(beats, keep_decisions=True)
+    kinds = [(d.kind, d.length) for window in result.decisions for d in window]
+    unit = [("rep", 3), ("lit", 1), ("shortrep", 1)] + [("lit", 1)] * 3
+    head = [("lit", 1)] * 4 + [("match", 3)] + unit[1:]
+    assert kinds == (head + unit * windows * WINDOW)[:len(kinds)]
+    assert len({encode_stream(beats, lag=lag).output for lag in range(1, SETTLED_LAG + 2)}) == 1
+    assert rebuild_mixes_agree(beats)
+    coder = StreamCoder(bytes(b.literal for b in beats))
+    sums = []
+    for window in result.decisions:
+        sums.append(state5_sums(coder.models))
+        for decision in window:
+            coder.code(decision)
+    for window_index in range(SHORT_REP_FLIPPED, windows):
+        for position in range(0, WINDOW, len(SHORT_REP_UNIT)):
+            for value in sums[window_index][3:]:
+                with contextlib.ExitStack() as stack:
+                    for owner, name, replacement in short_rep_priced_at(window_index, position, value):
+                        stack.enter_context(altered(owner, name, replacement))
+                    assert encode_stream(beats).output != result.output
+    return [beats]
+
+
 def main():
     cases = {
         "cache_runs": (cache_run_streams(41), FREE_LAG),
@@ -1266,6 +1404,7 @@ def main():
         "entry_ties": (entry_tie_streams(), STEPPED_LAG),
         "far_lead": (far_lead_streams(), FREE_LAG),
         "stepped_rep_prices": (rep_price_streams(), STEPPED_LAG),
+        "rebuild_short_reps": (rebuild_short_rep_stream(), FREE_LAG),
     }
     for name, (streams, lag) in cases.items():
         info = write_case(name, streams, lag)

@@ -1511,6 +1511,7 @@ module lze_tb;
       check_counters();
     end
     offer_far_lead();
+    offer_rebuild_short_reps();
   endtask
 
   // candidates 0 and 1, R0 and R1 at a distance of 32,768 or more, after a lead
@@ -1522,6 +1523,46 @@ module lze_tb;
     offer_all(far);
     drain("far_lead");
     check_counters();
+  endtask
+
+  // Window REBUILD_FIRST of rebuild_short_reps waits until the engine has
+  // coded the windows before it. Each later window follows the last beat of
+  // the one before after a pause that grows by REBUILD_STEP, so that their
+  // relaxation sweeps across the start of a rebuild, where the state bits are
+  // written
+  localparam int REBUILD_FIRST = 8;
+  localparam int REBUILD_DRAIN = 3000;
+  localparam int REBUILD_PAUSE = 400;
+  localparam int REBUILD_STEP = 8;
+  int rebuild_pause = REBUILD_PAUSE;
+  int rebuild_step = REBUILD_STEP;
+  initial void'($value$plusargs("rebuild_pause=%d", rebuild_pause));
+  initial void'($value$plusargs("rebuild_step=%d", rebuild_step));
+
+  task automatic offer_rebuild_short_reps();
+    stream_record reps[$];
+    stream_record s;
+    int window;
+    load_case("rebuild_short_reps", reps);
+    if (reps.size() != 1) begin
+      fail($sformatf("rebuild_short_reps holds %0d streams, expected 1", reps.size()));
+      return;
+    end
+    s = reps[0];
+    s.settled = 1;
+    for (int first = 0; first < s.positions; first += 32) begin
+      window = first / 32;
+      if (window >= REBUILD_FIRST) begin
+        while (cand_queue.size() > 0) @(negedge clk);
+        repeat (window == REBUILD_FIRST ? REBUILD_DRAIN : rebuild_pause + rebuild_step * (window - REBUILD_FIRST))
+          @(negedge clk);
+      end
+      for (int i = first; i < first + 32 && i < s.positions; i++) begin
+        cand_queue.push_back(s.beats[i]);
+        cand_owner.push_back(s);
+      end
+    end
+    drain("rebuild_short_reps");
   endtask
 
   // the next stream follows the last beat of a two-position window after this
