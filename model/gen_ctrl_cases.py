@@ -1384,6 +1384,31 @@ def rebuild_short_rep_stream(seed=0, windows=SHORT_REP_WINDOWS):
     return [beats]
 
 
+def tree_lane_6_flag_lost(tables, models):
+    # the tree tables rebuilt with lane 6 of every tree word read as if its low four bits were zero where they
+    # are exactly 1, which moves the price of a 1 for probabilities such as 993, 1201 and 2017
+    other = list(models.other)
+    for index in range(lp.OM_SPECIAL + 6, lp.OM_TOTAL, 8):
+        if other[index] & 15 == 1:
+            other[index] &= ~15
+    # tables built under this change call it again, and return here once nothing is left to change
+    if other == models.other:
+        return
+    read = Models()
+    read.lit = models.lit
+    read.other = other
+    tree = PriceTables(read)
+    for name in ("special", "align", "match_len", "rep_len"):
+        setattr(tables, name, getattr(tree, name))
+
+
+def tree_lane_6_streams():
+    # a stepped stream of two windows whose second window changes with that read
+    lost = rebuilt_with(tree_lane_6_flag_lost)
+    return [search("tree lane 6 low bits", lambda result: changes(result, lost),
+                   lambda rng: chunk_data(rng, rng.randint(WINDOW + 2, 2 * WINDOW)), 12, tries=200, lag=STEPPED_LAG)]
+
+
 def main():
     cases = {
         "cache_runs": (cache_run_streams(41), FREE_LAG),
@@ -1405,6 +1430,7 @@ def main():
         "far_lead": (far_lead_streams(), FREE_LAG),
         "stepped_rep_prices": (rep_price_streams(), STEPPED_LAG),
         "rebuild_short_reps": (rebuild_short_rep_stream(), FREE_LAG),
+        "tree_lane_6": (tree_lane_6_streams(), STEPPED_LAG),
     }
     for name, (streams, lag) in cases.items():
         info = write_case(name, streams, lag)

@@ -1512,6 +1512,7 @@ module lze_tb;
     end
     offer_far_lead();
     offer_rebuild_short_reps();
+    offer_tree_lane_6();
   endtask
 
   // candidates 0 and 1, R0 and R1 at a distance of 32,768 or more, after a lead
@@ -1563,6 +1564,18 @@ module lze_tb;
       end
     end
     drain("rebuild_short_reps");
+  endtask
+
+  // two windows stepped, so that the second is priced from a tree word whose
+  // lane 6 holds 993
+  task automatic offer_tree_lane_6();
+    stream_record lane[$];
+    load_case("tree_lane_6", lane);
+    foreach (lane[i]) begin
+      if (!lane[i].stepped) fail($sformatf("tree_lane_6 stream %0d has no stepped flag", i));
+      offer_stepped(lane[i]);
+      drain($sformatf("tree_lane_6 stream %0d", i));
+    end
   endtask
 
   // the next stream follows the last beat of a two-position window after this
