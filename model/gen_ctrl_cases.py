@@ -1246,6 +1246,101 @@ def rep_price_streams():
     ]
 
 
+def odd_index_price(tables, literal, prev, mbyte=None):
+    # every 0 bit read from literal macro 0 priced at the odd probability index above its own, except the level 1
+    # bit of the plain path, which takes the second price of word 0
+    total = 0
+    for index, bit in lp.literal_path(literal, prev, mbyte):
+        k = index % lp.LIT_SIZE
+        p = tables.lit_probs[index]
+        if bit == 0 and (k >> 2) % 6 == 0 and k not in (2, 3):
+            p |= 16
+        total += bit_price(p, bit)
+    return total
+
+
+def odd_index_streams(seed):
+    # a two-window stepped stream of a small alphabet whose second window changes under odd_index_price. The first
+    # window moves the models away from 1024, where the odd index gives the same price
+    rng = random.Random(seed)
+    for _ in range(2000):
+        size = rng.randint(3, 6)
+        data = bytes(rng.choice(b"abcdefgh"[:size]) for _ in range(2 * WINDOW))
+        if changes(run(data, STEPPED_LAG), (PriceTables, "plain_lit", odd_index_price),
+                   (PriceTables, "matched_lit", odd_index_price)):
+            return [data]
+    raise SystemExit("stepped_odd_index: no stream found")
+
+
+SHARED_MACRO = 2
+SHARED_LEAD = 10
+SHARED_ALPHABETS = [b"a ", b"a a0", b"a 01", b"aa 0 1", b" 0a", b"0 a,", b"a 0."]
+
+
+def macro_reads(literal, prev, mbyte=None):
+    # the literal model indices of a path whose words sit in literal macro SHARED_MACRO
+    return [index for index, _ in lp.literal_path(literal, prev, mbyte)
+            if (index % lp.LIT_SIZE >> 2) % 6 == SHARED_MACRO]
+
+
+def read_answered(position, index, word):
+    # the read of one last-window literal that fetches index answered with the same lane of another word
+    def path_price(tables, path):
+        return sum(bit_price(tables.lit_probs[word + (i & 3) if i == index else i], b) for i, b in path)
+
+    def gather(window, tables):
+        plain, matched = literal_prices(window, tables)
+        if window.is_last and position < len(plain):
+            beat = window.beats[position]
+            prev = window.beats[position - 1].literal if position else window.prev
+            plain[position] = path_price(tables, lp.literal_path(beat.literal, prev))
+            matched[position] = path_price(tables, lp.literal_path(beat.literal, prev, beat.rep0_byte))
+        return plain, matched
+    return gather
+
+
+def shared_read_hits(beats, lead, words):
+    # (position, index, word) of every last-window read of the macro whose answer with a word that the coder reads
+    # in the lead changes the bytes
+    output = encode_stream(beats).output
+    data = bytes(beat.literal for beat in beats)
+    hits = []
+    for p in range(lead, len(beats)):
+        reads = set(macro_reads(data[p], data[p - 1])) | set(macro_reads(data[p], data[p - 1], beats[p].rep0_byte))
+        for index in sorted(reads):
+            for word in words:
+                if word == index & ~3:
+                    continue
+                with altered(lze_model, "literal_prices", read_answered(p - lead, index, word)):
+                    if encode_stream(beats).output != output:
+                        hits.append((p - lead, index, word))
+    return hits
+
+
+def shared_read_streams(seed, count, least):
+    # The lead of a and space, then one window of a small alphabet whose bytes change under at least `least` of the
+    # reads of literal macro 2 answered with a word that the coder reads while it codes the lead: words 2 and 44 of
+    # context 0 and word 2 of context 1
+    rng = random.Random(seed)
+    lead = SHARED_LEAD * WINDOW
+    data = bytes(b"a "[i % 2] for i in range(lead))
+    words = sorted({index & ~3 for i in range(1, lead) for index in macro_reads(data[i], data[i - 1])})
+    assert words == [8, 176, lp.LIT_SIZE + 8]
+    found = []
+    for _ in range(200):
+        alphabet = rng.choice(SHARED_ALPHABETS)
+        beats = settled_beats(data + bytes(rng.choice(alphabet) for _ in range(WINDOW)), lead)
+        if len(shared_read_hits(beats, lead, words)) < least:
+            continue
+        if settled_window(beats) > SHARED_LEAD - SETTLED_LAG:
+            continue
+        if len({encode_stream(beats, lag=lag).output for lag in range(1, SETTLED_LAG + 1)}) == 1:
+            found.append(beats)
+            if len(found) == count:
+                return found
+    raise SystemExit("shared_reads: too few streams found")
+
+
 def main():
     cases = {
         "cache_runs": (cache_run_streams(41), FREE_LAG),
@@ -1266,6 +1361,8 @@ def main():
         "entry_ties": (entry_tie_streams(), STEPPED_LAG),
         "far_lead": (far_lead_streams(), FREE_LAG),
         "stepped_rep_prices": (rep_price_streams(), STEPPED_LAG),
+        "stepped_odd_index": (odd_index_streams(1), STEPPED_LAG),
+        "shared_reads": (shared_read_streams(1, 1, 8), FREE_LAG),
     }
     for name, (streams, lag) in cases.items():
         info = write_case(name, streams, lag)

@@ -1257,6 +1257,19 @@ module lze_tb;
     return total;
   endfunction
 
+  // a settled stream whose last window changes when a read of literal macro 2
+  // returns the word that the coder reads in the same cycle. That window is
+  // gathered while the lead is coded, so the catch depends on when the two
+  // reads meet
+  task automatic offer_shared_reads();
+    stream_record shared[$];
+    deadline_ns = $realtime + 40000.0;
+    load_case("shared_reads", shared);
+    foreach (shared[i]) shared[i].settled = 1;
+    offer_all(shared);
+    drain("shared_reads");
+  endtask
+
   task automatic test_passthru();
     int densities[6];
     densities = '{100, 50, 10, 90, 0, 70};
@@ -1269,6 +1282,7 @@ module lze_tb;
     end
     drain("passthru traffic");
     if (pt_beats_checked < 5000) fail($sformatf("only %0d pass-through beats checked", pt_beats_checked));
+    offer_shared_reads();
   endtask
 
   // an engine reset in the middle of a stream that keeps being offered
@@ -1335,6 +1349,18 @@ module lze_tb;
     check_counters();
   endtask
 
+  // a two-window stream whose second window changes when a 0 bit read from
+  // literal macro 0 is priced at the odd probability index above its own
+  task automatic offer_odd_index();
+    stream_record odd[$];
+    load_case("stepped_odd_index", odd);
+    foreach (odd[i]) begin
+      if (!odd[i].stepped) fail($sformatf("stepped_odd_index stream %0d has no stepped flag", i));
+      offer_stepped(odd[i]);
+      drain($sformatf("stepped_odd_index stream %0d", i));
+    end
+  endtask
+
   task automatic test_reset_reg();
     logic [31:0] value;
     deadline_ns = 150000.0;
@@ -1373,6 +1399,7 @@ module lze_tb;
     drain("after a register reset released HOLD");
     check_counters();
     snapshots_across_register_reset();
+    offer_odd_index();
   endtask
 
   // the first read after a register reset sees the cleared snapshots, before
