@@ -1246,6 +1246,70 @@ def rep_price_streams():
     ]
 
 
+FOOTER_ENTRY_LEAD = 5
+FOOTER_ENTRY_TRAIN = (111, 12)
+FOOTER_ENTRY_COPY = 4
+FOOTER_ENTRY_TIES = ((0, 17, 19), (6, 42, 44), (12, 82, 74), (18, 29, 24), (24, 122, 126))
+
+
+def special_from(entry, source):
+    def change(tables):
+        tables.special[entry] = source(tables)
+    return tables_changed(change)
+
+
+def footer_entry_beats(rng):
+    # Lead windows of fresh bytes, the last of which copies 12 bytes from distance 111 to move the root of the slot
+    # 13 footer tree, then a window of five ties. Each tie copies 4 bytes found at both distances of its pair,
+    # offered as candidates 0 and 1 in that order, and the copy of candidate 1 runs one byte further, so that both
+    # lanes offer a length of 4. The bytes that both copies read are planted in the lead
+    start = FOOTER_ENTRY_LEAD * WINDOW
+    train = start - WINDOW
+    far, count = FOOTER_ENTRY_TRAIN
+    copies = {pos: far for pos in range(train, train + count)}
+    reserved = set(copies) | {pos - far - 1 for pos in copies}
+    planted = {}
+    offers = {train: (far, 0)}
+    for offset, first, second in FOOTER_ENTRY_TIES:
+        pos = start + offset
+        near, back = sorted((first + 1, second + 1))
+        shared = {pos - near + index: pos - back + index for index in range(FOOTER_ENTRY_COPY)}
+        assert not (reserved | set(planted) | set(planted.values())) & (set(shared) | set(shared.values()))
+        assert max(shared) < start
+        planted.update(shared)
+        copies.update({at: first for at in range(pos, pos + FOOTER_ENTRY_COPY)})
+        planted[pos + FOOTER_ENTRY_COPY] = pos + FOOTER_ENTRY_COPY - second - 1
+        offers[pos] = (first, second)
+    stream = PlannedStream(rng)
+    stream.used.update({far} | {d for _, first, second in FOOTER_ENTRY_TIES for d in (first, second)})
+    stream.extend(start + WINDOW, copies, planted)
+    data = bytes(stream.data)
+    beats = tie_beats(data, offers)
+    beats[train].cand1_dist = beats[train].cand1_len = 0
+    return retrack(beats, data)
+
+
+def footer_entry_streams():
+    # The ties of the last window cost the same at both distances in every table that the stream can give, since
+    # only the window before them codes a footer, of slot 13 and from the other side of its root than 122 and
+    # 126. The last window is priced from the tables after the lead, so the faults below change its bytes: special
+    # entries 17 and 74 holding the price of 111, the last special entry that a rebuild drives on bus 0, entry 42
+    # that of 127, the last on bus 1, and entries 29 and 126 that of align entry 15, the last footer write of bus 1
+    beats = footer_entry_beats(random.Random(71))
+    result = run(beats, STEPPED_LAG)
+    parsed = [[(d.kind, d.dist, d.length) for d in window if d.kind != "lit"] for window in result.decisions]
+    assert parsed[:-2] == [[]] * (FOOTER_ENTRY_LEAD - 1)
+    assert parsed[-2] == [("match", FOOTER_ENTRY_TRAIN[0], FOOTER_ENTRY_TRAIN[1])]
+    assert parsed[-1] == [("match", first, FOOTER_ENTRY_COPY) for _, first, _ in FOOTER_ENTRY_TIES]
+    assert all(encode_stream(beats, lag=lag).output == result.output for lag in LENGTH_LAGS)
+    faults = [special_from(17, lambda tables: tables.special[111]),
+              special_from(74, lambda tables: tables.special[111]),
+              special_from(42, lambda tables: tables.special[127]), special_from(29, lambda tables: tables.align[15]),
+              special_from(126, lambda tables: tables.align[15])]
+    assert all(changes(result, fault) for fault in faults)
+    return [beats]
+
+
 def main():
     cases = {
         "cache_runs": (cache_run_streams(41), FREE_LAG),
@@ -1266,6 +1330,7 @@ def main():
         "entry_ties": (entry_tie_streams(), STEPPED_LAG),
         "far_lead": (far_lead_streams(), FREE_LAG),
         "stepped_rep_prices": (rep_price_streams(), STEPPED_LAG),
+        "footer_entry_ties": (footer_entry_streams(), STEPPED_LAG),
     }
     for name, (streams, lag) in cases.items():
         info = write_case(name, streams, lag)

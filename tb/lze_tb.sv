@@ -962,6 +962,26 @@ module lze_tb;
     end
   endtask
 
+  // five special entry ties in the last window of one stream, which is offered once the tables of the lead are
+  // rebuilt. The wait covers the rebuild after the coder's last window and the one that it may queue behind, each
+  // at most 1,000 cycles long while the coder is idle
+  localparam int REBUILT_WAIT = 2000;
+
+  task automatic offer_footer_entry_ties();
+    stream_record ties[$];
+    int kept;
+    load_case("footer_entry_ties", ties);
+    if (ties.size() != 1) fail($sformatf("footer_entry_ties holds %0d streams, expected 1", ties.size()));
+    kept = step_margin;
+    step_margin = REBUILT_WAIT;
+    foreach (ties[i]) begin
+      if (!ties[i].stepped) fail($sformatf("footer_entry_ties stream %0d has no stepped flag", i));
+      offer_stepped(ties[i], (ties[i].positions - 1) / 32 * 32);
+      drain($sformatf("footer_entry_ties stream %0d", i));
+    end
+    step_margin = kept;
+  endtask
+
   task automatic test_directed();
     deadline_ns = 900000.0;
     check_decoder();
@@ -1169,6 +1189,7 @@ module lze_tb;
 
     // ties that one table entry decides
     offer_entry_ties();
+    offer_footer_entry_ties();
 
     // IDLE clear while a coded stream's bytes wait for byte_ready
     load_case("single_literal", single);
