@@ -1310,6 +1310,83 @@ def footer_entry_streams():
     return [beats]
 
 
+ALIGN_ENTRY_LEAD = 10
+ALIGN_ENTRY_TRAIN = ((8, 2), (8, 12), (8, 22), (9, 2), (9, 12), (9, 22))
+ALIGN_ENTRY_TRAIN_COPY = 6
+ALIGN_ENTRY_WINDOWS = 4
+ALIGN_ENTRY_POSITIONS = (4, 10, 16, 22, 28)
+ALIGN_ENTRY_BASES = (143, 239, 223, 207, 191)
+
+
+def align_entry_beats(rng):
+    # Lead windows of fresh bytes, the last two with copies of 6 from distances that end in 0 (align entry 0), then
+    # tie windows. Each tie copies 4 bytes found at two distances of one slot that end in 15 and 7, offered as
+    # candidates 0 and 1 in that order, and the copy of candidate 1 runs one byte further. The ties at one window
+    # position all read one block of the lead, which repeats the 4 bytes 8 before it, so their distances grow by 32
+    # a window. The bases keep every distance out of the four before it and the blocks apart
+    start = ALIGN_ENTRY_LEAD * WINDOW
+    copies, planted, offers = {}, {}, {}
+    taken = set()
+    blocks = []
+    for offset, base in zip(ALIGN_ENTRY_POSITIONS, ALIGN_ENTRY_BASES):
+        block = start + offset - base + 7
+        assert not set(range(block - 8, block + FOOTER_ENTRY_COPY)) & taken
+        taken |= set(range(block - 8, block + FOOTER_ENTRY_COPY))
+        planted.update({block + index: block - 8 + index for index in range(FOOTER_ENTRY_COPY)})
+        blocks.append(block)
+    used = set()
+    for window, offset in ALIGN_ENTRY_TRAIN:
+        pos = window * WINDOW + offset
+        d = next(d for d in range(128, 400, 16) if d not in used
+                 and not {pos - d - 1 + index for index in range(ALIGN_ENTRY_TRAIN_COPY)} & taken)
+        used.add(d)
+        for at in range(pos, pos + ALIGN_ENTRY_TRAIN_COPY):
+            copies[at] = d
+            taken |= {at, at - d - 1}
+        offers[pos] = (d, 0)
+    for window in range(ALIGN_ENTRY_LEAD, ALIGN_ENTRY_LEAD + ALIGN_ENTRY_WINDOWS):
+        for offset, block in zip(ALIGN_ENTRY_POSITIONS, blocks):
+            pos = window * WINDOW + offset
+            near = pos - block - 1
+            assert near % 16 == 7 and near >= 128
+            used |= {near, near + 8}
+            copies.update({at: near + 8 for at in range(pos, pos + FOOTER_ENTRY_COPY)})
+            planted[pos + FOOTER_ENTRY_COPY] = pos + FOOTER_ENTRY_COPY - near - 1
+            offers[pos] = (near + 8, near)
+    stream = PlannedStream(rng)
+    stream.used.update(used)
+    stream.extend((ALIGN_ENTRY_LEAD + ALIGN_ENTRY_WINDOWS) * WINDOW, copies, planted)
+    data = bytes(stream.data)
+    beats = tie_beats(data, offers)
+    for pos, (_, second) in offers.items():
+        if not second:
+            beats[pos].cand1_dist = beats[pos].cand1_len = 0
+    return retrack(beats, data), offers
+
+
+def align_7_from(source):
+    def change(tables):
+        tables.align[7] = tables.align[source]
+    return tables_changed(change)
+
+
+def align_entry_streams():
+    # The lead moves the align root towards 0, and no window codes align 7 or 15 before the ties, so the first
+    # ties cost the same at both distances and candidate 0 wins. Each tie then codes align 15, which only widens its
+    # lead, and a rebuild writes align entries 7 and 15 in one cycle. The windows run free, and their bytes change
+    # when align entry 7 holds the price of entry 0, 4, 2 or 6, as a rebuild gives it for four cycles when entry 7
+    # loads with every bus 0 align write
+    beats, offers = align_entry_beats(random.Random(1))
+    result = run(beats, STEPPED_LAG)
+    for index, window in enumerate(result.decisions):
+        wanted = [("match", first, ALIGN_ENTRY_TRAIN_COPY if not second else FOOTER_ENTRY_COPY)
+                  for pos, (first, second) in sorted(offers.items()) if pos // WINDOW == index]
+        assert [(d.kind, d.dist, d.length) for d in window if d.kind != "lit"] == wanted
+    assert all(encode_stream(beats, lag=lag).output == result.output for lag in LENGTH_LAGS)
+    assert all(changes(result, align_7_from(source), lag=lag) for source in (0, 4, 2, 6) for lag in LENGTH_LAGS)
+    return [beats]
+
+
 def main():
     cases = {
         "cache_runs": (cache_run_streams(41), FREE_LAG),
@@ -1331,6 +1408,7 @@ def main():
         "far_lead": (far_lead_streams(), FREE_LAG),
         "stepped_rep_prices": (rep_price_streams(), STEPPED_LAG),
         "footer_entry_ties": (footer_entry_streams(), STEPPED_LAG),
+        "align_entry_ties": (align_entry_streams(), STEPPED_LAG),
     }
     for name, (streams, lag) in cases.items():
         info = write_case(name, streams, lag)

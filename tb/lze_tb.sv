@@ -982,6 +982,19 @@ module lze_tb;
     step_margin = kept;
   endtask
 
+  // align ties in windows that run free, matched byte for byte because the model gives the same bytes at lags of
+  // 1 to 4 windows
+  task automatic offer_align_entry_ties();
+    stream_record ties[$];
+    load_case("align_entry_ties", ties);
+    if (ties.size() != 1) fail($sformatf("align_entry_ties holds %0d streams, expected 1", ties.size()));
+    foreach (ties[i]) begin
+      if (!ties[i].stepped) fail($sformatf("align_entry_ties stream %0d has no stepped flag", i));
+      offer_stepped(ties[i], ties[i].positions);
+      drain($sformatf("align_entry_ties stream %0d", i));
+    end
+  endtask
+
   task automatic test_directed();
     deadline_ns = 900000.0;
     check_decoder();
@@ -1190,6 +1203,7 @@ module lze_tb;
     // ties that one table entry decides
     offer_entry_ties();
     offer_footer_entry_ties();
+    offer_align_entry_ties();
 
     // IDLE clear while a coded stream's bytes wait for byte_ready
     load_case("single_literal", single);
