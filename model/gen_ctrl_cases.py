@@ -1770,6 +1770,145 @@ def shared_read_streams(seed, count, least):
             if len(found) == count:
                 return found
     raise SystemExit("shared_reads: too few streams found")
+FOOTER_ENTRY_LEAD = 5
+FOOTER_ENTRY_TRAIN = (111, 12)
+FOOTER_ENTRY_COPY = 4
+FOOTER_ENTRY_TIES = ((0, 17, 19), (6, 42, 44), (12, 82, 74), (18, 29, 24), (24, 122, 126))
+
+
+def special_from(entry, source):
+    def change(tables):
+        tables.special[entry] = source(tables)
+    return tables_changed(change)
+
+
+def footer_entry_beats(rng):
+    # Lead windows of fresh bytes, the last of which copies 12 bytes from distance 111 to move the root of the slot
+    # 13 footer tree, then a window of five ties. Each tie copies 4 bytes found at both distances of its pair,
+    # offered as candidates 0 and 1 in that order, and the copy of candidate 1 runs one byte further, so that both
+    # lanes offer a length of 4. The bytes that both copies read are planted in the lead
+    start = FOOTER_ENTRY_LEAD * WINDOW
+    train = start - WINDOW
+    far, count = FOOTER_ENTRY_TRAIN
+    copies = {pos: far for pos in range(train, train + count)}
+    reserved = set(copies) | {pos - far - 1 for pos in copies}
+    planted = {}
+    offers = {train: (far, 0)}
+    for offset, first, second in FOOTER_ENTRY_TIES:
+        pos = start + offset
+        near, back = sorted((first + 1, second + 1))
+        shared = {pos - near + index: pos - back + index for index in range(FOOTER_ENTRY_COPY)}
+        assert not (reserved | set(planted) | set(planted.values())) & (set(shared) | set(shared.values()))
+        assert max(shared) < start
+        planted.update(shared)
+        copies.update({at: first for at in range(pos, pos + FOOTER_ENTRY_COPY)})
+        planted[pos + FOOTER_ENTRY_COPY] = pos + FOOTER_ENTRY_COPY - second - 1
+        offers[pos] = (first, second)
+    stream = PlannedStream(rng)
+    stream.used.update({far} | {d for _, first, second in FOOTER_ENTRY_TIES for d in (first, second)})
+    stream.extend(start + WINDOW, copies, planted)
+    data = bytes(stream.data)
+    beats = tie_beats(data, offers)
+    beats[train].cand1_dist = beats[train].cand1_len = 0
+    return retrack(beats, data)
+
+
+def footer_entry_streams():
+    # The ties of the last window cost the same at both distances in every table that the stream can give, since
+    # only the window before them codes a footer, of slot 13 and from the other side of its root than 122 and
+    # 126. The last window is priced from the tables after the lead, so the faults below change its bytes: special
+    # entries 17 and 74 holding the price of 111, the last special entry that a rebuild drives on bus 0, entry 42
+    # that of 127, the last on bus 1, and entries 29 and 126 that of align entry 15, the last footer write of bus 1
+    beats = footer_entry_beats(random.Random(71))
+    result = run(beats, STEPPED_LAG)
+    parsed = [[(d.kind, d.dist, d.length) for d in window if d.kind != "lit"] for window in result.decisions]
+    assert parsed[:-2] == [[]] * (FOOTER_ENTRY_LEAD - 1)
+    assert parsed[-2] == [("match", FOOTER_ENTRY_TRAIN[0], FOOTER_ENTRY_TRAIN[1])]
+    assert parsed[-1] == [("match", first, FOOTER_ENTRY_COPY) for _, first, _ in FOOTER_ENTRY_TIES]
+    assert all(encode_stream(beats, lag=lag).output == result.output for lag in LENGTH_LAGS)
+    faults = [special_from(17, lambda tables: tables.special[111]),
+              special_from(74, lambda tables: tables.special[111]),
+              special_from(42, lambda tables: tables.special[127]), special_from(29, lambda tables: tables.align[15]),
+              special_from(126, lambda tables: tables.align[15])]
+    assert all(changes(result, fault) for fault in faults)
+    return [beats]
+
+
+ALIGN_ENTRY_LEAD = 10
+ALIGN_ENTRY_TRAIN = ((8, 2), (8, 12), (8, 22), (9, 2), (9, 12), (9, 22))
+ALIGN_ENTRY_TRAIN_COPY = 6
+ALIGN_ENTRY_WINDOWS = 4
+ALIGN_ENTRY_POSITIONS = (4, 10, 16, 22, 28)
+ALIGN_ENTRY_BASES = (143, 239, 223, 207, 191)
+
+
+def align_entry_beats(rng):
+    # Lead windows of fresh bytes, the last two with copies of 6 from distances that end in 0 (align entry 0), then
+    # tie windows. Each tie copies 4 bytes found at two distances of one slot that end in 15 and 7, offered as
+    # candidates 0 and 1 in that order, and the copy of candidate 1 runs one byte further. The ties at one window
+    # position all read one block of the lead, which repeats the 4 bytes 8 before it, so their distances grow by 32
+    # a window. The bases keep every distance out of the four before it and the blocks apart
+    start = ALIGN_ENTRY_LEAD * WINDOW
+    copies, planted, offers = {}, {}, {}
+    taken = set()
+    blocks = []
+    for offset, base in zip(ALIGN_ENTRY_POSITIONS, ALIGN_ENTRY_BASES):
+        block = start + offset - base + 7
+        assert not set(range(block - 8, block + FOOTER_ENTRY_COPY)) & taken
+        taken |= set(range(block - 8, block + FOOTER_ENTRY_COPY))
+        planted.update({block + index: block - 8 + index for index in range(FOOTER_ENTRY_COPY)})
+        blocks.append(block)
+    used = set()
+    for window, offset in ALIGN_ENTRY_TRAIN:
+        pos = window * WINDOW + offset
+        d = next(d for d in range(128, 400, 16) if d not in used
+                 and not {pos - d - 1 + index for index in range(ALIGN_ENTRY_TRAIN_COPY)} & taken)
+        used.add(d)
+        for at in range(pos, pos + ALIGN_ENTRY_TRAIN_COPY):
+            copies[at] = d
+            taken |= {at, at - d - 1}
+        offers[pos] = (d, 0)
+    for window in range(ALIGN_ENTRY_LEAD, ALIGN_ENTRY_LEAD + ALIGN_ENTRY_WINDOWS):
+        for offset, block in zip(ALIGN_ENTRY_POSITIONS, blocks):
+            pos = window * WINDOW + offset
+            near = pos - block - 1
+            assert near % 16 == 7 and near >= 128
+            used |= {near, near + 8}
+            copies.update({at: near + 8 for at in range(pos, pos + FOOTER_ENTRY_COPY)})
+            planted[pos + FOOTER_ENTRY_COPY] = pos + FOOTER_ENTRY_COPY - near - 1
+            offers[pos] = (near + 8, near)
+    stream = PlannedStream(rng)
+    stream.used.update(used)
+    stream.extend((ALIGN_ENTRY_LEAD + ALIGN_ENTRY_WINDOWS) * WINDOW, copies, planted)
+    data = bytes(stream.data)
+    beats = tie_beats(data, offers)
+    for pos, (_, second) in offers.items():
+        if not second:
+            beats[pos].cand1_dist = beats[pos].cand1_len = 0
+    return retrack(beats, data), offers
+
+
+def align_7_from(source):
+    def change(tables):
+        tables.align[7] = tables.align[source]
+    return tables_changed(change)
+
+
+def align_entry_streams():
+    # The lead moves the align root towards 0, and no window codes align 7 or 15 before the ties, so the first
+    # ties cost the same at both distances and candidate 0 wins. Each tie then codes align 15, which only widens its
+    # lead, and a rebuild writes align entries 7 and 15 in one cycle. The windows run free, and their bytes change
+    # when align entry 7 holds the price of entry 0, 4, 2 or 6, as a rebuild gives it for four cycles when entry 7
+    # loads with every bus 0 align write
+    beats, offers = align_entry_beats(random.Random(1))
+    result = run(beats, STEPPED_LAG)
+    for index, window in enumerate(result.decisions):
+        wanted = [("match", first, ALIGN_ENTRY_TRAIN_COPY if not second else FOOTER_ENTRY_COPY)
+                  for pos, (first, second) in sorted(offers.items()) if pos // WINDOW == index]
+        assert [(d.kind, d.dist, d.length) for d in window if d.kind != "lit"] == wanted
+    assert all(encode_stream(beats, lag=lag).output == result.output for lag in LENGTH_LAGS)
+    assert all(changes(result, align_7_from(source), lag=lag) for source in (0, 4, 2, 6) for lag in LENGTH_LAGS)
+    return [beats]
 
 
 def main():
@@ -1797,6 +1936,8 @@ def main():
         "tree_lane_6": (tree_lane_6_streams(), STEPPED_LAG),
         "stepped_odd_index": (odd_index_streams(1), STEPPED_LAG),
         "shared_reads": (shared_read_streams(1, 1, 8), FREE_LAG),
+        "footer_entry_ties": (footer_entry_streams(), STEPPED_LAG),
+        "align_entry_ties": (align_entry_streams(), STEPPED_LAG),
     }
     for name, (streams, lag) in cases.items():
         info = write_case(name, streams, lag)
