@@ -32,7 +32,7 @@ module price_refresh
   localparam int PORT_SLOT = 0;
   localparam int PORT_TREE = 1;
 
-  // pass control
+  // pass control, with done raised only after the last queued pass so that stream init waits for it
   logic pending;
   logic busy;
   logic start;
@@ -56,7 +56,7 @@ module price_refresh
       end
       if (busy && !start && slot_idle && tree_idle) begin
         busy <= 1'b0;
-        refresh_done <= 1'b1;
+        refresh_done <= !pending && !refresh_start;
       end
     end
   end
