@@ -26,18 +26,27 @@ proc find_macro {token} {
 }
 
 # pins clear of the M5 tracks
-# where an M5 track ran through the middle of an R0 macro's pins, the router came down onto them
+# where an M5 track ran through the middle of a macro's pins, the router came down onto them
 # from M5, and the via's M4 cover reached the macro's supply stripes 0.048 um inside the edge.
-# pins that start 0.018 um past a track are entered on M4, so the macro moves by up to 7 sites
-proc clear_of_tracks {x} {
+# pins whose outer edge lies 0.018 um from the nearest M5 track outside the macro are entered on M4,
+# so the macro moves by up to 7 sites. R0 has its pins on the west edge and MY on the east edge
+proc clear_of_tracks {x width orient} {
   global dbu
   set grid [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer M5]]
   lassign [$grid getGridPatternX 0] origin count step
+  set pitch [expr {double($step) / $dbu}]
   set best {}
   for {set sites 0} {$sites < 8} {incr sites} {
     set moved [expr {$x + $sites * $::env(SITE_WIDTH)}]
-    set past [expr {fmod([um $moved] - $origin, $step) / double($dbu)}]
-    set miss [expr {abs($past - $::env(MACRO_PIN_TRACK_OFFSET))}]
+    if {$orient eq "R0"} {
+      set edge $moved
+      set wanted $::env(MACRO_PIN_TRACK_OFFSET)
+    } else {
+      set edge [expr {$moved + $width}]
+      set wanted [expr {$pitch - $::env(MACRO_PIN_TRACK_OFFSET)}]
+    }
+    set past [expr {fmod([um $edge] - $origin, $step) / double($dbu)}]
+    set miss [expr {abs($past - $wanted)}]
     if {$best eq {} || $miss < [lindex $best 0] - 1e-6} {
       set best [list $miss $moved]
     }
@@ -54,8 +63,8 @@ proc put_macro {token x y orient} {
   set h [expr {double([$master getHeight]) / $dbu}]
   set x [expr {$core_x0 + [snap [expr {$x - $core_x0}] $::env(SITE_WIDTH)]}]
   set y [expr {$core_y0 + [snap [expr {$y - $core_y0}] $::env(MACRO_Y_GRID)]}]
-  if {$orient eq "R0"} {
-    set x [clear_of_tracks $x]
+  if {$orient in {R0 MY}} {
+    set x [clear_of_tracks $x $w $orient]
   }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
