@@ -134,11 +134,13 @@ tracks of 0.048 um meet, because the macro placer puts the pins on M4 tracks.
 The LEF pins lie on one edge (M4), which R0 puts to the west and MY to the
 east. Every macro faces its pins towards the middle of the core.
 
-An R0 macro is moved east by up to seven sites, so that its pin edge starts
-0.018 um past an M5 track. Where an M5 track runs through the middle of the
-pins, the router comes down onto them from M5, and the M4 cover of that via
-reaches the macro's supply stripes 0.048 um inside the edge. The MY macros
-need no such move.
+Every macro is moved east by up to seven sites, so that the nearest M5 track
+outside its pin edge lies 0.018 um from that edge (west of an R0 macro, east
+of an MY macro). Where an M5 track runs through the middle of the pins, the
+router can come down onto them from M5, and the M4 cover of that via reaches
+the macro's supply stripes 0.048 um inside the edge. The MY macros first went
+without the move, because their pins were entered on M4 until the RTL fix of
+run r29 crowded the channel east of ``u_oth0`` and ``u_win_lo``.
 
 .. list-table::
    :header-rows: 1

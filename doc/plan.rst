@@ -340,8 +340,9 @@ reads the tables as they stand, so prices may lag the coder by up to one window,
 and a window may see some tables before and some after a refresh. That order is
 free. It changes only the length of the stream.
 
-At the start of a stream, the coder first writes every model to 1024, and
-``price_refresh`` then builds the tables before the first window is parsed. No
+At the start of a stream, the coder waits until no rebuild is running or
+queued, then writes every model to 1024, and ``price_refresh`` builds the
+tables from them before the first window is parsed. No
 window is coded while the first window is parsed, so a stream of one window is
 fully determined by its beats.
 
@@ -517,6 +518,14 @@ above, and the macro places, pin places and supply grid are those of
 *Sarkinite-LZE layout*. A later change to the RTL needs a reason from a
 report, a review finding or a failing test, recorded in ``runs/``, and the
 late kit update goes onto the frozen database as an ECO.
+
+The RTL has changed once since the freeze, at commit d872a87. The
+``init_race`` case showed that the first window of a stream could be priced
+from tables of the previous stream, against the rule that a stream of one
+window equals the reference model byte for byte, so ``price_refresh`` now
+raises ``refresh_done`` only after the last queued rebuild (run r29). The
+outline and the supply grid stayed as they were, and the MY macros moved
+east by up to seven sites in the rebuilt layout (*Sarkinite-LZE layout*).
 
 Scan
 ----
