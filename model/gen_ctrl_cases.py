@@ -45,6 +45,9 @@ FAR_MOVE = (27, 4)
 FAR_R1_RUN = 20
 FAR_R1_NEAR = 3001
 HELD_REP_SEED = 11
+INIT_RACE_ALPHABETS = [b"ab", b"abc", b"abcd", b"aab", b"abcdefg", b"a b c"]
+INIT_RACE_TAIL = 7
+INIT_RACE_REACH = 8
 TREE_ROUTE = list(range(lp.OM_SPECIAL // 8, lp.OM_SPECIAL // 8 + 16)) + [
     57, 58, 59, 60, 61, 63, 64, 67, 68, 75, 76, 77, 78, 91, 92, 93, 94, 95, 96, 97, 98, 101, 102, 103, 109, 110,
     111, 112]
@@ -1772,6 +1775,71 @@ def shared_read_streams(seed, count, least):
     raise SystemExit("shared_reads: too few streams found")
 
 
+def first_window_decisions(beats, tables):
+    # the decisions of window 0 when it is priced from the given tables
+    parse = lze_model.parse_window
+    found = []
+
+    def parse_with(window, start, window_tables, trace=None):
+        decisions, end = parse(window, start, window_tables if found else tables, trace)
+        found.append([(d.kind, d.length, d.dist) for d in decisions])
+        return decisions, end
+
+    with altered(lze_model, "parse_window", parse_with):
+        encode_stream(beats, lag=FREE_LAG)
+    return found[0]
+
+
+def first_change(decisions, model):
+    # the position of the first decision that differs from the model's, or None
+    position = 0
+    for decision, expected in zip(decisions, model):
+        if decision != expected:
+            return position
+        position += expected[1]
+    return None
+
+
+def stale_mixes_change(beats, stale, reach):
+    # Window 0 parses differently before position reach under every mix of stale and initial tables in which some
+    # table is stale and the slot prices or the match length table are. Literal probabilities are initial in all
+    initial = PriceTables(Models())
+    model = first_window_decisions(beats, initial)
+    for state_parts in range(len(STATE_WRITES) + 2):
+        for tree_parts in range(len(TREE_FIELDS) + 1):
+            if state_parts == tree_parts == 0:
+                continue
+            if state_parts > len(STATE_WRITES) and tree_parts > TREE_FIELDS.index("match_len"):
+                continue
+            mixed = rebuild_mix(stale, initial, state_parts, tree_parts, True)
+            position = first_change(first_window_decisions(beats, mixed), model)
+            if position is None or position >= reach:
+                return False
+    return True
+
+
+def init_race_streams(seed, tail=INIT_RACE_TAIL, reach=INIT_RACE_REACH):
+    # A stream of a trained lead window, a window of random bytes and a last window of tail random bytes, then one
+    # window of a small alphabet. With the byte stream paced to a beat in 128 cycles the coder is held by its
+    # output. It codes the random window long after the rebuild before it has ended, and codes the last window
+    # about 270 cycles after the random window's rebuild request, while that rebuild of about 410 cycles still runs.
+    # The second stream changes early in its window when priced from the first stream's end models
+    rng = random.Random(seed)
+    for _ in range(1000):
+        lead = bytes(rng.choice(b"abcabcXY") for _ in range(WINDOW))
+        first = beats_from_bytes(lead + bytes(rng.randrange(256) for _ in range(WINDOW + tail)))
+        alphabet = rng.choice(INIT_RACE_ALPHABETS)
+        second = beats_from_bytes(bytes(rng.choice(alphabet) for _ in range(WINDOW)))
+        result = encode_stream(first, keep_decisions=True, lag=FREE_LAG)
+        coder = StreamCoder(bytes(beat.literal for beat in first))
+        for window in result.decisions:
+            for decision in window:
+                coder.code(decision)
+        if stale_mixes_change(second, PriceTables(coder.models), reach):
+            return [first, second]
+    raise SystemExit("init_race: no stream found")
+
+
 def main():
     cases = {
         "cache_runs": (cache_run_streams(41), FREE_LAG),
@@ -1797,6 +1865,7 @@ def main():
         "tree_lane_6": (tree_lane_6_streams(), STEPPED_LAG),
         "stepped_odd_index": (odd_index_streams(1), STEPPED_LAG),
         "shared_reads": (shared_read_streams(1, 1, 8), FREE_LAG),
+        "init_race": (init_race_streams(1), FREE_LAG),
     }
     for name, (streams, lag) in cases.items():
         info = write_case(name, streams, lag)

@@ -1059,11 +1059,27 @@ module lze_tb;
     byte_pace = PACE;
     offer_all(paced);
     drain("paced output");
+    offer_init_race();
     byte_pace = 0;
     stop_polling();
     cand_gap_percent = 0;
     byte_stall_percent = 0;
     check_counters();
+  endtask
+
+  // Stream 0 of init_race ends in a short window whose rebuild request is queued behind the rebuild of the window
+  // before it, with the byte stream paced by PACE. Stream 1 waits for the model init, which starts while the
+  // queued rebuild still reads the models, and must match the model
+  task automatic offer_init_race();
+    stream_record race[$];
+    deadline_ns = $realtime + 20000.0;
+    load_case("init_race", race);
+    if (race.size() != 2 || race[0].single_window || !race[1].single_window) begin
+      fail("init_race does not hold a multi-window stream and then a one-window stream");
+      return;
+    end
+    offer_all(race);
+    drain("init_race");
   endtask
 
   task automatic test_regs();
