@@ -22,8 +22,14 @@ foreach inst [$block getInsts] {
 set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
 set rows [expr {int(ceil(sqrt($core_area / $::env(CORE_ASPECT)) / $::env(ROW_HEIGHT)))}]
 set sites [expr {int(ceil($core_area / ($rows * $::env(ROW_HEIGHT)) / $::env(SITE_WIDTH)))}]
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %d rows x %d sites" \
-  $cell_area $macro_area $rows $sites]
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %d rows x %d sites at %s%%" \
+  $cell_area $macro_area $rows $sites $::env(CORE_UTILIZATION)]
+
+# the frozen outline stands, whatever a later netlist would give
+set rows $::env(CORE_ROWS)
+set sites $::env(CORE_SITES)
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($rows * $::env(ROW_HEIGHT) * $sites * $::env(SITE_WIDTH))}]
+puts [format "frozen outline: core %d rows x %d sites, %.1f%% utilization" $rows $sites $utilization]
 
 initialize_floorplan -site $::env(PLACE_SITE) -rows $rows -sites $sites \
   -core_space $::env(CORE_MARGIN)
