@@ -90,7 +90,8 @@ class Netlist:
         cell = self.cells[name][0]
         if cell.startswith(("BUF", "HB")):
             return "buffer"
-        if cell.startswith("INV"):
+        # repair also uses the clock inverter CKINVDC on data nets
+        if cell.startswith(("INV", "CKINVDC")):
             return "inverter"
         if cell.startswith("SDFH"):
             return "scan"
