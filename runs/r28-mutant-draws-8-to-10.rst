@@ -92,3 +92,35 @@ The ECO's frozen check was tried a sixth time with the installed command
            error run: frozen.start is the final layout itself [open: tool: ...]
 
 It stops as before.
+
+Draws on the new testbench
+--------------------------
+
+The three draws were run again on the testbench of commit 965e78d, which
+holds these cases and the ``init_race`` case, with the RTL fix of run r29,
+from 01:22 to 01:36 UTC on 25 December. The fix leaves every line number of
+the RTL as it was, and each draw took the same mutants as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before (commit 8dfb671)
+     - After (commit 965e78d)
+   * - seed 8
+     - 23 of 30, 15 of 20 (fail)
+     - 27 of 30, 18 of 20 (pass)
+   * - seed 9
+     - 26 of 30, 15 of 20 (pass)
+     - 28 of 30, 17 of 20 (pass)
+   * - seed 10
+     - 22 of 30, 16 of 20 (fail)
+     - 23 of 30, 19 of 20 (fail)
+
+Every mutant that the new cases were written for is caught, and every
+survivor has its row in the README. The draw with seed 10 stays below the bar
+of 26 of 30 that the sign-off applies to its own draw: of its seven
+survivors, four change no output or need distances beyond a bench run, and
+three (``lit_pricer.sv:391``, ``price_refresh.sv:355`` and
+``lze_logp_pkg.sv:142``) change only prices, at times or by amounts that
+no case has been found to depend on.
