@@ -209,12 +209,12 @@ path and are not used for the ECO database.
 Result
 ~~~~~~
 
-On the frozen database of run r12 the stage took 26 s on 8 threads and the
-GDS merge 70 s (run r14). No endpoint fails with the late rules, so the ECO
-changed nothing. The DEF and the netlist are identical to the frozen ones, no
-banned instance is left (0 of 545,209 instances, fill and taps included), and
-the only change of the sign-off inputs is the extraction rules. The worst
-slack of each clock, as timed by the stage on extracted wires (ps):
+On the frozen database of run r29 the stage took 17 s on 8 threads and the
+GDS merge 58 s. No endpoint fails with the late rules, so the ECO changed
+nothing. The DEF and the netlist are identical to the frozen ones, no banned
+instance is left (0 of 541,590 instances, fill and taps included), and the
+only change of the sign-off inputs is the extraction rules. The worst slack
+of each clock, as timed by the stage on extracted wires (ps):
 
 .. list-table::
    :header-rows: 1
@@ -224,39 +224,39 @@ slack of each clock, as timed by the stage on extracted wires (ps):
      - Frozen, late rules
      - ECO database, late rules
    * - SS setup ``clk``
-     - +60.7
-     - +52.7
-     - +52.7
+     - +52.1
+     - +44.0
+     - +44.0
    * - SS setup ``pt_clk``
-     - +195.9
-     - +195.7
-     - +196.2
+     - +195.6
+     - +192.6
+     - +192.6
    * - SS hold ``clk``
-     - +24.8
-     - +25.8
-     - +25.8
+     - +24.6
+     - +25.3
+     - +25.3
    * - FF setup ``clk``
-     - +300.7
-     - +302.0
-     - +302.2
+     - +312.3
+     - +303.8
+     - +303.6
    * - FF hold ``clk``
-     - +8.4
+     - +8.5
      - +8.6
      - +8.6
    * - FF hold ``pt_clk``
-     - +10.4
-     - +10.6
-     - +10.6
+     - +8.0
+     - +8.8
+     - +8.8
    * - FF hold ``reg_clk``
-     - +11.1
-     - +11.1
-     - +11.1
+     - +4.0
+     - +4.8
+     - +4.8
 
-The late rules cost ``clk`` 8.0 ps of setup at SS, well inside the 40 ps
-margin of the frozen closure, and hold slack rose by up to 1.0 ps. The last
-two columns come from one layout, and their 0.5 ps on ``pt_clk`` is the
-spread between two extractions of it in one session. On the r10 layout the
-same stage gave +55.0, +48.8 and +48.8 ps on ``clk``.
+The late rules cost ``clk`` 8.1 ps of setup at SS, well inside the 40 ps
+margin of the frozen closure, and hold slack rose by up to 0.8 ps. The last
+two columns come from one layout, and their 0.2 ps on ``clk`` at FF is the
+spread between two extractions of it in one session. On the layout of run
+r12 the same stage gave +60.7, +52.7 and +52.7 ps on ``clk``.
 
 The sign-off configuration ``signoff/lze_engine_eco.toml`` has the limits,
 modes, macros and crossings of ``signoff/lze_engine.toml``, reads the ECO's
@@ -310,14 +310,14 @@ Whole sign-off
 ~~~~~~~~~~~~~~
 
 ``signoff run signoff/lze_engine_eco.toml -j 8 --record`` ran whole on the
-ECO database of the r12 layout as a step of ``make signoff`` (run r14, 50
-minutes) and gave ``SIGNOFF OPEN``: 28 checks passed with the late rules at
-every corner, among them slack (worst setup +61.8 ps, worst hold +8.9 ps),
-IR drop (1.69%), DRC on 72 windows, LVS, equivalence and mutants. The one
-open item is the frozen check, which stops on an ECO that changes nothing and
-stands in ``signoff/pending`` with the byte comparison of ``make eco`` in its
-place. The ECO database is therefore not signed off. The first whole run, on
-the r10 layout (run r11), ended the same way.
+ECO database of the layout of run r29 as a step of ``make signoff`` (40
+minutes) and gave ``SIGNOFF OPEN``: 27 checks passed with the late rules at
+every corner, among them slack (worst setup +55.5 ps, worst hold +4.8 ps),
+IR drop (2.46% on VSS), DRC, LVS, equivalence and mutants. The one open item
+is the frozen check, which stops on an ECO that changes nothing and stands
+in ``signoff/pending`` with the byte comparison of ``make eco`` in its
+place. The ECO database is therefore not signed off. The whole runs on the
+layouts of runs r10 and r12 (runs r11 and r14) ended the same way.
 
 The repair path has been run only on the trial above, and the re-map of
 banned compounds is not implemented in the stage.

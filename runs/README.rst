@@ -297,3 +297,25 @@ stage that gives the figure.
      - drc passes
      - 14,271
      - ``r27-length-far-stall-cases.rst``
+   * - r28
+     - 8dfb671 (draws), 965e78d (draws again)
+     - mutant check alone with draws 8 to 10, before and after the new
+       cases; frozen check of the ECO tried a sixth time
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r28-mutant-draws-8-to-10.rst``
+   * - r29
+     - d872a87 (RTL), 4d4e5fb (flow), c3160ad (sign-off)
+     - RTL fix, layout rebuilt to GDS, whole sign-off of the final and ECO
+       databases with ``make signoff``
+     - +62.8 (sign-off)
+     - 0
+     - +3.9 at FF
+     - 
+     - 0 router violations, drc passes
+     - 14,248
+     - ``r29-init-race-fix.rst``
