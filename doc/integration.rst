@@ -113,26 +113,26 @@ has its own tree of BUFx4, BUFx8 and BUFx12f cells inside the block (see
      - south
      - 1.111 ns
      - 17,821 (24 macro pins)
-     - 228.5 to 257.7
-     - 134.5 to 153.5
+     - 228.6 to 263.4
+     - 135.9 to 159.7
    * - ``pt_clk``
      - west
      - 1.000 ns
      - 1,092
-     - 221.3 to 234.0
-     - 136.4 to 146.0
+     - 196.5 to 210.3
+     - 126.1 to 135.0
    * - ``reg_clk``
      - south
      - 10 ns
      - 139
-     - 64.6 to 65.9
-     - 37.3 to 39.4
+     - 75.3 to 76.6
+     - 44.0 to 45.5
 
-These figures are from ``make clock-report`` on the routed layout of run r12.
+These figures are from ``make clock-report`` on the routed layout of run r29.
 Each sink's latency is taken midway between its early and late arrival, and
 counts the BUFx4 that ``func.sdc`` puts in front of the clock port. The skew of
-``clk`` is 29.2 ps at SS and 18.9 ps at FF, within the block's own 30 ps
-target.
+``clk`` is 34.8 ps at SS, over the block's own 30 ps target (listed as
+pending), and 23.8 ps at FF.
 
 The timing models give the top its view of the same trees as the minimum and
 maximum clock tree path of each clock pin. These start from an ideal edge at
@@ -207,12 +207,14 @@ routing layer above M9, so the top joins them with M9 straps on the same
 tracks. M8 carries the block's horizontal mesh and no signal. The grid is
 described in *Sarkinite-LZE layout*, section Power grid.
 
-The static drop inside the block, fed at its M9 pins, was 1.68% (11.8 mV) on
-the worse rail in run r13, against the 2.5% per rail of the sign-off limit.
-The drops of the top's grid and the block's add, so the top may lose at most
-0.82% of the supply on each rail up to the block's pins. The block drew
-104.9 mW at TT on the sign-off workload in run r13, 82.2 mW of it in the
-register files.
+The static drop inside the block, fed at its M9 pins, was 2.45% (17.1 mV) on
+VSS and 1.92% on VDD in run r29, against the 2.5% per rail of the sign-off
+limit, worst at the clock buffer of a macro pin beside ``u_lit1``. The drops
+of the top's grid and the block's add, so the top may lose at most 0.05% of
+the supply on VSS and 0.58% on VDD up to the block's pins. That budget is
+far too small for a top grid, and the block's drop must come down before
+integration (it was 1.68% on the layout of run r13). The block drew
+105.3 mW at TT on the sign-off workload in run r29.
 
 Resets and scan
 ---------------

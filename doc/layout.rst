@@ -423,8 +423,9 @@ time-out of sta. The placed design has no clock tree, so it is measured for
 utilization alone. The routed utilization is shown but not bounded, because
 66% is a limit of placement. The figures of ``report_clock_skew`` include the
 clock uncertainty and the clock-gate checks, so they are shown but not
-bounded either. On the routed layout of run r12 the check passes, with
-29.2 ps of skew and 257.7 ps of insertion delay on ``clk`` at SS. ``make test-clock-report`` runs it on the cases in
+bounded either. On the routed layout of run r12 the check passed, with
+29.2 ps of skew and 257.7 ps of insertion delay on ``clk`` at SS. On that of
+run r29 it fails, with 34.8 ps of skew and 263.4 ps of insertion delay. ``make test-clock-report`` runs it on the cases in
 ``tests/cases/clock_report``.
 
 ``make scan-sim`` flushes every chain of a stitched netlist in the simulator.

@@ -500,9 +500,11 @@ corrected to about 100,000 placed instances.
 The cells that the late kit bans (compound AND-OR and OR-AND cells of five or
 more inputs, and x1 SLVT cells) are kept out of synthesis and every repair
 step, so that the ECO has none to replace (review finding R10). With them
-barred, the frozen RTL synthesizes to 101,329 cells (14,271 um2 of standard
-cells and 3,277 um2 of macros) with 19,028 registers, places as 114,755 cells
-and routes as 129,585, fill and taps left out.
+barred, the RTL of the freeze synthesized to 101,329 cells (14,271 um2 of
+standard cells and 3,277 um2 of macros) with 19,028 registers, placed as
+114,755 cells and routed as 129,585, fill and taps left out. With its fix
+(below) it synthesizes to 101,046 cells (14,248 um2) and routes as 128,415
+(run r29).
 
 The outline follows from the synthesized area at 52% starting utilization and
 an aspect of 1.6:1. For 17,548 um2 of cells and macros it is a core of
