@@ -245,9 +245,11 @@ test-vt-share:
 
 # utilization placed and routed, and clock sinks, insertion delay and skew of the routed design at SS and FF
 CLOCK_LATENCY_MAX = 300
+# the plan's skew target; the tree is built tighter (CTS_MAX_SKEW in flow/config.mk)
+CLOCK_SKEW_MAX = 30
 CLOCK_WORK ?= $(BUILD)/clock_report
 clock_report = $(PYTHON) scripts/clock_report.py --core-margin $(CORE_MARGIN) --util-max $(UTIL_PLACED_MAX) \
-  --skew-max $(CTS_MAX_SKEW) --latency-max $(CLOCK_LATENCY_MAX)
+  --skew-max $(CLOCK_SKEW_MAX) --latency-max $(CLOCK_LATENCY_MAX)
 clock-report:
 	@mkdir -p $(CLOCK_WORK)
 	@$(clock_report) --placed $(PLACED).def --routed $(RESULTS)/final.def --netlist $(RESULTS)/final.v \

@@ -57,7 +57,9 @@ export PLACE_SEED = 1
 export CTS_ROOT_BUF = BUFx12f_ASAP7_75t_L
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_MACRO_BUF = BUFx12f_ASAP7_75t_L
-export CTS_MAX_SKEW = 30
+# the tree is built to 25 ps so that the routed tree stays within the 30 ps of the plan:
+# with 30 here, routing took the skew of clk at SS from 31.8 ps on the placed estimate to 34.8 ps (run r29)
+export CTS_MAX_SKEW = 25
 # the late kit's wire capacitance costs up to 36 ps at an endpoint
 export SETUP_SLACK_MARGIN = 40
 export HOLD_SLACK_MARGIN = 10
