@@ -209,10 +209,10 @@ path and are not used for the ECO database.
 Result
 ~~~~~~
 
-On the frozen database of run r29 the stage took 17 s on 8 threads and the
-GDS merge 58 s. No endpoint fails with the late rules, so the ECO changed
+On the frozen database of run r30 the stage took 18 s on 8 threads and the
+GDS merge 55 s. No endpoint fails with the late rules, so the ECO changed
 nothing. The DEF and the netlist are identical to the frozen ones, no banned
-instance is left (0 of 541,590 instances, fill and taps included), and the
+instance is left (0 of 533,137 instances, fill and taps included), and the
 only change of the sign-off inputs is the extraction rules. The worst slack
 of each clock, as timed by the stage on extracted wires (ps):
 
@@ -224,39 +224,38 @@ of each clock, as timed by the stage on extracted wires (ps):
      - Frozen, late rules
      - ECO database, late rules
    * - SS setup ``clk``
-     - +52.1
-     - +44.0
-     - +44.0
+     - +54.4
+     - +46.1
+     - +46.1
    * - SS setup ``pt_clk``
-     - +195.6
-     - +192.6
-     - +192.6
+     - +177.2
+     - +171.4
+     - +171.4
    * - SS hold ``clk``
-     - +24.6
-     - +25.3
-     - +25.3
+     - +16.8
+     - +18.3
+     - +18.3
    * - FF setup ``clk``
-     - +312.3
-     - +303.8
-     - +303.6
+     - +294.7
+     - +290.5
+     - +290.5
    * - FF hold ``clk``
-     - +8.5
-     - +8.6
-     - +8.6
+     - +5.1
+     - +8.4
+     - +8.4
    * - FF hold ``pt_clk``
-     - +8.0
-     - +8.8
-     - +8.8
+     - +8.6
+     - +10.3
+     - +10.3
    * - FF hold ``reg_clk``
-     - +4.0
-     - +4.8
-     - +4.8
+     - +5.6
+     - +5.7
+     - +5.7
 
-The late rules cost ``clk`` 8.1 ps of setup at SS, well inside the 40 ps
-margin of the frozen closure, and hold slack rose by up to 0.8 ps. The last
-two columns come from one layout, and their 0.2 ps on ``clk`` at FF is the
-spread between two extractions of it in one session. On the layout of run
-r12 the same stage gave +60.7, +52.7 and +52.7 ps on ``clk``.
+The late rules cost ``clk`` 8.3 ps of setup at SS, well inside the 40 ps
+margin of the frozen closure, and hold slack rose by up to 3.3 ps. On the
+layout of run r29 the same stage gave +52.1, +44.0 and +44.0 ps on ``clk``,
+and on that of run r12 +60.7, +52.7 and +52.7 ps.
 
 The sign-off configuration ``signoff/lze_engine_eco.toml`` has the limits,
 modes, macros and crossings of ``signoff/lze_engine.toml``, reads the ECO's
@@ -310,10 +309,10 @@ Whole sign-off
 ~~~~~~~~~~~~~~
 
 ``signoff run signoff/lze_engine_eco.toml -j 8 --record`` ran whole on the
-ECO database of the layout of run r29 as a step of ``make signoff`` (40
-minutes) and gave ``SIGNOFF OPEN``: 27 checks passed with the late rules at
-every corner, among them slack (worst setup +55.5 ps, worst hold +4.8 ps),
-IR drop (2.46% on VSS), DRC, LVS, equivalence and mutants. The one open item
+ECO database of the layout of run r30 as a step of ``make signoff`` (42
+minutes) and gave ``SIGNOFF OPEN``: 28 checks passed with the late rules at
+every corner, among them slack (worst setup +58.4 ps, worst hold +8.6 ps),
+IR drop (2.29% on VDD), DRC, LVS, equivalence and mutants. The one open item
 is the frozen check, which stops on an ECO that changes nothing and stands
 in ``signoff/pending`` with the byte comparison of ``make eco`` in its
 place. The ECO database is therefore not signed off. The whole runs on the

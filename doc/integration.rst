@@ -113,32 +113,32 @@ has its own tree of BUFx4, BUFx8 and BUFx12f cells inside the block (see
      - south
      - 1.111 ns
      - 17,821 (24 macro pins)
-     - 228.6 to 263.4
-     - 135.9 to 159.7
+     - 248.2 to 278.1
+     - 154.8 to 174.4
    * - ``pt_clk``
      - west
      - 1.000 ns
      - 1,092
-     - 196.5 to 210.3
-     - 126.1 to 135.0
+     - 256.3 to 269.3
+     - 158.3 to 170.7
    * - ``reg_clk``
      - south
      - 10 ns
      - 139
-     - 75.3 to 76.6
-     - 44.0 to 45.5
+     - 75.3 to 76.8
+     - 43.7 to 45.4
 
-These figures are from ``make clock-report`` on the routed layout of run r29.
+These figures are from ``make clock-report`` on the routed layout of run r30.
 Each sink's latency is taken midway between its early and late arrival, and
 counts the BUFx4 that ``func.sdc`` puts in front of the clock port. The skew of
-``clk`` is 34.8 ps at SS, over the block's own 30 ps target (listed as
-pending), and 23.8 ps at FF.
+``clk`` is 29.9 ps at SS, within the block's own 30 ps target, and 19.6 ps at
+FF.
 
 The timing models give the top its view of the same trees as the minimum and
 maximum clock tree path of each clock pin. These start from an ideal edge at
 the port, without the driver, and take the early and late derates of 0.95 and
 1.05, so they differ from the report's figures in both ways. Values of the
-rising edge at zero input slew, from the models of the r12 layout:
+rising edge at zero input slew, from the models of the r30 layout:
 
 .. list-table::
    :header-rows: 1
@@ -148,22 +148,22 @@ rising edge at zero input slew, from the models of the r12 layout:
      - TT min, max (ps)
      - FF min, max (ps)
    * - ``clk``
-     - 196.2, 237.9
-     - 148.5, 180.0
-     - 121.5, 146.9
+     - 232.5, 275.1
+     - 177.5, 209.2
+     - 146.6, 173.5
    * - ``pt_clk``
-     - 206.1, 228.5
-     - 156.7, 174.2
-     - 129.0, 143.4
+     - 227.1, 250.7
+     - 175.6, 196.2
+     - 146.3, 165.7
    * - ``reg_clk``
-     - 48.1, 54.1
-     - 36.5, 41.2
-     - 30.0, 34.1
+     - 52.4, 58.6
+     - 40.9, 45.7
+     - 34.3, 38.3
 
 A top that clocks its own flops against the block must balance its tree to
-these latencies. The ``clk`` model's minimum period at SS is 1,050.3 ps,
-which is the 1,111 ps period less the +60.7 ps setup slack of the block's
-own extracted timing of run r12.
+these latencies. The ``clk`` model's minimum period at SS is 1,056.6 ps,
+which is the 1,111 ps period less the +54.4 ps setup slack of the block's
+own extracted timing of run r30.
 
 Pins
 ----
@@ -207,14 +207,16 @@ routing layer above M9, so the top joins them with M9 straps on the same
 tracks. M8 carries the block's horizontal mesh and no signal. The grid is
 described in *Sarkinite-LZE layout*, section Power grid.
 
-The static drop inside the block, fed at its M9 pins, was 2.45% (17.1 mV) on
-VSS and 1.92% on VDD in run r29, against the 2.5% per rail of the sign-off
-limit, worst at the clock buffer of a macro pin beside ``u_lit1``. The drops
-of the top's grid and the block's add, so the top may lose at most 0.05% of
-the supply on VSS and 0.58% on VDD up to the block's pins. That budget is
+The static drop inside the block, fed at its M9 pins, was 2.28% (16.0 mV) on
+VDD and 1.90% (13.3 mV) on VSS in run r30, against the 2.5% per rail of the
+sign-off limit, worst at a leaf buffer of the ``clk`` tree near the west edge
+(VDD) and at the clock buffer of a macro pin beside ``u_lit1`` (VSS). The
+drops of the top's grid and the block's add, so the top may lose at most
+0.22% of the supply on VDD and 0.60% on VSS up to the block's pins. That budget is
 far too small for a top grid, and the block's drop must come down before
 integration (it was 1.68% on the layout of run r13). The block drew
-105.3 mW at TT on the sign-off workload in run r29.
+108.7 mW at TT on the sign-off workload in run r30 (105.3 mW in run r29,
+whose tree was one level shallower).
 
 Resets and scan
 ---------------

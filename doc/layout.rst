@@ -302,7 +302,13 @@ Clock tree
 ----------
 
 The trees of ``clk``, ``pt_clk`` and ``reg_clk`` are built from BUFx4,
-BUFx8 and BUFx12f (LVT), with BUFx12f at the root and a skew limit of 30 ps.
+BUFx8 and BUFx12f (LVT), with BUFx12f at the root and a skew limit of 25 ps.
+The limit bounds the tree builder's own tree and what the repairs after it
+may change in the tree for setup. It lies 5 ps under the plan's 30 ps,
+because the routed wires widen the spread: with a limit of 30 ps, ``clk``
+had 31.8 ps of skew at SS on the placed estimate after the repairs and
+34.8 ps routed and extracted (run r29). With 25 ps the tree builder adds a
+level, and the insertion delay of ``clk`` rises by about 15 ps (run r30).
 Clock wires are estimated with the values of M5, because the tree is routed
 on M4 to M7. The platform's own clock value is about three times as high and
 makes the tree slower than it is.
@@ -425,8 +431,10 @@ utilization alone. The routed utilization is shown but not bounded, because
 clock uncertainty and the clock-gate checks, so they are shown but not
 bounded either. On the routed layout of run r12 the check passed, with
 29.2 ps of skew and 257.7 ps of insertion delay on ``clk`` at SS. On that of
-run r29 it fails, with 34.8 ps of skew and 263.4 ps of insertion delay. ``make test-clock-report`` runs it on the cases in
-``tests/cases/clock_report``.
+run r29 it failed, with 34.8 ps of skew and 263.4 ps of insertion delay, and
+on that of run r30, built with the tighter tree, it passes with 29.9 ps of
+skew and 278.1 ps of insertion delay. ``make test-clock-report`` runs it on
+the cases in ``tests/cases/clock_report``.
 
 ``make scan-sim`` flushes every chain of a stitched netlist in the simulator.
 It takes the placed netlist unless ``SCAN_NETLIST`` names another, such as

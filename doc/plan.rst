@@ -46,8 +46,9 @@ variation, and hold also at FF.
 The insertion delay of every clock, from its port to each register and macro
 clock pin, is at most 300 ps at SS. Below the last common buffer the 5% derates
 set early and late arrivals a tenth of the latency apart, so the ceiling holds
-that loss to 30 ps, within the 33 ps setup uncertainty, and leaves 42 ps above
-the 258 ps that the routed tree of ``clk`` reaches at SS (run r12).
+that loss to 30 ps, within the 33 ps setup uncertainty, and leaves 22 ps above
+the 278 ps that the routed tree of ``clk`` reaches at SS (run r30). The skew
+between the sinks of one clock is at most 30 ps, at SS and at FF.
 
 The two modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is held at 1
 by case analysis and every clock runs at 100 MHz.
@@ -504,7 +505,8 @@ barred, the RTL of the freeze synthesized to 101,329 cells (14,271 um2 of
 standard cells and 3,277 um2 of macros) with 19,028 registers, placed as
 114,755 cells and routed as 129,585, fill and taps left out. With its fix
 (below) it synthesizes to 101,046 cells (14,248 um2) and routes as 128,415
-(run r29).
+(run r29), and as 130,233 with the clock tree built to 25 ps of skew
+(run r30).
 
 The outline follows from the synthesized area at 52% starting utilization and
 an aspect of 1.6:1. For 17,548 um2 of cells and macros it is a core of

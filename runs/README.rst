@@ -319,3 +319,15 @@ stage that gives the figure.
      - 0 router violations, drc passes
      - 14,248
      - ``r29-init-race-fix.rst``
+   * - r30
+     - e6f6b78
+     - clock tree built to 25 ps; layout, whole sign-off of the final and ECO
+       databases and hand-off views with ``make signoff`` from an empty build
+       folder
+     - +64.0 (sign-off)
+     - 0
+     - +8.6 at FF
+     - 
+     - 0 router violations, drc passes
+     - 14,248
+     - ``r30-tree-25ps.rst``
