@@ -35,8 +35,9 @@ built. Its limit, ``CTS_MAX_SKEW`` = 30 ps, bounds the tree and what the
 setup repair after it may change in the tree (the repair changes the clock
 tree a little where a clock misses by under 4% of its period, and ``clk``
 missed by 37.7 ps, 3.4%, before that repair). After the repairs the placed
-estimate spread over 31.8 ps, and the routed wires widened that by 3 ps. Per sink, the routed latency follows the placed estimate
-closely (correlation 0.94, 1.8 ps standard deviation of the difference).
+estimate spread over 31.8 ps, and the routed wires widened that by 3 ps.
+Per sink, the routed latency follows the placed estimate closely
+(correlation 0.94, 1.8 ps standard deviation of the difference).
 Registers alone spread from 228.6 to 262.5 ps, so the macro pins were not the
 cause.
 
@@ -208,3 +209,53 @@ byte.
 
 The ECO sign-off step fails on its open frozen check alone, which stands in
 ``signoff/pending``.
+
+Mutant draws with seeds 2 to 7
+------------------------------
+
+The draws of run r27 were on the testbench and RTL before the cases of run
+r28 and the fix of run r29. They were run again on the RTL and testbench of
+commit e6f6b78 (unchanged since run r29), two at a time with
+``signoff run signoff/lze_engine.toml --only mutants --seed N -j 4``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Caught, all
+     - Caught, control logic
+     - Verdict
+   * - 2
+     - 29 of 30
+     - 19 of 20
+     - pass
+   * - 3
+     - 28 of 30
+     - 19 of 20
+     - pass
+   * - 4
+     - 28 of 30
+     - 18 of 20 (17 in run r27)
+     - pass
+   * - 5
+     - 29 of 30
+     - 19 of 20
+     - pass
+   * - 6
+     - 29 of 30
+     - 19 of 20
+     - pass
+   * - 7
+     - 24 of 30
+     - 18 of 20
+     - fail, below the bar of 85%
+
+Every survivor of these draws (``price_refresh.sv:322``,
+``parse_core.sv:224``, ``range_coder.sv:140``, ``dist_slot.sv:12``,
+``model_port.sv:73``, ``rep_match.sv:38``, ``price_refresh.sv:323``,
+``refresh_fetch.sv:82``, ``price_lane.sv:99``, ``bit_expander.sv:289``,
+``bit_expander.sv:218``, ``range_coder.sv:376``, ``cost_add.sv:24``,
+``state_slot_pricer.sv:349``, ``price_lane.sv:71``, ``tree_walker.sv:84``,
+``clock_gate.sv:8``, ``sram_1r1w_128x64.sv:11`` and ``parse_core.sv:75``)
+already has its row among the README's weaknesses. No new test was written
+for them in this run.
