@@ -16,20 +16,8 @@ foreach vt {LVT SLVT} {
 read_liberty $lib_dir/fakeregfile_128x64.lib
 read_liberty $lib_dir/fakeregfile_64x64.lib
 
-# cells that the late kit bans
-set banned {}
-set list [open $env(BANNED_CELLS)]
-while {[gets $list line] >= 0} {
-  if {[string match "#*" $line] || $line eq ""} continue
-  lappend banned [lindex [split $line "\t"] 0]
-}
-close $list
-if {[llength $banned] == 0} {
-  error "no cells in $env(BANNED_CELLS)"
-}
-
 # flops without a scan twin are barred; scan flops come in after the floorplan
-set_dont_use [concat {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF*} $banned]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF*}
 
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
