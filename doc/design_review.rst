@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed for faults that can be shown with a concrete case:
 ordinary operation, limits, errors, mode changes and the budgets. A second
-review of the plan added R12 to R15. Each fix below is part of the
-specification. The last column names the test or run that covers the case, or
-says that none exists yet.
+review of the plan added R12 to R15, and R16 concerns the closure of the
+layout and the ECO. Each fix below is part of the specification. The last
+column names the test or run that covers the case, or says that none exists
+yet.
 
 .. list-table::
    :header-rows: 1
@@ -103,18 +104,19 @@ says that none exists yet.
        by up to about 140 ps, which a zero-margin closure cannot absorb on a
        fixed placement.
      - serious
-     - The frozen closure keeps a setup margin on ``clk`` and ``pt_clk``,
-       40 ps to start, derived again from an ECO trial on the first routed
-       database.
+     - The frozen closure keeps a setup margin of 40 ps on ``clk`` and
+       ``pt_clk``, derived from an ECO trial on the first routed database.
+       The margin covers the late kit's added wire capacitance only. The ECO
+       itself carries the ban, with swaps of x1 SLVT cells and re-maps of
+       compound cells on the frozen routed database (R16).
      - ECO trial, run r04: the late RC alone costs at most 36 ps at an
-       endpoint, so 40 ps covers it; the swaps and re-maps of banned cells
-       cost about 200 ps on ``clk``, which no margin covers. Run r06 keeps the
-       banned cells out of synthesis and repair (none in the final DEF), and
-       run r07 closes with the 40 ps margin (+53.5 ps on ``clk`` at SS,
-       extracted). ``make eco`` on the frozen layout of run r12 finds no
-       banned cell and no failing endpoint with the late RC (+52.7 ps on
-       ``clk`` at SS), so it changes nothing, and the ECO database's
-       sign-off (run r14) gives +61.8 ps of setup with the late rules
+       endpoint, so 40 ps covers it. The swaps and re-maps of banned cells
+       cost about 200 ps on ``clk`` on the fixed placement of that trial,
+       which no margin covers, so the ECO closes their timing (R16). Run r07
+       closes with the 40 ps margin (+53.5 ps on ``clk`` at SS, extracted).
+       In sign-off the late rules cost 3.6 ps of setup on the layout of run
+       r12 (runs r13 and r14) and 5.6 ps on that of run r30 (+64.0 to
+       +58.4 ps)
    * - R11. The literal macro columns block M1 to M4 over most of the west and
        east edges, leaving few tracks for the 545-bit pass-through bus.
      - minor
@@ -167,3 +169,18 @@ says that none exists yet.
      - bench run ``reset_all`` (engine reset swept over 80 ``clk`` offsets of
        a transfer, register reset over 8, both together; passes) and the
        mailbox unit bench
+
+   * - R16. With the late kit's ban applied before the freeze, as in runs r04
+       and r06, the ECO changes no cell or wire. The frozen and ECO databases
+       are then the same layout, and the frozen check of the ECO sign-off
+       refuses a start that equals the final layout, so the ECO database
+       cannot be signed off.
+     - serious
+     - The frozen design is synthesized, repaired and closed with the kit as
+       installed, and its outline is derived again at 52% from that netlist.
+       The 40 ps margin covers the late RC alone. The ECO swaps and re-maps
+       the banned instances and closes timing on the frozen routed database,
+       with standard cells free to move.
+     - SIGNOFF PASS of both levels in the release run, the banned-cell check
+       failing on the frozen database and passing on the ECO database
+       (pending)

@@ -5,8 +5,8 @@ Sarkinite-LZE integration notes
 compression accelerator, delivered as a hard block on ASAP7. It takes match
 finder positions on the candidate stream, writes the coded byte stream, has a
 register port on its own clock, and carries two register stages of the DMA
-write path across the die on a third clock. The block is implemented flat
-with twelve register-file macros inside. Its die is 236.682 x 149.580 um,
+write path across the die on a third clock. The block is implemented flat with
+twelve register-file macros inside. Its die is 236.682 x 149.580 um (run r30),
 its 1,385 signal ports (744 inputs, 641 outputs) stand on the die edge on M4
 and M5, and its supply pins are straps on M9. Function, ports and registers
 are given in *Sarkinite-LZE interface*, the layout in *Sarkinite-LZE layout*.
@@ -14,12 +14,13 @@ are given in *Sarkinite-LZE interface*, the layout in *Sarkinite-LZE layout*.
 Hand-off views
 --------------
 
-``make handoff`` writes one set of views for the frozen routed database of
-run r12 into ``build/handoff/lze_engine`` and one for the late kit ECO
-database into ``build/handoff/lze_engine_eco``. Views are made
-again only when a database file, the layer RC, the constraints or the
-scripts change. It then checks each set, and ``make test-handoff`` shows that
-check failing on a bad case (see `Checks`_).
+``make handoff`` writes one set of views for the frozen routed database into
+``build/handoff/lze_engine`` and one for the late kit ECO database into
+``build/handoff/lze_engine_eco``. Views are made again only when a database
+file, the layer RC, the constraints or the scripts change. It then checks
+each set, and ``make test-handoff`` shows that check failing on a bad case
+(see `Checks`_). The views described here are those that ``make signoff``
+wrote in run r30, except where a figure names an earlier run.
 
 .. list-table::
    :header-rows: 1
@@ -34,8 +35,9 @@ check failing on a bad case (see `Checks`_).
      - copy of the database's merged GDS
      - 
    * - ``lze_engine.v``
-     - routed netlist of the top module; holds the 411,056 fill and 5,832 tap
-       instances (without connections) and no supply ports
+     - routed netlist of the top module; holds the fill and tap instances
+       (without connections, 411,056 and 5,832 in the views of the r12
+       layout, run r14) and no supply ports
      - copy of the database's netlist
      - 
    * - ``lze_engine.spef``
@@ -79,19 +81,20 @@ top. The shift models are made the same way from ``shift.sdc``.
 
 The kit's scan flop checks its data and scan inputs with no condition on the
 scan enable, so holding ``scan_en`` at 1 removes no arc: the shift models
-have the same 2,709 arcs as the functional ones (run r16). At SS they differ in the
-minimum period of ``clk`` and ``pt_clk``, which counts each mode's setup
-uncertainty (300 ps in shift, 267 ps more than in ``func.sdc``), and in the
-setup arc of ``scan_in[18]`` by about 2.5 ps. The functional inputs keep
-their setup arcs in shift, and those into the register files are real,
+have the same 2,709 arcs as the functional ones (run r16). At SS they
+differ in the minimum period of ``clk`` and ``pt_clk``, which counts each
+mode's setup uncertainty (300 ps in shift, 267 ps more than in
+``func.sdc``), and in the setup arc of ``scan_in[18]`` by about 2.5 ps. No
+run record gives the run that made that 2.5 ps figure. The functional inputs
+keep their setup arcs in shift, and those into the register files are real,
 since the macros are not scanned and are written while the chains shift.
 
 The hand-off step of run r16 took 91 s, of which the twelve sessions that
-write the views of both databases took 6 to 10 s each, and a ``make handoff``
-with every view current takes about 5 s. The
-two sets take 725 MB, most of it the GDS (172 MB) and the SPEF (149 MB,
-152 MB for the ECO database). The LEF is 2.5 MB and each model 3.7 to
-3.8 MB.
+write the views of both databases took 6 to 10 s each. Its two sets took
+725 MB, most of it the GDS (172 MB) and the SPEF (149 MB, 152 MB for the
+ECO database), with 2.5 MB for the LEF and 3.7 to 3.8 MB for each model. A
+``make handoff`` with every view current takes about 5 s, a figure that no
+run record gives.
 
 Clocks
 ------
@@ -138,7 +141,7 @@ The timing models give the top its view of the same trees as the minimum and
 maximum clock tree path of each clock pin. These start from an ideal edge at
 the port, without the driver, and take the early and late derates of 0.95 and
 1.05, so they differ from the report's figures in both ways. Values of the
-rising edge at zero input slew, from the models of the r30 layout:
+rising edge at zero input slew, from the models of run r30:
 
 .. list-table::
    :header-rows: 1
@@ -161,9 +164,9 @@ rising edge at zero input slew, from the models of the r30 layout:
      - 34.3, 38.3
 
 A top that clocks its own flops against the block must balance its tree to
-these latencies. The ``clk`` model's minimum period at SS is 1,056.6 ps,
-which is the 1,111 ps period less the +54.4 ps setup slack of the block's
-own extracted timing of run r30.
+these latencies. The ``clk`` model of run r30 gives a minimum period at SS of
+1,056.6 ps, which is the 1,111 ps period less the +54.4 ps setup slack of
+the block's own extracted timing of the same run.
 
 Pins
 ----
@@ -200,12 +203,12 @@ pin file gives the exact centres.
 Supply
 ------
 
-``VDD`` and ``VSS`` are the block's M9 mesh. The LEF gives 22 ``VDD`` and 23
-``VSS`` straps, each 1.6 um wide, over the height of the core (y from 2.151
-to 147.429 um), in pairs 3.2 um apart on a pitch of 10.8 um. ASAP7 has no
-routing layer above M9, so the top joins them with M9 straps on the same
-tracks. M8 carries the block's horizontal mesh and no signal. The grid is
-described in *Sarkinite-LZE layout*, section Power grid.
+``VDD`` and ``VSS`` are the block's M9 mesh. The LEF of run r30 gives 22
+``VDD`` and 23 ``VSS`` straps, each 1.6 um wide, over the height of the core
+(y from 2.151 to 147.429 um), in pairs 3.2 um apart on a pitch of 10.8 um.
+ASAP7 has no routing layer above M9, so the top joins them with M9 straps on
+the same tracks. M8 carries the block's horizontal mesh and no signal. The
+grid is described in *Sarkinite-LZE layout*, section Power grid.
 
 The static drop inside the block, fed at its M9 pins, was 2.28% (16.0 mV) on
 VDD and 1.90% (13.3 mV) on VSS in run r30, against the 2.5% per rail of the
@@ -217,6 +220,11 @@ far too small for a top grid, and the block's drop must come down before
 integration (it was 1.68% on the layout of run r13). The block drew
 108.7 mW at TT on the sign-off workload in run r30 (105.3 mW in run r29,
 whose tree was one level shallower).
+
+The sign-off command adds the locked macro power of its limits (2.0 mW per
+128x64 and 1.2 mW per 64x64 macro) on top of each macro's own Liberty
+power, as it defines that setting. The static drop above therefore errs
+high. The setting is locked and stays as it is.
 
 Resets and scan
 ---------------
@@ -240,7 +248,7 @@ Resets and scan
      - 24 full-scan chains: 0 to 20 on ``clk``, 21 and 22 on ``pt_clk``, 23
        on ``reg_clk``, each port timed to its chain's clock. In shift every
        clock runs at 100 MHz with 4 ns outside the block on each port. The
-       longest chain holds 848 flops. Chains are inverting, as
+       longest chain holds 848 flops (run r30). Chains are inverting, as
        *Sarkinite-LZE layout*, section Scan, explains. In functional use the
        scan inputs must be driven to a steady level and the outputs are not
        read.
@@ -249,12 +257,14 @@ ECO database
 ------------
 
 The ECO database applies the late kit release to the frozen database, as
-*Sarkinite-LZE late kit ECO* describes. With the late RC no endpoint failed,
-so its layout, DEF and netlist are the frozen ones, and the LEF and pin file
-of both sets are equal byte for byte. What differs is the parasitics: its
-SPEF is extracted with the late kit's rules, and its models are written with
-the late kit's layer RC and that SPEF. The late rules make the block slightly
-slower:
+*Sarkinite-LZE late kit ECO* describes. With the late RC no endpoint failed
+in run r30, so its layout, DEF and netlist are the frozen ones, and the LEF
+and pin file of both sets are equal byte for byte. What differs is the
+parasitics: its SPEF is extracted with the late kit's rules, and its models
+are written with the late kit's layer RC and that SPEF. The late rules make
+the block slightly slower. The table below is from the models of the frozen
+r12 layout and of its ECO database, written in the hand-off step that run r14
+records. It has not been made again for the layout of run r30.
 
 .. list-table::
    :header-rows: 1
@@ -276,7 +286,7 @@ slower:
      - 321.6
 
 The ECO database's own sign-off ends open on its frozen check alone (run
-r14), so it is not signed off.
+r30, as in run r14), so it is not signed off.
 
 Caveats
 -------
@@ -296,8 +306,9 @@ Caveats
   ``reg_clk`` and ``clk``. The mailbox lies inside the block, and
   ``scan_out`` gets a plain clock-to-output arc, so the top must give
   ``scan_out`` its own bound.
-* The area in the models is the block's cell area (20,954.6 um2), not its
-  outline of 35,402.9 um2, which the LEF gives.
+* The area in the models is the block's cell area (20,954.6 um2 in the
+  models of the r12 layout, run r14), not its outline of 35,402.9 um2 (run
+  r30), which the LEF gives.
 * The abstract holds no antenna figures. The kit's technology has no
   antenna rule and its cell abstracts no antenna areas, so on this kit
   neither the block nor a top judges antennas.
@@ -313,8 +324,8 @@ their formats do. Every port of the netlist's top module must appear exactly
 once, with the same direction, in the LEF, in each model and in the pin file,
 and none of those may hold a port that the netlist lacks. A line of the
 netlist header, LEF, Liberty or pin file that the check cannot read fails it.
-On the views of run r16 it passes with 1,385 ports and six models in each
-set.
+On the views of run r30 it passes on both sets, and run r16 records
+1,385 ports and six models in each set.
 ``make test-handoff`` runs it on ``tests/cases/handoff``, whose set lacks the
 GDS and the TT model, leaves a pin out of the LEF, gives an output as an
 input in the SS model, lists a pin twice in the FF model and has a bad line

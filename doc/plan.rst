@@ -494,8 +494,9 @@ the full engine gave 160,000 cells, most of them in the parser's 124 arc adders
 and 310 comparators, which price and compare all lengths of four distances in
 every cycle, and in storage that the function did not need. After that storage
 was cut, the RTL synthesized to 95,044 cells. LANES stays at 4, because three
-lanes would remove only a quarter of the adders and comparators and need a
-parser that relaxes a node over two cycles. The planned size is therefore
+lanes would remove only a quarter of the adders and comparators, a count
+taken from the units' structure and not from a synthesis run, and would need
+a parser that relaxes a node over two cycles. The planned size is therefore
 corrected to about 100,000 placed instances.
 
 The cells that the late kit bans (compound AND-OR and OR-AND cells of five or
