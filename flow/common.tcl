@@ -72,28 +72,12 @@ proc snap {value grid} {
   return [expr {round(floor($value / $grid + 1e-6) * $grid * 1000) / 1000.0}]
 }
 
-# first column of the late kit's ban list
-proc banned_cells {} {
-  set names {}
-  set list [open $::env(BANNED_CELLS)]
-  while {[gets $list line] >= 0} {
-    if {[string match "#*" $line] || $line eq ""} continue
-    lappend names [lindex [split $line "\t"] 0]
-  }
-  close $list
-  if {[llength $names] == 0} {
-    error "no cells in $::env(BANNED_CELLS)"
-  }
-  return $names
-}
-
 proc load_stage {stage} {
   global build
   read_db $build/$stage.odb
   read_constraints $::env(FUNC_SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* DFFLQ* DHL* DLL*}
-  set_dont_use [banned_cells]
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }

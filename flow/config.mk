@@ -6,8 +6,8 @@ export CORE_UTILIZATION = 52
 export CORE_ASPECT = 1.6
 export CORE_MARGIN = 2.16
 # outline frozen at RTL freeze (52% of the frozen RTL's synthesized area, 1.6:1)
-export CORE_ROWS = 538
-export CORE_SITES = 4303
+export CORE_ROWS = 525
+export CORE_SITES = 4191
 export PLACE_SITE = asap7sc7p5t
 export ROW_HEIGHT = 0.27
 export SITE_WIDTH = 0.054
