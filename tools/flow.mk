@@ -17,5 +17,5 @@ run_equiv = tools/eqcheck.sh $(1) $(2) $(THREADS)
 SYNTH_TOOL_FILES = tools/synth.tcl tools/flow.mk
 EQUIV_TOOL_FILES = tools/eqcheck.sh tools/eqcheck_job.yaml tools/flow.mk
 
-# ECO repair on a frozen placement: failing paths only, logic and pin order kept
-ECO_REPAIR_OPTIONS = -few_cells -skip_pin_swap -skip_gate_cloning
+# settings of the ECO's repair steps
+export REPAIR_SETTINGS = tools/repair_settings.tcl
