@@ -22,10 +22,7 @@ CTS = $(BUILD)/4_cts
 GRT = $(BUILD)/5_1_grt
 ROUTED = $(BUILD)/5_2_route
 RESULTS = $(BUILD)/results
-# cells that the late kit bans stay out of synthesis and repair
-export BANNED_CELLS = build/eco/banned_cells.txt
-
-FLOW_COMMON = flow/config.mk flow/common.tcl flow/checks.tcl $(FUNC_SDC) $(BANNED_CELLS)
+FLOW_COMMON = flow/config.mk flow/common.tcl flow/checks.tcl $(FUNC_SDC)
 
 # settings given on the command line count as inputs too
 SETTINGS = $(shell sed -n 's/^export \([A-Z_]*\) .*/\1/p' flow/config.mk)
@@ -67,9 +64,9 @@ signoff-function:
 
 # synthesis
 synth: $(SYNTH_NETLIST)
-$(SYNTH_DIR)/inputs.sha: $(BANNED_CELLS) FORCE
+$(SYNTH_DIR)/inputs.sha: FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL files in $(DESIGN_JSON)"; exit 1; }
-	@$(STAMP) $@ $(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) $(SYNTH_TOOL_FILES) $(BANNED_CELLS)
+	@$(STAMP) $@ $(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) $(SYNTH_TOOL_FILES)
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	@rm -rf $(SYNTH_DIR)/stages
 	/usr/bin/time -a -o $(BUILD)/stage_times.txt -f "synthesis %e s %M kB" $(call run_synth,$(SYNTH_DIR),$(FUNC_SDC),$(RTL_FILES)) \
@@ -190,12 +187,13 @@ test-flow-checks:
 SCAN_NETLIST ?= $(PLACED).v
 SCAN_CHAINS ?= $(BUILD)/reports/scan_chains.txt
 SCAN_INPUTS = $(if $(filter $(PLACED).v,$(SCAN_NETLIST)),$(PLACED).odb)
+SCAN_WORK ?= $(BUILD)/scan_sim
 scan-sim: $(SCAN_INPUTS)
-	@mkdir -p $(BUILD)/scan_sim
-	@$(PYTHON) scripts/scan_sim.py $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work $(BUILD)/scan_sim \
-	  --simulate "$(run_sim)" > $(BUILD)/scan_sim/scan_sim.log 2>&1 || \
-	  { grep "^FAIL" $(BUILD)/scan_sim/scan_sim.log | head -20; tail -1 $(BUILD)/scan_sim/scan_sim.log; exit 1; }
-	@tail -1 $(BUILD)/scan_sim/scan_sim.log
+	@mkdir -p $(SCAN_WORK)
+	@$(PYTHON) scripts/scan_sim.py $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work $(SCAN_WORK) \
+	  --simulate "$(run_sim)" > $(SCAN_WORK)/scan_sim.log 2>&1 || \
+	  { grep "^FAIL" $(SCAN_WORK)/scan_sim.log | head -20; tail -1 $(SCAN_WORK)/scan_sim.log; exit 1; }
+	@tail -1 $(SCAN_WORK)/scan_sim.log
 
 # the scan check must fail on a copy with one chain cut, one a flop short and one on two clocks
 BAD_SCAN = $(BUILD)/scan_sim_bad
@@ -248,12 +246,15 @@ CLOCK_LATENCY_MAX = 300
 # the plan's skew target; the tree is built tighter (CTS_MAX_SKEW in flow/config.mk)
 CLOCK_SKEW_MAX = 30
 CLOCK_WORK ?= $(BUILD)/clock_report
-clock_report = $(PYTHON) scripts/clock_report.py --core-margin $(CORE_MARGIN) --util-max $(UTIL_PLACED_MAX) \
+CLOCK_UTIL_MAX ?= $(UTIL_PLACED_MAX)
+clock_report = $(PYTHON) scripts/clock_report.py --core-margin $(CORE_MARGIN) --util-max $(CLOCK_UTIL_MAX) \
   --skew-max $(CLOCK_SKEW_MAX) --latency-max $(CLOCK_LATENCY_MAX)
+CLOCK_PLACED ?= $(PLACED).def
+CLOCK_RESULTS ?= $(RESULTS)
 clock-report:
 	@mkdir -p $(CLOCK_WORK)
-	@$(clock_report) --placed $(PLACED).def --routed $(RESULTS)/final.def --netlist $(RESULTS)/final.v \
-	  --spef $(RESULTS)/final.spef --sdc $(FUNC_SDC) --work $(CLOCK_WORK) > $(CLOCK_WORK)/clock_report.txt 2>&1; \
+	@$(clock_report) --placed $(CLOCK_PLACED) --routed $(CLOCK_RESULTS)/final.def --netlist $(CLOCK_RESULTS)/final.v \
+	  --spef $(CLOCK_RESULTS)/final.spef --sdc $(FUNC_SDC) --work $(CLOCK_WORK) > $(CLOCK_WORK)/clock_report.txt 2>&1; \
 	  status=$$?; cat $(CLOCK_WORK)/clock_report.txt; exit $$status
 
 # the clock check must fail on a clock that reaches no register and on a report cut short, with nothing else
@@ -318,10 +319,12 @@ signoff: $(RESULTS)/final.gds
 	  own-checks "$(MAKE) --no-print-directory xcheck test-xcheck vt-share test-vt-share test-banned-check" \
 	  clock-report "$(MAKE) --no-print-directory clock-report" \
 	  eco-sign-off "$(MAKE) --no-print-directory eco && $(call signoff_whole,$(ECO_SIGNOFF_CONFIG),$(ECO_BUILD)/signoff.log)" \
+	  eco-checks "$(MAKE) --no-print-directory eco-checks" \
 	  handoff "$(MAKE) --no-print-directory handoff test-handoff"
 
 clean-flow:
 	rm -rf $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/reports
 
 include eco/eco.mk
+include eco/frozen.mk
 include flow/handoff.mk

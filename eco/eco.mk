@@ -1,14 +1,13 @@
 ECO = build/eco
-ECO_DB ?= $(PLACED).odb
-ECO_TRIAL = $(ECO)/trial
-ECO_REPAIR_OPTIONS ?=
 # delay of one added cell, for the choice of decomposition (ps)
 ECO_STAGE_DELAY ?= 25
-ECO_SLACK_TARGET ?= 50
+# a compound on a chain of compounds shares its path's slack with the others, so the target
+# is several cells' delay
+ECO_SLACK_TARGET ?= 150
 BAN_SOURCES = eco/ban_list.py eco/liberty.py eco/logic.py
 BANNED_CASES = tests/cases/banned_check
 
-.PHONY: banned-list test-banned-check late-kit test-late-kit eco-trial eco
+.PHONY: banned-list test-banned-check late-kit test-late-kit
 
 # cells that the late kit bans, with their replacements
 banned-list: $(ECO)/banned_cells.txt
@@ -32,27 +31,6 @@ late-kit: $(ECO)/setRC.tcl
 $(ECO)/setRC.tcl: eco/late_kit.py
 	$(PYTHON) eco/late_kit.py --out $(ECO)
 
-# swap every banned instance of ECO_DB and time it at SS with the late RC
-eco-trial: $(ECO)/banned_cells.txt $(ECO)/setRC.tcl
-	@mkdir -p $(ECO_TRIAL)
-	ECO_DB=$(ECO_DB) ECO_OUT=$(ECO_TRIAL) LATE_RC=$(ECO)/setRC.tcl LATE_RULES=$(ECO)/rcx_patterns.rules \
-	  SWAP_PLAN=$(ECO)/swap_plan.tcl BANNED_CELLS=$(ECO)/banned_cells.txt \
-	  ECO_REPAIR_OPTIONS="$(ECO_REPAIR_OPTIONS)" ECO_STAGE_DELAY=$(ECO_STAGE_DELAY) ECO_SLACK_TARGET=$(ECO_SLACK_TARGET) \
-	  /usr/bin/time -a -o $(ECO_TRIAL)/times.txt -f "eco trial %e s %M kB" \
-	  $(call run_pnr,eco/eco_trial.tcl,$(ECO_TRIAL)/eco_trial.log) > /dev/null || \
-	  { tail -20 $(ECO_TRIAL)/eco_trial.log; exit 1; }
-	@for layout in eco_swapped eco_upsized eco; do \
-	  $(PYTHON) eco/check_banned.py $(ECO_TRIAL)/$$layout.def --banned $(ECO)/banned_cells.txt \
-	    > $(ECO_TRIAL)/check_$$layout.txt || { tail -5 $(ECO_TRIAL)/check_$$layout.txt; exit 1; }; \
-	  tail -1 $(ECO_TRIAL)/check_$$layout.txt; \
-	done
-	@for tag in late_rc after upsized repaired; do echo "loss at $$tag:"; \
-	  $(PYTHON) eco/slack_loss.py $(ECO_TRIAL)/before_endpoints.txt $(ECO_TRIAL)/$${tag}_endpoints.txt || exit 1; \
-	done | tee $(ECO_TRIAL)/loss.txt
-	@cat $(ECO_TRIAL)/swaps.txt $(ECO_TRIAL)/repair.txt
-	@grep -h "wns\|area" $(ECO_TRIAL)/before.timing $(ECO_TRIAL)/late_rc.timing $(ECO_TRIAL)/after.timing \
-	  $(ECO_TRIAL)/upsized.timing $(ECO_TRIAL)/repaired.timing
-
 # the late kit must stop on a rules table one row short and on a missing layer
 BAD_KIT = $(ECO)/bad_kit
 test-late-kit:
@@ -71,38 +49,62 @@ test-late-kit:
 	  echo "late kit on the $$name case: failed as expected"; \
 	done
 
-# the late kit as an ECO on the frozen routed database
+# the late kit as an ECO on the frozen routed database, a database saved at each step
 ECO_BUILD ?= build/lze_engine_eco
 ECO_RESULTS = $(ECO_BUILD)/results
-# endpoints under these slacks (ps) are repaired; 0 repairs only what misses
-ECO_SETUP_MARGIN ?= 0
-ECO_HOLD_MARGIN ?= 0
+# setup and hold margins of the ECO's repair (ps), on the placement estimate with the late RC
+ECO_SETUP_MARGIN ?= 20
+ECO_HOLD_MARGIN ?= 10
 ECO_KIT = $(ECO)/setRC.tcl $(ECO)/rcx_patterns.rules $(ECO)/banned_cells.txt $(ECO)/swap_plan.tcl
-eco: $(ECO_RESULTS)/final.gds
+ECO_COMMON = eco/setup.tcl $(ECO_KIT) $(FLOW_COMMON) tools/flow.mk $(REPAIR_SETTINGS)
+ECO_SETTINGS = $(SETTING_WORDS) 'var:ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)' 'var:ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)' \
+  'var:ECO_STAGE_DELAY=$(ECO_STAGE_DELAY)' 'var:ECO_SLACK_TARGET=$(ECO_SLACK_TARGET)'
 $(ECO)/rcx_patterns.rules: $(ECO)/setRC.tcl
 $(ECO)/swap_plan.tcl: $(ECO)/banned_cells.txt
-$(ECO_RESULTS)/final.sha: $(RESULTS)/final.odb $(ECO)/setRC.tcl $(ECO)/banned_cells.txt FORCE
-	@$(STAMP) $@ $(RESULTS)/final.odb $(ECO_KIT) $(FLOW_COMMON) $(SETTING_WORDS) eco/eco.tcl tools/flow.mk \
-	  'var:ECO_REPAIR_OPTIONS=$(ECO_REPAIR_OPTIONS)' 'var:ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)' \
-	  'var:ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)'
-$(ECO_RESULTS)/final.odb: $(ECO_RESULTS)/final.sha
-	@mkdir -p $(ECO_RESULTS)
-	BUILD=$(ECO_BUILD) ECO_START=$(RESULTS)/final.odb LATE_RC=$(ECO)/setRC.tcl LATE_RULES=$(ECO)/rcx_patterns.rules \
-	  SWAP_PLAN=$(ECO)/swap_plan.tcl ECO_REPAIR_OPTIONS="$(ECO_REPAIR_OPTIONS)" \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  /usr/bin/time -a -o $(ECO_BUILD)/stage_times.txt -f "eco %e s %M kB" \
-	  $(call run_pnr,eco/eco.tcl,$(ECO_RESULTS)/final.log) > /dev/null || { tail -20 $(ECO_RESULTS)/final.log; exit 1; }
-	@tail -1 $(ECO_BUILD)/stage_times.txt
-	@cat $(ECO_BUILD)/reports/eco_changes.txt
-	@for stage in eco_frozen eco_late eco_final; do echo "$$stage:"; cat $(ECO_BUILD)/reports/$${stage}_timing.rpt; done
+export LATE_RC = $(ECO)/setRC.tcl
+export LATE_RULES = $(ECO)/rcx_patterns.rules
+export SWAP_PLAN = $(ECO)/swap_plan.tcl
+export BANNED_CELLS = $(ECO)/banned_cells.txt
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_STAGE_DELAY ECO_SLACK_TARGET
 
-# banned-cell check and GDS; with no change reported, the DEF must be the frozen one, byte for byte
+# $(call eco_step,STEP,SCRIPT,INPUT,TITLE)
+define eco_step
+$(ECO_BUILD)/$(1).sha: $(3) $(ECO_KIT) FORCE
+	@mkdir -p $(ECO_BUILD)
+	@$(STAMP) $$@ $(3) $(ECO_COMMON) $(2) $(ECO_SETTINGS)
+$(ECO_BUILD)/$(1).odb: $(ECO_BUILD)/$(1).sha
+	BUILD=$(ECO_BUILD) ECO_START=$(RESULTS)/final.odb \
+	  /usr/bin/time -a -o $(ECO_BUILD)/stage_times.txt -f "$(4) %e s %M kB" \
+	  $$(call run_pnr,$(2),$(ECO_BUILD)/$(1).log) > /dev/null || { tail -20 $(ECO_BUILD)/$(1).log; exit 1; }
+	@tail -1 $(ECO_BUILD)/stage_times.txt
+endef
+
+# fill removed, banned cells swapped and re-mapped
+$(eval $(call eco_step,eco_1_swap,eco/swap.tcl,$(RESULTS)/final.odb,eco swap))
+# late RC, then slew, capacitance, fanout, setup and hold repaired with the banned cells barred
+$(eval $(call eco_step,eco_2_repair,eco/repair.tcl,$(ECO_BUILD)/eco_1_swap.odb,eco repair))
+# legalized with standard cells free to move
+$(eval $(call eco_step,eco_3_legal,eco/legalize.tcl,$(ECO_BUILD)/eco_2_repair.odb,eco legalize))
+# nets on changed cells routed again, global then detailed
+$(eval $(call eco_step,eco_4_route,eco/route.tcl,$(ECO_BUILD)/eco_3_legal.odb,eco route))
+# fill, the final database and timing extracted with the late rules
+$(ECO_RESULTS)/final.sha: $(ECO_BUILD)/eco_4_route.odb $(ECO_KIT) FORCE
+	@mkdir -p $(ECO_RESULTS)
+	@$(STAMP) $@ $(ECO_BUILD)/eco_4_route.odb $(ECO_COMMON) eco/final.tcl $(ECO_SETTINGS)
+$(ECO_RESULTS)/final.odb: $(ECO_RESULTS)/final.sha
+	BUILD=$(ECO_BUILD) /usr/bin/time -a -o $(ECO_BUILD)/stage_times.txt -f "eco final %e s %M kB" \
+	  $(call run_pnr,eco/final.tcl,$(ECO_RESULTS)/final.log) > /dev/null || { tail -20 $(ECO_RESULTS)/final.log; exit 1; }
+	@tail -1 $(ECO_BUILD)/stage_times.txt
+	@cat $(ECO_BUILD)/reports/eco_1_swap.txt $(ECO_BUILD)/reports/eco_4_changes.txt
+	@for stage in eco_0_frozen_late eco_2_swapped eco_2_repair eco_4_grt eco_final; do \
+	  echo "$$stage:"; cat $(ECO_BUILD)/reports/$${stage}_timing.rpt; done
+
+.PHONY: eco eco-place eco-checks
+eco: $(ECO_RESULTS)/final.gds
+eco-place: $(ECO_BUILD)/eco_3_legal.odb
+
+# banned-cell check on the ECO database, then its GDS
 $(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/final.odb scripts/merge_gds.py
-	@if grep -q "^banned instances swapped to the LVT twin 0$$" $(ECO_BUILD)/reports/eco_changes.txt && \
-	  grep -q "^cells added or resized 0, removed 0, rewired in place 0$$" $(ECO_BUILD)/reports/eco_changes.txt; then \
-	  cmp $(ECO_RESULTS)/final.def $(RESULTS)/final.def || { echo "no change reported, but the DEF differs from the frozen one"; exit 1; }; \
-	  echo "no change: $(ECO_RESULTS)/final.def is the frozen DEF"; \
-	fi
 	@for layout in final.def final.v; do \
 	  $(PYTHON) eco/check_banned.py $(ECO_RESULTS)/$$layout --banned $(ECO)/banned_cells.txt \
 	    > $(ECO_BUILD)/reports/check_banned_$$layout.txt || { tail -5 $(ECO_BUILD)/reports/check_banned_$$layout.txt; exit 1; }; \
@@ -111,3 +113,18 @@ $(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/final.odb scripts/merge_gds.py
 	/usr/bin/time -a -o $(ECO_BUILD)/stage_times.txt -f "eco gds merge %e s %M kB" $(PYTHON_EXE) scripts/merge_gds.py \
 	  --def $(ECO_RESULTS)/final.def --out $@ > $(ECO_RESULTS)/merge_gds.log 2>&1 || { tail -20 $(ECO_RESULTS)/merge_gds.log; exit 1; }
 	@tail -1 $(ECO_BUILD)/stage_times.txt
+
+# own checks of the ECO database: banned cells gone (and present in the frozen one), macros and
+# supply shapes kept, every chain shifting, the SLVT share and the clock trees
+ECO_UTIL_MAX = 76
+eco-checks: $(ECO_RESULTS)/final.gds
+	@$(PYTHON) eco/check_banned.py $(RESULTS)/final.def --banned $(ECO)/banned_cells.txt \
+	  > $(ECO_BUILD)/reports/check_banned_frozen.txt 2>&1; status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "frozen DEF: banned-cell check exit $$status, not 1"; \
+	    tail -3 $(ECO_BUILD)/reports/check_banned_frozen.txt; exit 1; fi; \
+	  echo "frozen DEF: $$(tail -1 $(ECO_BUILD)/reports/check_banned_frozen.txt)"
+	@$(MAKE) --no-print-directory check-frozen
+	@$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_RESULTS)/final.v SCAN_WORK=$(ECO_BUILD)/scan_sim
+	@$(MAKE) --no-print-directory vt-share VT_NETLIST=$(ECO_RESULTS)/final.v
+	@$(MAKE) --no-print-directory clock-report CLOCK_PLACED=$(ECO_BUILD)/eco_3_legal.def CLOCK_RESULTS=$(ECO_RESULTS) \
+	  CLOCK_WORK=$(ECO_BUILD)/clock_report CLOCK_UTIL_MAX=$(ECO_UTIL_MAX)

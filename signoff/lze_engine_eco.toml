@@ -9,9 +9,9 @@ gds = "build/lze_engine_eco/results/final.gds"
 
 [frozen]
 start = "build/lze_engine/results/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
+keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
-reason = "the late kit lands after sign-off, so the ECO keeps the frozen outline, pins, macros, clock trees and logic, moves no placed cell, and leaves the supply mesh above M7 as it is"
+reason = "the late kit lands on the frozen layout, which keeps its ports, pin shapes and pin order, its outline and the supply mesh on M8 and M9 with its vias from M7; standard cells are re-mapped, repaired and moved, and macro places and the supply shapes on M1 to M7 are held by the project's frozen-layout check"
 
 # the late kit's extraction rules at every corner
 [[corner]]
