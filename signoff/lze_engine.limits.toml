@@ -1,7 +1,7 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling at twice the planned 50,000 instances
+# planned size of the synthesized netlist, as corrected after the first synthesis
 cells = 100000
 
 [limits]
@@ -86,3 +86,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_cycles_per_byte"
 max = 8.0
+
+# outline frozen at the RTL freeze, 1.6:1 at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 35403.0
