@@ -31,7 +31,7 @@ FLOW_COMMON = flow/config.mk flow/common.tcl flow/checks.tcl $(FUNC_SDC) $(BANNE
 SETTINGS = $(shell sed -n 's/^export \([A-Z_]*\) .*/\1/p' flow/config.mk)
 SETTING_WORDS = $(foreach name,$(SETTINGS),'var:$(name)=$($(name))')
 
-.PHONY: all ci signoff model-test signoff-function synth floorplan scan global place early eqcheck picture \
+.PHONY: all ci signoff model-test signoff-function synth floorplan scan global place early equivalence picture \
   check-floorplan test-check-floorplan test-flow-checks scan-sim test-scan-sim xcheck test-xcheck vt-share test-vt-share \
   clock-report test-clock-report congestion-picture clean-flow FORCE
 .DELETE_ON_ERROR:
@@ -49,7 +49,7 @@ ci:
 	  floorplan-check "$(MAKE) --no-print-directory check-floorplan test-check-floorplan" \
 	  own-checks "$(MAKE) --no-print-directory scan-sim test-scan-sim xcheck test-xcheck vt-share test-vt-share test-banned-check \
 	    test-clock-report test-handoff" \
-	  eqcheck "$(MAKE) --no-print-directory eqcheck" \
+	  equivalence "$(MAKE) --no-print-directory equivalence" \
 	  early "$(MAKE) --no-print-directory early"
 
 model-test:
@@ -273,8 +273,8 @@ test-clock-report:
 	  --sdc $(CLOCK_CASES)/no_sink.sdc)
 	@$(call clock_case,cut_short,--log SS=$(CLOCK_CASES)/cut_short_SS.log --log FF=$(CLOCK_CASES)/complete_FF.log)
 
-eqcheck: $(PLACED).odb
-	$(call run_equiv,$(PLACED).v,$(BUILD)/eqcheck)
+equivalence: $(PLACED).odb
+	$(call run_equiv,$(PLACED).v,$(BUILD)/equivalence)
 
 picture: doc/images/placed.png
 doc/images/placed.png: $(PLACED).odb scripts/picture.tcl
