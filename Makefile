@@ -44,7 +44,7 @@ ci:
 	@$(PYTHON) scripts/run_steps.py $(BUILD)/ci_summary.txt \
 	  model "$(MAKE) --no-print-directory model-test" \
 	  signoff-function "$(MAKE) --no-print-directory signoff-function" \
-	  place "$(MAKE) --no-print-directory place" \
+	  global "$(MAKE) --no-print-directory global" \
 	  flow-checks "$(MAKE) --no-print-directory test-flow-checks" \
 	  floorplan-check "$(MAKE) --no-print-directory check-floorplan test-check-floorplan" \
 	  own-checks "$(MAKE) --no-print-directory scan-sim test-scan-sim xcheck test-xcheck vt-share test-vt-share test-banned-check \
@@ -93,7 +93,7 @@ $(SCAN).odb: $(SCAN).sha
 	/usr/bin/time -a -o $(BUILD)/stage_times.txt -f "scan %e s %M kB" $(call run_pnr,flow/scan_stitch.tcl,$(SCAN).log) > /dev/null
 	@tail -1 $(BUILD)/stage_times.txt
 
-# timing-driven global placement and design repair
+# timing-driven global placement, design repair and the netlist that CI checks
 global: $(GLOBAL).odb
 $(GLOBAL).sha: $(SCAN).odb FORCE
 	@$(STAMP) $@ $(SCAN).odb $(FLOW_COMMON) $(SETTING_WORDS) flow/global_place.tcl tools/flow.mk
@@ -149,23 +149,30 @@ $(RESULTS)/final.gds: $(RESULTS)/final.odb scripts/merge_gds.py
 	  --def $(RESULTS)/final.def --out $@ > $(RESULTS)/merge_gds.log 2>&1 || { tail -20 $(RESULTS)/merge_gds.log; exit 1; }
 	@tail -1 $(BUILD)/stage_times.txt
 
-# checks of the layout
-check-floorplan: $(PLACED).odb
-	$(PYTHON) scripts/check_floorplan.py --def $(PLACED).def --config flow/config.mk --netlist $(SYNTH_NETLIST) \
-	  > $(BUILD)/reports/check_floorplan.txt || { grep "^FAIL\|^check_floorplan" $(BUILD)/reports/check_floorplan.txt; exit 1; }
+# checks of the layout, by default on the global placement that CI ends with, where cells in the halos are not judged
+FLOORPLAN_DEF ?= $(GLOBAL).def
+check-floorplan: $(FLOORPLAN_DEF:.def=.odb)
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --config flow/config.mk --netlist $(SYNTH_NETLIST) \
+	  $(if $(filter $(GLOBAL).def,$(FLOORPLAN_DEF)),--global-placement) > $(BUILD)/reports/check_floorplan.txt || \
+	  { grep "^FAIL\|^check_floorplan" $(BUILD)/reports/check_floorplan.txt; exit 1; }
+	@grep "not judged" $(BUILD)/reports/check_floorplan.txt || true
 	@tail -1 $(BUILD)/reports/check_floorplan.txt
 
-# the check must fail on a bad floorplan, with each expected failure named
+# the check must fail on a bad floorplan, with each expected failure named, as a placed and as a global placement
 BAD_FLOORPLAN = tests/cases/bad_floorplan
 test-check-floorplan:
 	@mkdir -p $(BUILD)
-	@$(PYTHON) scripts/check_floorplan.py --def $(BAD_FLOORPLAN)/placed.def --config $(BAD_FLOORPLAN)/config.mk \
-	  --netlist $(BAD_FLOORPLAN)/synth.v \
-	  > $(BUILD)/bad_floorplan.txt 2>&1; status=$$?; \
-	  if [ $$status -ne 1 ]; then echo "bad floorplan: exit $$status, not 1"; cat $(BUILD)/bad_floorplan.txt; exit 1; fi; \
-	  while read -r line; do grep -qF "$$line" $(BUILD)/bad_floorplan.txt || \
-	    { echo "bad floorplan: missing '$$line'"; exit 1; }; done < $(BAD_FLOORPLAN)/expected.txt; \
-	  echo "bad floorplan: failed as expected ($$(grep -c '^FAIL' $(BUILD)/bad_floorplan.txt) failures)"
+	@for mode in placed global; do \
+	  report=$(BUILD)/bad_floorplan_$$mode.txt; \
+	  $(PYTHON) scripts/check_floorplan.py --def $(BAD_FLOORPLAN)/placed.def --config $(BAD_FLOORPLAN)/config.mk \
+	    --netlist $(BAD_FLOORPLAN)/synth.v $$([ $$mode = global ] && echo --global-placement) > $$report 2>&1; status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "bad floorplan, $$mode: exit $$status, not 1"; cat $$report; exit 1; fi; \
+	  for expected in $(BAD_FLOORPLAN)/expected.txt $(BAD_FLOORPLAN)/expected_$$mode.txt; do \
+	    while read -r line; do grep -qF "$$line" $$report || \
+	      { echo "bad floorplan, $$mode: missing '$$line'"; exit 1; }; done < $$expected || exit 1; \
+	  done; \
+	  echo "bad floorplan, $$mode: failed as expected ($$(grep -c '^FAIL' $$report) failures)"; \
+	done
 
 # each flow check must stop its case, and the clean constraints must pass
 FLOW_CASES = tests/cases/flow_checks
@@ -187,9 +194,9 @@ test-flow-checks:
 	@$(call expect_failure,supply_grid,supply,,Check connectivity failed on VDD)
 
 # shift every chain of a stitched netlist on its own clock, the others stopped
-SCAN_NETLIST ?= $(PLACED).v
+SCAN_NETLIST ?= $(GLOBAL).v
 SCAN_CHAINS ?= $(BUILD)/reports/scan_chains.txt
-SCAN_INPUTS = $(if $(filter $(PLACED).v,$(SCAN_NETLIST)),$(PLACED).odb)
+SCAN_INPUTS = $(if $(filter $(GLOBAL).v,$(SCAN_NETLIST)),$(GLOBAL).odb)
 scan-sim: $(SCAN_INPUTS)
 	@mkdir -p $(BUILD)/scan_sim
 	@$(PYTHON) scripts/scan_sim.py $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work $(BUILD)/scan_sim \
@@ -231,8 +238,8 @@ test-xcheck:
 	    { echo "byte_keep reset removed: no unknown byte_keep"; tail -5 $(BAD_XCHECK)/xcheck.log; exit 1; }; \
 	  echo "byte_keep reset removed: failed as expected ($$(grep '^FAIL byte_keep' $(BAD_XCHECK)/xcheck.log))"
 
-# share of SLVT cells, on the final netlist where it exists, else the placed one
-VT_NETLIST ?= $(if $(wildcard $(RESULTS)/final.v),$(RESULTS)/final.v,$(PLACED).v)
+# share of SLVT cells, on the final netlist where it exists, else that of global placement
+VT_NETLIST ?= $(if $(wildcard $(RESULTS)/final.v),$(RESULTS)/final.v,$(GLOBAL).v)
 vt-share:
 	@$(PYTHON) scripts/vt_share.py $(VT_NETLIST)
 
@@ -273,8 +280,8 @@ test-clock-report:
 	  --sdc $(CLOCK_CASES)/no_sink.sdc)
 	@$(call clock_case,cut_short,--log SS=$(CLOCK_CASES)/cut_short_SS.log --log FF=$(CLOCK_CASES)/complete_FF.log)
 
-equivalence: $(PLACED).odb
-	$(call run_equiv,$(PLACED).v,$(BUILD)/equivalence)
+equivalence: $(GLOBAL).odb
+	$(call run_equiv,$(GLOBAL).v,$(BUILD)/equivalence)
 
 picture: doc/images/placed.png
 doc/images/placed.png: $(PLACED).odb scripts/picture.tcl
@@ -300,8 +307,8 @@ doc/images/congestion.png: $(CTS).odb scripts/congestion.tcl flow/config.mk
 	@sed -n '/Final congestion report/,/Global routing runtime/p' $(CONGESTION_WORK)/congestion.log | grep . || \
 	  { echo "no congestion report in $(CONGESTION_WORK)/congestion.log"; exit 1; }
 
-early: $(PLACED).odb
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff_early --early $(PLACED).def \
+early: $(GLOBAL).odb
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff_early --early $(GLOBAL).def \
 	  > $(BUILD)/signoff_early.log 2>&1 || { tail -30 $(BUILD)/signoff_early.log; exit 1; }
 	@$(call signoff_verdict,$(BUILD)/signoff_early.log,PARTIAL)
 	@tail -1 $(BUILD)/signoff_early.log
@@ -315,6 +322,7 @@ signoff: $(RESULTS)/final.gds
 	@$(PYTHON) scripts/run_steps.py --keep-going $(BUILD)/signoff_summary.txt \
 	  sign-off "$(call signoff_whole,$(SIGNOFF_CONFIG),$(BUILD)/signoff.log)" \
 	  scan-sim "$(MAKE) --no-print-directory scan-sim test-scan-sim SCAN_NETLIST=$(RESULTS)/final.v" \
+	  floorplan-check "$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$(PLACED).def" \
 	  own-checks "$(MAKE) --no-print-directory xcheck test-xcheck vt-share test-vt-share test-banned-check" \
 	  clock-report "$(MAKE) --no-print-directory clock-report" \
 	  eco-sign-off "$(MAKE) --no-print-directory eco && $(call signoff_whole,$(ECO_SIGNOFF_CONFIG),$(ECO_BUILD)/signoff.log)" \

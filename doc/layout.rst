@@ -30,7 +30,7 @@ step are named in ``tools/README.rst``.
    * - ``global``
      - ``flow/global_place.tcl``
      - ``3_2_global``
-     - timing-driven global placement, port buffers, design repair
+     - timing-driven global placement, port buffers, design repair, netlist
    * - ``place``
      - ``flow/detail_place.tcl``
      - ``3_3_place``
@@ -54,13 +54,18 @@ step are named in ``tools/README.rst``.
 
 ``make ci`` runs, in this order and up to the first failure, the model's
 self-test, the functional sign-off (lock, design, bench, coverage and
-mutants), the flow through placement, the flow checks on their bad cases, the
-floorplan check on the placed design and on its bad case, the equivalence
-check of the placed netlist and the early sign-off on the placed DEF. It ends
-with one line per step and a count of the steps passed and failed, which are
-also kept in ``build/lze_engine/ci_summary.txt``. The stages from the clock
-tree on are not part of ``make ci``. ``make picture`` draws
-``doc/images/placed.png`` and ``make routed-picture`` draws
+mutants), the flow through global placement, the flow checks on their bad
+cases, the floorplan check on the global placement and on its bad case, the
+project's own checks, the equivalence check of the netlist of global placement
+and the early sign-off on its DEF. The early sign-off judges the tap distance
+by the cells that lie on a row, so the few cells that global placement leaves
+over the macros are not judged there. ``make ci`` ends with one line per step
+and a count of the steps passed and failed, which are also kept in
+``build/lze_engine/ci_summary.txt``. Detailed placement and the stages after
+it are not part of ``make ci``. The legality of the placement is therefore
+checked only by ``make place``, and cells in the macro halos only by the
+floorplan check that ``make signoff`` runs on the placed DEF. ``make picture``
+draws ``doc/images/placed.png`` and ``make routed-picture`` draws
 ``doc/images/routed.png`` from the final DEF. The settings of every stage are
 in ``flow/config.mk``.
 
@@ -97,10 +102,10 @@ The flow stops on these faults, with the checks in ``flow/checks.tcl``:
      - ``timing/unconstrained.sdc``
    * - a macro off the manufacturing grid, outside the core or over another
        macro
-     - floorplan, detailed placement
+     - floorplan, global and detailed placement, final
      - ``macros/design.def``
    * - a supply pin on no net or on a net of the wrong kind
-     - floorplan, detailed placement
+     - floorplan, global and detailed placement, final
      - ``supply_pin/design.def``
    * - a supply net that fails the power grid's connectivity check
      - floorplan
@@ -399,17 +404,21 @@ stops the merge.
 Checks
 ------
 
-``scripts/check_floorplan.py`` reads the placed DEF, the synthesized netlist
-and ``flow/config.mk``. It fails on a start utilization more than 0.5 points
-off 52% or a placed one over 66%, a macro without its halo or pin channel,
-off the grid, overlapping another or facing away from the logic, a macro
-outside its planned region, a pass-through cell outside its edge band, a pin on the wrong edge or above
-M7, pass-through
-bits out of order or at unlike heights, signal wires above M7, supply wires
-above M9, and a scan chain that is over 1,000 flops, mixes clocks, runs on
-another clock than its ports are timed on, or ends on a possible first stage.
-``make test-check-floorplan`` runs it on ``tests/cases/bad_floorplan`` and
-passes only if every expected failure is named.
+``scripts/check_floorplan.py`` reads a DEF, the synthesized netlist and
+``flow/config.mk``. ``make check-floorplan`` gives it the DEF of global
+placement, or the one that ``FLOORPLAN_DEF`` names. It fails on a start
+utilization more than 0.5 points off 52% or a placed one over 66%, cells
+inside a macro's halo, a macro without its halo or pin channel, off the grid,
+overlapping another or facing away from the logic, a macro outside its planned
+region, a pass-through cell outside its edge band, a pin on the wrong edge or
+above M7, pass-through bits out of order or at unlike heights, signal wires
+above M7, supply wires above M9, and a scan chain that is over 1,000 flops,
+mixes clocks, runs on another clock than its ports are timed on, or ends on a
+possible first stage. Global placement leaves cells in the halos and over the
+macros, which detailed placement moves out, so on that DEF the cells in the
+halos are counted but not judged. ``make test-check-floorplan`` runs it on
+``tests/cases/bad_floorplan``, once as a placed and once as a global
+placement, and passes only if every expected failure is named.
 
 ``make clock-report`` runs ``scripts/clock_report.py`` on the placed DEF and
 on the final DEF, netlist and SPEF, in about three minutes. It gives the
@@ -437,17 +446,18 @@ skew and 278.1 ps of insertion delay. ``make test-clock-report`` runs it on
 the cases in ``tests/cases/clock_report``.
 
 ``make scan-sim`` flushes every chain of a stitched netlist in the simulator.
-It takes the placed netlist unless ``SCAN_NETLIST`` names another, such as
-the final one. ``scripts/scan_sim.py`` first traces each chain from its
-``scan_in`` through buffers and inverters to its ``scan_out``, and compares
-its length, first and last flop and clock with ``reports/scan_chains.txt``.
-The bench then holds ``scan_en`` at 1 and the resets inactive, and shifts the
-chains of one clock at 100 MHz while the other clocks stand still, so that a
-flop on another clock stops its chain. Every flop starts at x. Each
-``scan_out`` must show the random input, inverted where the chain holds an
-odd number of inversions, after exactly the chain's length and for 100
-further shifts. A break, fork or loop, a flop on no chain, a chain that is
-short, long or on two clocks, and a log that ends early all fail the check.
+It takes the netlist of global placement unless ``SCAN_NETLIST`` names
+another, such as the final one. Detailed placement leaves that netlist as it
+is. ``scripts/scan_sim.py`` first traces each chain from its ``scan_in``
+through buffers and inverters to its ``scan_out``, and compares its length,
+first and last flop and clock with ``reports/scan_chains.txt``. The bench then
+holds ``scan_en`` at 1 and the resets inactive, and shifts the chains of one
+clock at 100 MHz while the other clocks stand still, so that a flop on another
+clock stops its chain. Every flop starts at x. Each ``scan_out`` must show the
+random input, inverted where the chain holds an odd number of inversions,
+after exactly the chain's length and for 100 further shifts. A break, fork or
+loop, a flop on no chain, a chain that is short, long or on two clocks, and a
+log that ends early all fail the check.
 
 The kit has Verilog models of its RVT cells only. The script copies them
 into its work folder under the LVT and SLVT names, whose logic is the same,

@@ -12,4 +12,9 @@ buffer_ports -inputs -outputs
 repair_design
 report_design_area
 
+# repair adds cells, and CI stops at this stage, so macros and supply pins are checked here too
+check_macros
+check_supply_pins
+
+write_verilog $build/3_2_global.v
 save_stage 3_2_global

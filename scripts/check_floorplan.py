@@ -215,7 +215,7 @@ def macro_token(name):
     return match.group(1) if match else None
 
 
-def check_macros(design, masters, settings, core, failures):
+def check_macros(design, masters, settings, core, legal, failures):
     units = design["units"]
     halo = round(float(settings["MACRO_HALO"]) * units)
     channel = round(float(settings["MACRO_PIN_CHANNEL"]) * units)
@@ -295,7 +295,10 @@ def check_macros(design, masters, settings, core, failures):
         y1 = y + master["size"][1] * units
         if any(x < k[2] and k[0] < x1 and y < k[3] and k[1] < y1 for k in keep_outs):
             intruders += 1
-    if intruders:
+    # global placement leaves cells in the halos and over the macros, which detailed placement then moves out
+    if not legal:
+        print(f"keep-out: not judged, since the placement is not legalized ({intruders} cells inside a macro's halo)")
+    elif intruders:
         failures.fail(f"keep-out: {intruders} cells inside a macro's halo")
 
 
@@ -504,6 +507,7 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="*")
+    parser.add_argument("--global-placement", action="store_true")
     arguments = parser.parse_args()
 
     settings = read_config(arguments.config)
@@ -525,7 +529,7 @@ def main():
 
     failures = Failures()
     core = check_utilization(design, masters, settings, arguments.netlist, failures)
-    check_macros(design, masters, settings, core, failures)
+    check_macros(design, masters, settings, core, not arguments.global_placement, failures)
     check_stages(design, masters, settings, core, failures)
     check_pins(design, settings, failures)
     check_layers(design, settings, failures)
