@@ -39,13 +39,14 @@ SETTING_WORDS = $(foreach name,$(SETTINGS),'var:$(name)=$($(name))')
 all: place
 
 # steps in order, stopping at the first failure
+# the flow runs alone on FLOW_THREADS, then the functional sign-off runs beside the later steps, each side on THREADS
 ci:
 	@mkdir -p $(BUILD)
-	@$(PYTHON) scripts/run_steps.py $(BUILD)/ci_summary.txt \
+	@$(PYTHON) scripts/run_steps.py --beside signoff-function $(BUILD)/ci_summary.txt \
 	  model "$(MAKE) --no-print-directory model-test" \
-	  signoff-function "$(MAKE) --no-print-directory signoff-function" \
 	  global "$(MAKE) --no-print-directory global" \
 	  flow-checks "$(MAKE) --no-print-directory test-flow-checks" \
+	  signoff-function "$(MAKE) --no-print-directory signoff-function" \
 	  floorplan-check "$(MAKE) --no-print-directory check-floorplan test-check-floorplan" \
 	  own-checks "$(MAKE) --no-print-directory scan-sim test-scan-sim xcheck test-xcheck vt-share test-vt-share test-banned-check \
 	    test-clock-report test-handoff" \

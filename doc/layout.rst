@@ -53,14 +53,16 @@ step are named in ``tools/README.rst``.
      - final database, DEF, netlist and SPEF, extracted timing, GDS
 
 ``make ci`` runs, in this order and up to the first failure, the model's
-self-test, the functional sign-off (lock, design, bench, coverage and
-mutants), the flow through global placement, the flow checks on their bad
-cases, the floorplan check on the global placement and on its bad case, the
-project's own checks, the equivalence check of the netlist of global placement
-and the early sign-off on its DEF. The early sign-off judges the tap distance
-by the cells that lie on a row, so the few cells that global placement leaves
-over the macros are not judged there. ``make ci`` ends with one line per step
-and a count of the steps passed and failed, which are also kept in
+self-test, the flow through global placement and the flow checks on their bad
+cases. The functional sign-off (lock, design, bench, coverage and mutants)
+then starts and runs beside the remaining steps: the floorplan check on the
+global placement and on its bad case, the project's own checks, the
+equivalence check of the netlist of global placement and the early sign-off on
+its DEF. The early sign-off judges the tap distance by the cells that lie on a
+row, so the few cells that global placement leaves over the macros are not
+judged there. The flow runs alone on 8 threads, and the two sides then take 4
+threads each. ``make ci`` ends with one line per step, with its verdict and
+time, and a count of the steps passed and failed, which are also kept in
 ``build/lze_engine/ci_summary.txt``. Detailed placement and the stages after
 it are not part of ``make ci``. The legality of the placement is therefore
 checked only by ``make place``, and cells in the macro halos only by the
