@@ -4,9 +4,9 @@ Sarkinite-LZE late kit ECO
 A late release of the ASAP7 kit lands on ``lze_engine`` as an ECO on the frozen
 database. It bans two kinds of standard cells and raises the wire capacitance.
 The ECO database must hold no banned instance, keep the frozen outline, macro
-placement, pins and power grid, and meet every timing target. This document
-gives the ban rule, the late RC, the trial flow that applies both to a
-placed or routed database, and the ECO stage on the frozen routed database.
+placement, pins and power grid, and meet every timing target. The frozen
+database is closed with the kit as installed, so it holds banned cells, and
+the ECO swaps or re-maps each of them and closes timing again.
 
 Ban rule
 --------
@@ -133,21 +133,8 @@ on any line it does not expect, on a table whose row count does not match its
 header, and on a Metal section whose width is not that layer's width in the
 technology LEF.
 
-Trial
------
-
-``make eco-trial ECO_DB=PATH`` takes a placed or routed database and applies
-the ECO in ``build/eco/trial`` (``ECO_TRIAL``). It times the database before,
-with the late RC alone, after the swaps and re-maps, after the x1 swaps on
-failing paths move to the SLVT x2 twin, and after a setup repair on the fixed
-placement with every banned cell barred. It writes the layout of each step and
-fails unless the banned-cell check passes on all of them.
-
-All timing is at SS with wires estimated from placement, so the rows compare
-like with like. On a routed database, the rows before and with the late RC
-alone are also extracted with the two rules files, fill is removed before the
-edits, and only new and resized cells move in legalization. The edited nets
-are not routed again by the trial.
+Targets
+-------
 
 .. list-table::
    :header-rows: 1
@@ -165,158 +152,102 @@ are not routed again by the trial.
    * - ``test-late-kit``
      - the late kit stops on a copy of the rules with one row dropped and on a
        copy of the layer RC without M5
-   * - ``eco-trial``
-     - the trial above; ``ECO_DB`` defaults to the placed database
    * - ``eco``
      - the ECO stage below, in ``build/lze_engine_eco``
+   * - ``eco-checks``
+     - the project's checks of the ECO database, below
+   * - ``check-frozen``, ``test-check-frozen``
+     - the frozen-layout check, and its failure on a hand-written bad layout
 
 None of these targets is part of ``make ci``.
 
 ECO stage
 ---------
 
-``make eco`` applies the late kit to the frozen routed database
-(``build/lze_engine/results/final.odb``) with ``eco/eco.tcl`` and writes
-``final.odb``, ``final.def``, ``final.v``, ``final.spef`` and ``final.gds``
-under ``build/lze_engine_eco/results``. The stage reruns when the frozen
-database, the late kit files, the ban list or the script change. The frozen
-design's RTL and flow stay as they are.
+``make eco`` works on a copy of the frozen routed database
+(``build/lze_engine/results/final.odb``) in ``build/lze_engine_eco``. The
+frozen design's RTL, constraints and scripts stay as they are, so ``make``
+still rebuilds the frozen database. Each step saves a database, and a step
+runs again only when its input database, its script, the late kit files or
+a setting it reads change.
 
-The script reads the frozen database with the late layer RC and bars every
-banned cell in repair. An x1 SLVT instance is swapped for its LVT twin, whose
-footprint and pins are the same, so that its wires stay. A banned compound
-would need new cells and wires, so the stage stops and names each one
-instead. On the routed database of r04, which still holds the banned cells,
-it stopped on 23,763 compound instances of 35 cells.
+.. list-table::
+   :header-rows: 1
 
-The layout is then extracted with the platform rules and with the late rules,
-and both corners (SS and FF) are timed on the extracted wires. Only an
-endpoint with negative setup or hold slack starts a repair. The repair uses
-``ECO_REPAIR_OPTIONS`` from ``tools/flow.mk`` on the failing paths, and every
-cell that kept its master and place is locked while the new and resized cells
-are legalized. The wires of each net on a new, resized or removed cell, or on
-a pin whose net changed, are removed and routed again incrementally, and fill
-and the supply connections are put back. The stage fails if the router
-leaves a violation or if any endpoint still misses with the late rules.
-With no failing endpoint, nothing is changed, and the make target then
-requires the ECO's DEF to be the frozen DEF byte for byte.
-``eco/check_banned.py`` runs on the DEF and the netlist in both cases.
+   * - Step
+     - Script
+     - Work
+   * - ``eco_1_swap``
+     - ``eco/swap.tcl``
+     - the frozen layout extracted with the late rules and timed at SS and FF;
+       fill removed; every x1 SLVT instance swapped for its LVT twin and
+       every banned compound re-mapped in place by the slack at its inputs
+   * - ``eco_2_repair``
+     - ``eco/repair.tcl``
+     - late layer RC, then slew, capacitance and fanout, setup and hold
+       repaired on the placement estimate with every banned cell barred
+   * - ``eco_3_legal``
+     - ``eco/legalize.tcl``
+     - legalized with standard cells free to move; macros, taps, pins,
+       outline and supply grid fixed
+   * - ``eco_4_route``
+     - ``eco/route.tcl``
+     - global route, a second repair on its wires, legalization of what that
+       repair changed, then detailed route of every net on a cell that is
+       new, resized, moved or rewired since the frozen database
+   * - ``results/final``
+     - ``eco/final.tcl``
+     - fill, the final database, DEF and netlist, and extracted timing with
+       the late rules
 
-``ECO_SETUP_MARGIN`` and ``ECO_HOLD_MARGIN`` (ps, default 0) raise the slack
-under which an endpoint counts as failing. They serve to exercise the repair
-path and are not used for the ECO database.
+The repairs aim at 20 ps of setup and 10 ps of hold (``ECO_SETUP_MARGIN``,
+``ECO_HOLD_MARGIN``) with the late RC, and free the hold delay cells as the
+frozen flow does. Their area setting is given in ``tools/README.rst``. The
+router's violations and the antenna check fail the route step. The make
+target then runs ``eco/check_banned.py`` on the ECO's DEF and netlist, and
+merges the GDS.
 
-Result
-~~~~~~
+The re-map of a compound is chosen before any cell changes, from the setup
+slack at its inputs on the frozen routes with the late rules. A compound on
+a chain of compounds shares its path's slack with the others in the chain,
+so the cap on the slack that counts (``ECO_SLACK_TARGET``) is 150 ps, several
+cells' delay, rather than the 50 ps first used. With 50 ps, chains of AO32
+re-maps in the literal pricer's address compare put each chain signal two
+cells from the output, and the swapped layout missed by 165 ps. With 150 ps
+it missed by 119 ps before repair, and 1,443 more compounds took a re-map
+other than the smallest (run r32).
 
-On the frozen database of run r30 the stage took 18 s on 8 threads and the
-GDS merge 55 s. No endpoint fails with the late rules, so the ECO changed
-nothing. The DEF and the netlist are identical to the frozen ones, no banned
-instance is left (0 of 533,137 instances, fill and taps included), and the
-only change of the sign-off inputs is the extraction rules. The worst slack
-of each clock, as timed by the stage on extracted wires (ps):
+ECO checks
+----------
+
+``make eco-checks`` runs the project's checks on the ECO database:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Frozen, platform rules
-     - Frozen, late rules
-     - ECO database, late rules
-   * - SS setup ``clk``
-     - +54.4
-     - +46.1
-     - +46.1
-   * - SS setup ``pt_clk``
-     - +177.2
-     - +171.4
-     - +171.4
-   * - SS hold ``clk``
-     - +16.8
-     - +18.3
-     - +18.3
-   * - FF setup ``clk``
-     - +294.7
-     - +290.5
-     - +290.5
-   * - FF hold ``clk``
-     - +5.1
-     - +8.4
-     - +8.4
-   * - FF hold ``pt_clk``
-     - +8.6
-     - +10.3
-     - +10.3
-   * - FF hold ``reg_clk``
-     - +5.6
-     - +5.7
-     - +5.7
+     - Passes when
+   * - banned cells, frozen DEF
+     - ``eco/check_banned.py`` fails (exit 1) on the frozen DEF, which holds
+       the banned cells
+   * - frozen layout (``scripts/check_frozen.py``)
+     - every macro keeps its master, place, orientation and status, the die
+       area is the same, and the supply wiring of VDD and VSS on M1 to M7,
+       vias up to M7 included, is the same set of shapes
+   * - scan shift
+     - every chain of the ECO netlist shifts on its own clock
+   * - SLVT share
+     - SLVT cells are at most 25% of the ECO netlist's cells
+   * - clock report
+     - skew and insertion delay of the ECO's trees within 30 and 300 ps at SS
+       and FF, and the ECO's placed utilization at most 76%
+       (``ECO_UTIL_MAX``)
 
-The late rules cost ``clk`` 8.3 ps of setup at SS, well inside the 40 ps
-margin of the frozen closure, and hold slack rose by up to 3.3 ps. On the
-layout of run r29 the same stage gave +52.1, +44.0 and +44.0 ps on ``clk``,
-and on that of run r12 +60.7, +52.7 and +52.7 ps.
+The sign-off's ``[frozen]`` table cannot name macro places or supply shapes
+below M8 alone, so the frozen-layout check holds them. The four-state check
+after reset runs on the RTL, which the ECO does not change, and is the same
+for both databases. The frozen placed ceiling of 66% does not apply to the
+ECO, whose cells must fit the frozen outline. Its ceiling of 76% lies two
+points above the utilization at which the ECO routed with no violation
+(run r32).
 
-The sign-off configuration ``signoff/lze_engine_eco.toml`` has the limits,
-modes, macros and crossings of ``signoff/lze_engine.toml``, reads the ECO's
-files and the frozen synthesis netlist, and times SS, TT and FF with the late
-rules. Its ``[frozen]`` table starts from the frozen DEF and keeps the ports,
-pins and their order, the outline, the clock trees, the logic and the
-placement, and the supply mesh on V7 to M9. The partial sign-off run on the
-r10 layout
-(``--only frozen,slack,corners,parasitics,electrical``, 17 minutes with 4
-jobs beside a whole run of the frozen design) gave:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Result
-   * - slack
-     - pass, 36 of 36; worst setup +58.3 ps (``func``, SS), worst hold +8.8 ps
-       (FF)
-   * - corners
-     - pass, 14 of 14; the late rules serve SS, TT and FF
-   * - parasitics
-     - pass, 3 of 3
-   * - electrical
-     - pass, 13 of 13
-   * - frozen
-     - error: "frozen.start is the final layout itself"
-
-The frozen check cannot run on a layout that is identical to its start, so it
-errs here, and the byte comparison in ``make eco`` stands in for it. It did
-run on a repaired layout of the same script, below.
-
-Repair trial
-~~~~~~~~~~~~
-
-The repair path was run once on the frozen database with
-``ECO_SETUP_MARGIN=80`` and ``ECO_HOLD_MARGIN=12`` in
-``build/lze_engine_eco/trial`` (110 s, 4 threads). It took 1,214 endpoints
-under the setup margin and 466 under the hold margin, resized 852 cells,
-inserted 2,217 hold buffers, and routed 13,002 nets again with no violation
-left (the frozen check counts 873 resized cells and 10,843 rerouted nets). No unchanged cell moved, and ``clk`` came to +77.3 ps of setup at SS
-and +11.9 ps of hold at FF with the late rules. No banned instance was
-added. The frozen check on that layout passed 10 of 11 items and failed
-placement, because legalization moved 26 of the resized cells (by 0.05 to
-0.54 um in the five that it names). An ECO that has to repair must therefore take ``placement`` out of
-the frozen keep list, or list the resized cells under ``except``. The byte
-comparison of ``make eco``, given the trial's DEF under a report of no
-change, failed as it should.
-
-Whole sign-off
-~~~~~~~~~~~~~~
-
-``signoff run signoff/lze_engine_eco.toml -j 8 --record`` ran whole on the
-ECO database of the layout of run r30 as a step of ``make signoff`` (42
-minutes) and gave ``SIGNOFF OPEN``: 28 checks passed with the late rules at
-every corner, among them slack (worst setup +58.4 ps, worst hold +8.6 ps),
-IR drop (2.29% on VDD), DRC, LVS, equivalence and mutants. The one open item
-is the frozen check, which stops on an ECO that changes nothing and stands
-in ``signoff/pending`` with the byte comparison of ``make eco`` in its
-place. The ECO database is therefore not signed off. The whole runs on the
-layouts of runs r10 and r12 (runs r11 and r14) ended the same way.
-
-The repair path has been run only on the trial above, and the re-map of
-banned compounds is not implemented in the stage.

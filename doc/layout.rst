@@ -315,7 +315,10 @@ may change in the tree for setup. It lies 5 ps under the plan's 30 ps,
 because the routed wires widen the spread: with a limit of 30 ps, ``clk``
 had 31.8 ps of skew at SS on the placed estimate after the repairs and
 34.8 ps routed and extracted (run r29). With 25 ps the tree builder adds a
-level, and the insertion delay of ``clk`` rises by about 15 ps (run r30).
+level, and the insertion delay of ``clk`` rises by about 15 ps (run r30). On
+the layout of the installed kit's netlist the tree builder gives the same
+tree at 20 and at 25 ps, and ``clk`` routes with 26.9 ps of skew at SS
+(run r31).
 Clock wires are estimated with the values of M5, because the tree is routed
 on M4 to M7. The platform's own clock value is about three times as high and
 makes the tree slower than it is.
@@ -444,7 +447,10 @@ bounded either. On the routed layout of run r12 the check passed, with
 29.2 ps of skew and 257.7 ps of insertion delay on ``clk`` at SS. On that of
 run r29 it failed, with 34.8 ps of skew and 263.4 ps of insertion delay, and
 on that of run r30, built with the tighter tree, it passes with 29.9 ps of
-skew and 278.1 ps of insertion delay. ``make test-clock-report`` runs it on
+skew and 278.1 ps of insertion delay. On the layout of run r31 it passes
+with 26.9 ps and 280.2 ps. The ECO's clock report (``make eco-checks``)
+bounds its placed utilization at 76% instead of 66%, since the ECO's cells
+must fit the frozen outline. ``make test-clock-report`` runs it on
 the cases in ``tests/cases/clock_report``.
 
 ``make scan-sim`` flushes every chain of a stitched netlist in the simulator.

@@ -499,38 +499,40 @@ taken from the units' structure and not from a synthesis run, and would need
 a parser that relaxes a node over two cycles. The planned size is therefore
 corrected to about 100,000 placed instances.
 
-The cells that the late kit bans (compound AND-OR and OR-AND cells of five or
-more inputs, and x1 SLVT cells) are kept out of synthesis and every repair
-step, so that the ECO has none to replace (review finding R10). With them
-barred, the RTL of the freeze synthesized to 101,329 cells (14,271 um2 of
-standard cells and 3,277 um2 of macros) with 19,028 registers, placed as
-114,755 cells and routed as 129,585, fill and taps left out. With its fix
-(below) it synthesizes to 101,046 cells (14,248 um2) and routes as 128,415
-(run r29), and as 130,233 with the clock tree built to 25 ps of skew
-(run r30).
+Up to run r30 the cells that the late kit bans (compound AND-OR and OR-AND
+cells of five or more inputs, and x1 SLVT cells) were kept out of synthesis
+and every repair step. The frozen database could then hold no banned cell,
+the ECO had nothing to change, and its sign-off could not compare a changed
+layout with its start (review finding R16). The frozen design is therefore
+synthesized, repaired and closed with the kit as installed, and only the ECO
+bars the banned cells. With the installed kit the RTL of the freeze
+synthesizes to 93,837 cells (13,403 um2 of standard cells and 3,277 um2 of
+macros) and routes as 115,272 cells, fill and taps left out (run r31).
 
 The outline follows from the synthesized area at 52% starting utilization and
-an aspect of 1.6:1. For 17,548 um2 of cells and macros it is a core of
-232.362 x 145.260 um (538 rows of 4,303 sites) in a die of 236.682 x
-149.580 um.
+an aspect of 1.6:1. For 16,680 um2 of cells and macros it is a core of
+226.314 x 141.750 um (525 rows of 4,191 sites) in a die of 230.634 x
+146.070 um.
 
 RTL freeze
 ^^^^^^^^^^
 
-The RTL is frozen at commit 4bf4250, the last change under ``rtl/``. The
-frozen outline is a die of 236.682 x 149.580 um (35,402.9 um2) with the core
-above, and the macro places, pin places and supply grid are those of
-*Sarkinite-LZE layout*. A later change to the RTL needs a reason from a
-report, a review finding or a failing test, recorded in ``runs/``, and the
-late kit update goes onto the frozen database as an ECO.
+The RTL is frozen at commit 4bf4250. The frozen outline is a die of 230.634 x 146.070 um (33,688.7 um2)
+with the core above, and the macro places, pin places and supply grid are
+those of *Sarkinite-LZE layout*, placed by query from that outline. The
+outline first frozen was a die of 236.682 x 149.580 um (35,402.9 um2),
+derived from the netlist synthesized without the banned cells. It was derived
+again from the netlist of the installed kit in run r31, 4.8% smaller, and
+the locked limits keep the first as the largest die allowed. The ECO keeps
+the frozen outline. A later change to the RTL needs a reason from a report,
+a review finding or a failing test, recorded in ``runs/``, and the late kit
+update goes onto the frozen database as an ECO.
 
 The RTL has changed once since the freeze, at commit d872a87. The
 ``init_race`` case showed that the first window of a stream could be priced
 from tables of the previous stream, against the rule that a stream of one
 window equals the reference model byte for byte, so ``price_refresh`` now
-raises ``refresh_done`` only after the last queued rebuild (run r29). The
-outline and the supply grid stayed as they were, and the MY macros moved
-east by up to seven sites in the rebuilt layout (*Sarkinite-LZE layout*).
+raises ``refresh_done`` only after the last queued rebuild (run r29).
 
 Scan
 ----

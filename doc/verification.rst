@@ -637,8 +637,9 @@ The project's own checks cover the RTL's reset states, the netlist and the
 layout. Every check but equivalence has a failing case, a target that passes
 only when the check fails on a bad input and names the expected failures.
 ``make ci`` runs every failing case and the checks that need no routed layout.
-``make signoff`` runs the scan, reset, SLVT, clock and hand-off checks on the
-final layout.
+``make signoff`` runs the scan, floorplan, reset, SLVT, clock and hand-off
+checks on the final layout, and ``make eco-checks`` the banned-cell,
+frozen-layout, scan, SLVT and clock checks on the ECO database.
 
 .. list-table::
    :header-rows: 1
@@ -654,18 +655,26 @@ final layout.
      - every scan chain of the stitched netlist shifts on its own clock
      - ``make test-scan-sim``, one chain cut, one a flop short and one on two
        clocks
-   * - ``make eqcheck``
-     - equivalence of the placed netlist with the RTL, ``scan_en`` at 0
+   * - ``make equivalence``
+     - equivalence of the netlist of global placement with the RTL,
+       ``scan_en`` at 0
      - none, and only a finished proof passes
    * - ``make check-floorplan``
-     - outline, macros, pins, edge bands and scan chains of the placed DEF
+     - outline, macros, pins, edge bands and scan chains of the DEF of global
+       placement (CI) or of detailed placement (``make signoff``)
      - ``make test-check-floorplan``
    * - ``make vt-share``
      - SLVT share of the cells, at most 25%
      - ``make test-vt-share``, three SLVT cells of four
-   * - banned-cell check, in ``make eco`` and ``make eco-trial``
-     - the late kit's banned cells in a netlist or DEF
+   * - banned-cell check, in ``make eco`` and ``make eco-checks``
+     - the late kit's banned cells in a netlist or DEF: none in the ECO
+       database, and the check fails on the frozen DEF
      - ``make test-banned-check``, a netlist and a DEF with banned cells
+   * - ``make check-frozen``, in ``make eco-checks``
+     - macro places and orientations and the supply shapes on M1 to M7 of the
+       ECO database against the frozen one
+     - ``make test-check-frozen``, a layout with macros moved and turned, a
+       strap and a via changed, and a cut-short file
    * - ``make clock-report``
      - utilization, insertion delay and skew of each clock at SS and FF
      - ``make test-clock-report``, a clock without sinks and a cut report
