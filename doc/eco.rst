@@ -251,3 +251,103 @@ ECO, whose cells must fit the frozen outline. Its ceiling of 76% lies two
 points above the utilization at which the ECO routed with no violation
 (run r32).
 
+Result
+------
+
+On the frozen database of run r31 the stage took about 2 minutes on 8
+threads and the GDS merge about 1 minute (run r32). The figures below come
+from that run: the stage's own reports, ``make eco-checks``, and the whole
+sign-off of each level (``lze_engine`` in run r31, ``lze_engine_eco`` in run
+r32).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Banned instances
+     - Frozen
+     - ECO
+   * - x1 SLVT, not compound (INVx1, FAx1, NAND2x1 and 19 more cells)
+     - 9,301
+     - 0
+   * - AND-OR and OR-AND compounds of five or more inputs (AO32x1 10,251,
+       OA332x1 3,720 and 41 more cells)
+     - 23,410
+     - 0
+
+Every x1 SLVT instance went to its LVT twin. The compounds were re-mapped
+into 51,891 allowed cells, 16,144 of them by the smallest re-map and 7,266
+by another with a late input nearer the output. The sign-off's frozen check
+counts the change against the frozen DEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frozen check figure
+     - Count
+   * - cells added
+     - 38,849
+   * - cells removed
+     - 3,905
+   * - cells resized
+     - 38,388
+   * - cells moved
+     - 49,712
+   * - nets routed again
+     - 135,172
+
+Ports, pins, pin order, outline and the supply layers V7 to M9 are
+unchanged in that check (8 of 8 items), and the frozen-layout check finds the
+12 macros and 50,592 supply shapes on M1 to M7 unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen, platform rules
+     - ECO, late rules
+   * - worst setup, sign-off (ps)
+     - +74.8
+     - +24.1
+   * - worst hold at FF, sign-off (ps)
+     - +8.3
+     - +8.4
+   * - ``clk`` setup at SS, flow's extracted timing (ps)
+     - +66.2
+     - +9.0
+   * - ``clk`` setup at FF, flow's extracted timing (ps)
+     - +291.2
+     - +275.8
+   * - ``clk`` hold at SS and FF, flow's extracted timing (ps)
+     - +11.9, +9.1
+     - +7.9, +8.7
+   * - cell area, sign-off (um2)
+     - 16,840
+     - 20,355
+   * - utilization, sign-off
+     - 63.2%
+     - 74.2%
+   * - SLVT share
+     - 17.6%
+     - 16.2%
+   * - power at TT (mW)
+     - 105.9
+     - 107.3
+   * - IR drop, VDD and VSS
+     - 1.52%, 2.09%
+     - 1.56%, 2.07%
+   * - ``clk`` skew and insertion delay at SS (ps)
+     - 26.9, 280.2
+     - 27.6, 286.3
+
+The worst setup path of the ECO in sign-off runs in the literal pricer, from
+``e_lit[29]`` to ``lp_addr[14]``. The late rules alone cost the frozen
+layout 9.8 ps on ``clk`` in the flow's timing (+66.2 to +56.4 ps), inside
+the 40 ps margin, and the swaps, re-maps and repairs cost the rest.
+
+The ECO could not keep the frozen placement or wiring. Legalizing 38,849 new
+cells with every standard cell free moved 49,712 frozen cells, so nearly
+every net was routed again, and the clock trees' buffers moved with them.
+A repair that locks the frozen cells was not tried on this database, since
+its added cells would have had no room near their drivers at 74%
+utilization. The ECO keeps 24.1 ps of setup in sign-off, against the 74.8 ps
+of the frozen design.

@@ -331,3 +331,25 @@ stage that gives the figure.
      - 0 router violations, drc passes
      - 14,248
      - ``r30-tree-25ps.rst``
+   * - r31
+     - 566df07
+     - installed kit's cells, outline derived again; layout to GDS and a
+       whole sign-off (record figures of r30 aside)
+     - +74.8 (sign-off)
+     - 0
+     - +8.3 at FF
+     - 0
+     - 0 router violations, drc passes
+     - 13,403
+     - ``r31-installed-kit.rst``
+   * - r32
+     - 8754d30
+     - ECO stage on the r31 database: four trials, the ECO database, its own
+       checks, whole sign-off and the hand-off views of both databases
+     - +9.0 (flow, late rules)
+     - 0
+     - +7.9 at SS
+     - 0
+     - 0 router violations
+     - 13,403
+     - ``r32-eco-stage.rst``
