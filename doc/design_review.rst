@@ -181,6 +181,7 @@ yet.
        The 40 ps margin covers the late RC alone. The ECO swaps and re-maps
        the banned instances and closes timing on the frozen routed database,
        with standard cells free to move.
-     - SIGNOFF PASS of both levels in the release run, the banned-cell check
-       failing on the frozen database and passing on the ECO database
-       (pending)
+     - run r33, the release run: SIGNOFF PASS of both levels with the
+       release bars, the banned-cell check failing on the frozen database
+       (32,711 banned instances) and passing on the ECO database, and the
+       frozen check counting the ECO's changes (runs r31 and r32)

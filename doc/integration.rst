@@ -21,7 +21,8 @@ file, the layer RC, the constraints or the scripts change. It then checks
 each set, and ``make test-handoff`` shows that check failing on a bad case
 (see `Checks`_). The views described here are those that ``make handoff``
 wrote for the layout of run r31 and its ECO database in run r32, except
-where a figure names an earlier run.
+where a figure names an earlier run. The release run r33 wrote the same
+views byte for byte, but for the date fields of the GDS files.
 
 .. list-table::
    :header-rows: 1

@@ -92,7 +92,7 @@ Coverage
 --------
 
 The sign-off's coverage check counts the lines and branches of the RTL that
-the twelve runs reach. In the whole sign-off of run r30 the runs cover
+the twelve runs reach. In the whole sign-off of run r33 the runs cover
 99.94% of the RTL's lines (1,786 of 1,787) and 99.72% of its branches (718
 of 720).
 
@@ -116,7 +116,7 @@ were run alone with ``signoff run --only mutants --seed N``:
    * - the sign-off's own
      - 28 of 30
      - 20 of 20
-     - r30
+     - r33, at both levels
    * - seed 2, 3, 4, 5, 6
      - 29, 28, 28, 29, 29 of 30
      - 19, 19, 18, 19, 19 of 20
@@ -702,5 +702,6 @@ under ``byte_keep`` while ``byte_valid`` is 1, ``reg_rdata`` while
 With idle inputs no data output becomes valid, so those rules are not
 exercised.
 
-In run r30 every own check that ``make signoff`` runs passed on the final
-layout, and each of their failing cases failed as expected.
+In run r33 every own check that ``make signoff`` runs passed on the final
+layout and on the ECO database, and each of their failing cases failed as
+expected.

@@ -353,3 +353,15 @@ stage that gives the figure.
      - 0 router violations
      - 13,403
      - ``r32-eco-stage.rst``
+   * - r33
+     - 6adade1
+     - release 1.0: ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+       checkout and an empty build folder, both levels to GDS, both
+       sign-offs with the release bars, own checks and hand-off
+     - +74.8 (frozen), +24.1 (ECO), sign-off
+     - 0
+     - +8.3 (frozen), +8.4 (ECO) at FF
+     - 0
+     - 0 router violations, drc passes
+     - 13,403
+     - ``r33-release-1.0.rst``
