@@ -87,7 +87,12 @@ load_ff = 5.0
 figure = "bench_cycles_per_byte"
 max = 8.0
 
-# outline frozen at the RTL freeze, 1.6:1 at 52% starting utilization
+# outline frozen at closure on the kit as installed, 1.6:1 at 52% starting utilization
 [[goal]]
 figure = "die_area_um2"
-max = 35403.0
+max = 33689.0
+
+# power at the typical corner on the sustained workload, release 1.1
+[[goal]]
+figure = "power_mw"
+max = 75.0

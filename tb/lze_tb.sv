@@ -1523,6 +1523,25 @@ module lze_tb;
     check_counters();
   endtask
 
+  // a CTRL write during a long engine reset holds from the release on
+  task automatic hold_in_long_reset(int length, int write_at);
+    set_hold(0);
+    drain("before the long engine reset");
+    fork
+      engine_reset(length);
+      begin
+        repeat (write_at) @(negedge clk);
+        set_hold(1);
+      end
+    join
+    offer(small_streams[pick(0, small_streams.size() - 1)]);
+    repeat (2000) @(negedge clk);
+    if (accepted_since_reset != 0)
+      fail($sformatf("%0d beats accepted after a %0d-cycle engine reset in which HOLD was set", accepted_since_reset, length));
+    set_hold(0);
+    drain($sformatf("HOLD set in a %0d-cycle engine reset", length));
+  endtask
+
   task automatic test_reset_all();
     logic [31:0] value;
     int which;
@@ -1588,6 +1607,8 @@ module lze_tb;
       drain($sformatf("both resets %0d cycles apart", lead));
       check_counters();
     end
+    // HOLD written while the engine is held in reset
+    for (int round = 0; round < 4; round++) hold_in_long_reset(300 + 100 * round, 10 + 50 * round);
     offer_far_lead();
     offer_rebuild_short_reps();
     offer_tree_lane_6();
