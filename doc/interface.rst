@@ -311,7 +311,10 @@ Collisions
        has released it.
    * - register write to CTRL and a snapshot transfer
      - the snapshot carries the CTRL value of the handshake that is in flight,
-       and the next handshake carries the new one
+       and the next handshake carries the new one. The engine takes no CTRL from
+       the first handshake that it serves after its reset, since that request
+       may have been raised before or during the reset. The second is raised
+       after the reset and carries CTRL as it then stands.
    * - read of STATUS and a snapshot with the abort flag
      - the flag wins, as above
 
@@ -335,7 +338,8 @@ at any time, alone or together.
      - ``cand_ready`` and ``byte_valid`` low while in reset. Afterwards the
        first output beat is the abort marker, and beats are accepted and
        dropped until one carries the first-position flag. ``cand_ready``
-       stays low until the first mailbox transfer has delivered CTRL.
+       stays low until the second mailbox transfer after the reset has
+       delivered CTRL (see `Collisions`_).
    * - ``pt_rst_n``
      - the two valid flops
      - ``pt_out_valid`` low while in reset; beats offered during reset are

@@ -448,7 +448,10 @@ side may have seen before the reset therefore cannot meet a new snapshot.
 After its own reset, the register side waits for the acknowledge to be low
 before it raises a request. A reset of either side alone thus only repeats a
 transfer, and no access is lost or performed twice. The first snapshot after an
-engine reset carries a flag that sets STATUS.ABORTED.
+engine reset carries a flag that sets STATUS.ABORTED. The engine takes CTRL only
+from the second transfer after its reset. The first request may have been
+raised before or during the reset, with the CTRL of then, while the second is
+raised only after the register side has seen the first acknowledge.
 
 Reset of the engine alone
 -------------------------

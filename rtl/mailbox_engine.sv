@@ -55,18 +55,21 @@ module mailbox_engine (
       mbox_ack <= 1'b0;
   end
 
-  // delivered control
+  // delivered control, from the second transfer after reset on: the first
+  // transfer's request may have been raised before or during the reset, with the
+  // control value of then, while the second's is raised after the register side
+  // has seen the first acknowledge, so after the reset
   always_ff @(posedge clk) begin
     if (rst) begin
       hold <= 1'b0;
       cfg_valid <= 1'b0;
-    end else if (serve) begin
+    end else if (serve & ~aborted_pending) begin
       hold <= mbox_hold;
       cfg_valid <= 1'b1;
     end
   end
 
-  // abort flag for the first snapshot after reset
+  // abort flag for the first snapshot after reset; it also marks the first transfer
   always_ff @(posedge clk) begin
     if (rst)
       aborted_pending <= 1'b1;

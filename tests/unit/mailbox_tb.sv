@@ -158,6 +158,18 @@ module mailbox_tb;
     reg_rst_before <= reg_rst;
   end
 
+  // no stale hold with cfg_valid after a long engine reset
+  bit hold_watch = 1'b0;
+  logic hold_expected;
+  string hold_case;
+
+  always @(posedge clk) begin
+    if (hold_watch && cfg_valid && hold !== hold_expected) begin
+      fail($sformatf("%s: engine used hold %b with cfg_valid, CTRL holds %b", hold_case, hold, hold_expected));
+      hold_watch = 1'b0;
+    end
+  end
+
   // register port: one access per handshake, ack two edges after the request
   task automatic access(input bit write, input logic [3:0] addr, input logic [31:0] wdata,
                         output logic [31:0] rdata);
@@ -279,6 +291,9 @@ module mailbox_tb;
     logic hold_value;
     int attempts;
     int takes_before;
+    int reset_cycles;
+    int write_cycle;
+    bit written;
 
     // both resets, then the first transfers
     repeat (6) @(posedge reg_clk);
@@ -389,6 +404,49 @@ module mailbox_tb;
     expect_reg(4'h1, 32'd0, "CTRL after the register reset");
     wait_hold(1'b0, "cleared CTRL after the register reset");
     expect_reg(4'h2, {30'd0, snap_idle, 1'b0}, "STATUS after the register reset");
+
+    // CTRL written during long engine resets, four ones then a zero
+    for (int round = 0; round < 5; round++) begin
+      hold_value = round < 4;
+      reset_cycles = round < 4 ? 300 + 100 * round : 450;
+      write_cycle = round < 4 ? 10 + 50 * round : 85;
+      hold_case = $sformatf("CTRL=%0d written %0d cycles into a %0d-cycle engine reset",
+                            hold_value, write_cycle, reset_cycles);
+      write_reg(4'h1, {31'd0, !hold_value});
+      wait_hold(!hold_value, "CTRL before a long engine reset");
+
+      @(posedge clk);
+      #0.2;
+      rst_n = 1'b0;
+      written = 1'b0;
+      fork
+        begin
+          repeat (write_cycle) @(posedge clk);
+          write_reg(4'h1, {31'd0, hold_value});
+          written = 1'b1;
+        end
+        begin
+          repeat (reset_cycles) @(posedge clk);
+          #0.2;
+          if (!written)
+            fail($sformatf("%s: write not done inside the reset", hold_case));
+          if (cfg_valid !== 1'b0)
+            fail($sformatf("%s: cfg_valid high in reset", hold_case));
+          hold_expected = hold_value;
+          hold_watch = 1'b1;
+          rst_n = 1'b1;
+        end
+      join
+
+      wait_hold(hold_value, hold_case);
+      hold_watch = 1'b0;
+      expect_reg(4'h1, {31'd0, hold_value}, hold_case);
+    end
+    read_reg(4'h2, value);
+    if (value[0] !== 1'b1)
+      fail("ABORTED not set after the long engine resets");
+    write_reg(4'h1, 32'd0);
+    wait_hold(1'b0, "CTRL cleared after the long engine resets");
 
     // resets of either side alone in every phase of the mailbox handshake
     write_reg(4'h1, 32'd1);

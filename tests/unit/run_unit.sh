@@ -17,4 +17,4 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module ${bench
   --Mdir "$out/obj" -o sim $files tests/unit/${bench}_tb.sv > "$out/build.log" 2>&1 \
   || { tail -20 "$out/build.log"; exit 1; }
 "$out/obj/sim" +verilator+seed+${SEED:-1} | tee "$out/run.log"
-tail -1 "$out/run.log" | grep -qx "BENCH PASS"
+grep -qx "BENCH PASS" "$out/run.log" && ! grep -q "^BENCH FAIL\|^ERROR" "$out/run.log"
