@@ -215,7 +215,14 @@ pb=0, no end marker) that decodes to the N literals of its beats. The first
 byte of every stream is 0. A stream that fits one window (32 positions or
 fewer) is fully determined by its beats, and equals the reference model's
 output byte for byte. A longer stream may differ from the model's in length,
-because prices may lag the coder by a window.
+because prices may lag the coder by a window. A window whose first beat is
+offered at least 4,000 cycles after the previous window's last beat, while
+``byte_ready`` stays 1, is priced from the models of every earlier window, so a
+stream paced this way is fully determined by its beats. The previous window
+takes about 200 cycles to parse and at most 928 to code (16 matches of length 2
+at distances of slot 63, each 16 modeled bits and 26 direct bits), and the
+rebuild after it ends within 1,000 cycles. The rest is margin for the parse,
+whose time depends on the beats.
 
 Pass-through
 ------------
@@ -231,9 +238,10 @@ Register port
 The register port is a four-phase handshake on ``reg_clk``. The requester holds
 ``reg_req`` 1 with ``reg_write``, ``reg_addr`` and ``reg_wdata`` unchanged until
 it sees ``reg_ack`` 1, then drops ``reg_req``. The port performs the access at
-the first edge at which it sees ``reg_req`` 1 while ``reg_ack`` is 0, raises
-``reg_ack`` with the read data one cycle later, and drops ``reg_ack`` in the
-cycle after it sees ``reg_req`` 0. Each handshake performs exactly one access.
+the first edge at which it sees ``reg_req`` 1 while ``reg_ack`` is 0. It loads
+``reg_rdata`` at that edge, sets ``reg_ack`` at the next, and clears ``reg_ack``
+at the first edge at which it sees ``reg_req`` 0. Each handshake performs exactly
+one access.
 
 .. list-table::
    :header-rows: 1
@@ -259,7 +267,8 @@ cycle after it sees ``reg_req`` 0. Each handshake performs exactly one access.
      - 0
      - bit 0 ABORTED: the engine was reset since STATUS was last read; bit 1
        IDLE: no stream is open in the engine, so every accepted beat is coded
-       and its stream's last byte has been sent; bits 31:2 read 0
+       and its stream's last byte has been sent, and no abort marker waits to
+       be sent; bits 31:2 read 0
    * - 0x3
      - STREAMS
      - RO
@@ -282,11 +291,14 @@ cycle after it sees ``reg_req`` 0. Each handshake performs exactly one access.
      - read 0, writes ignored
 
 Writes to read-only registers are ignored. STATUS.IDLE, STREAMS, POSITIONS and
-BYTES read the last snapshot from the engine, which is at most about 12
-``reg_clk`` cycles old. The engine counters wrap at 2^32 and are cleared by an
-engine reset, and the snapshots by a register reset. A write to CTRL reaches the
-engine within the same time. If a snapshot sets ABORTED in the same cycle as a
-read of STATUS clears it, ABORTED stays set and is reported by the next read.
+BYTES read the last snapshot from the engine, which is at most 9 ``reg_clk``
+cycles plus 6 ``clk`` cycles plus five crossing delays old (102 ns at the rated
+clocks). The engine counters wrap at 2^32 and are cleared by an engine reset,
+and the snapshots by a register reset. Outside resets, a write to CTRL.HOLD
+shows on ``cand_ready`` within 6 ``reg_clk`` cycles plus 10 ``clk`` cycles plus
+five crossing delays of the write's access edge (76 ns at the rated clocks). If a
+snapshot sets ABORTED in the same cycle as a read of STATUS clears it, ABORTED
+stays set and is reported by the next read.
 
 Collisions
 ----------
@@ -322,9 +334,21 @@ Resets
 ------
 
 Each reset is active low and synchronous to its own clock through a two-flop
-synchronizer. Its clock must run while it is asserted, and it must be held for
-at least 4 cycles of its own clock. The resets may be asserted in any order and
-at any time, alone or together.
+synchronizer. The logic acts on it from the third rising edge of its clock after
+the input falls to the second after it rises. ``cand_ready`` and ``byte_valid``
+come from flops, so a beat can still move at the first of these edges. A
+candidate beat that moves there is dropped with the stream that the reset cuts,
+and a byte beat that moves there has been sent. A reset's clock must run while
+it is asserted, and it must be held for at least 4 cycles of its own clock. The
+resets may be asserted in any order and at any time, alone or together.
+
+The clocks may run below their rated frequencies, with ``clk`` at least three
+and at most ten times as fast as ``reg_clk``, and each mailbox crossing within
+1 ns. The upper ratio keeps the engine's 32-cycle mailbox blackout after its
+reset longer than three ``reg_clk`` periods. A register reset drops the mailbox
+request, and the engine may still serve it up to two ``clk`` cycles and a
+crossing later. The lower ratio makes that last sample come before the register
+side loads a new control value, one ``reg_clk`` cycle after the request falls.
 
 .. list-table::
    :header-rows: 1
