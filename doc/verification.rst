@@ -629,6 +629,15 @@ points below them, are the known weaknesses of the testbench:
        paces of 104 to 134 cycles a beat caught it, and 100 and 136 did not,
        so a timing change of the coder or the rebuild could lose the catch
        without making the test wrong.
+   * - the pacing after which a window is priced without lag
+       (*Sarkinite-LZE interface*, section Streams)
+     - The 4,000-cycle bound is derived from the coder's slowest window and
+       the rebuild bound and is not run. The stepped streams wait for every
+       position to be coded and then 8,192 cycles.
+   * - the allowed clock ratios (*Sarkinite-LZE interface*, section Resets)
+     - Derived from the mailbox loop. The testbench and the mailbox unit
+       bench run only at the rated clocks, so neither end of the range is
+       simulated.
 
 Own checks
 ----------
