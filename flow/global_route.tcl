@@ -30,6 +30,12 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# hold repair can put a small hold buffer in front of heavy loads, such as four macro
+# write-data pins, and leave its slew over the limit, so slew and load are repaired again
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repaired.rpt
 check_placement -verbose
