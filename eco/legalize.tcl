@@ -2,8 +2,11 @@ source eco/setup.tcl
 load_eco $build/eco_2_repair.odb
 set block [ord::get_db_block]
 
-# standard cells are free to move; macros, taps, pins and the grid are fixed
+# standard cells are free to move, but for the clock trees, whose buffers keep the
+# skew of the frozen tree; macros, taps, pins and the grid are fixed
+set_tree_status LOCKED
 detailed_placement
+set_tree_status PLACED
 optimize_mirroring
 check_placement -verbose
 check_macros

@@ -18,7 +18,9 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+set_tree_status LOCKED
 detailed_placement
+set_tree_status PLACED
 global_route -end_incremental -congestion_report_file $build/reports/eco_4_congestion_repaired.rpt
 check_placement -verbose
 estimate -global_routing

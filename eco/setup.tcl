@@ -86,3 +86,25 @@ proc save_eco {stage} {
   global build
   write_db $build/$stage.odb
 }
+
+# clock tree cells (drivers of clock nets), held in place while the ECO legalizes
+proc set_tree_status {status} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        $inst setPlacementStatus $status
+        incr count
+        break
+      }
+    }
+  }
+  if {$count == 0} {
+    error "no cell drives a clock net"
+  }
+  puts "clock tree cells set $status: $count"
+}
