@@ -318,7 +318,8 @@ had 31.8 ps of skew at SS on the placed estimate after the repairs and
 level, and the insertion delay of ``clk`` rises by about 15 ps (run r30). On
 the layout of the installed kit's netlist the tree builder gives the same
 tree at 20 and at 25 ps, and ``clk`` routes with 26.9 ps of skew at SS
-(run r31).
+(run r31). On the layout of the present RTL it routes with 28.2 ps
+(run r35).
 Clock wires are estimated with the values of M5, because the tree is routed
 on M4 to M7. The platform's own clock value is about three times as high and
 makes the tree slower than it is.
@@ -448,7 +449,8 @@ bounded either. On the routed layout of run r12 the check passed, with
 run r29 it failed, with 34.8 ps of skew and 263.4 ps of insertion delay, and
 on that of run r30, built with the tighter tree, it passes with 29.9 ps of
 skew and 278.1 ps of insertion delay. On the layout of run r31 it passes
-with 26.9 ps and 280.2 ps. The ECO's clock report (``make eco-checks``)
+with 26.9 ps and 280.2 ps, and on that of run r35 with 28.2 ps and
+279.6 ps. The ECO's clock report (``make eco-checks``)
 bounds its placed utilization at 76% instead of 66%, since the ECO's cells
 must fit the frozen outline. ``make test-clock-report`` runs it on
 the cases in ``tests/cases/clock_report``.

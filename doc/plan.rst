@@ -531,11 +531,16 @@ the frozen outline. A later change to the RTL needs a reason from a report,
 a review finding or a failing test, recorded in ``runs/``, and the late kit
 update goes onto the frozen database as an ECO.
 
-The RTL has changed once since the freeze, at commit d872a87. The
+The RTL has changed twice since the freeze. At commit d872a87, the
 ``init_race`` case showed that the first window of a stream could be priced
 from tables of the previous stream, against the rule that a stream of one
 window equals the reference model byte for byte, so ``price_refresh`` now
-raises ``refresh_done`` only after the last queued rebuild (run r29).
+raises ``refresh_done`` only after the last queued rebuild (run r29). At
+commit 5dcbf51, the testbench's ``reset_all`` run showed beats accepted under
+CTRL.HOLD when HOLD was written during a long engine reset, so the engine now
+takes CTRL only from the second mailbox transfer after its reset. The frozen
+database was then built again at the frozen outline, and the ECO applied to it
+(runs r34 and r35).
 
 Scan
 ----

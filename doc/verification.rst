@@ -44,7 +44,9 @@ Testbench
 
 The testbench ``tb/lze_tb.sv`` runs twelve times, with the arguments that
 ``design.json`` lists. Each run prints ``BENCH PASS`` only when it counted
-no failure, and stops early after 20 failures.
+no failure, and stops early after 20 failures. In run r35 the twelve runs
+took 41 s together, 1 s over the time above which the sign-off warns that
+its gate-level and mutant runs grow slow.
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +75,9 @@ no failure, and stops early after 20 failures.
        the end of a reset
    * - ``reset_all``, seed 7
      - the engine reset swept over 80 ``clk`` offsets of a mailbox transfer,
-       the register reset over 8, and all resets together
+       the register reset over 8, all resets together, and four engine
+       resets of 300 to 600 ``clk`` cycles with CTRL.HOLD set inside each,
+       after which no beat may be accepted
    * - ``first_flag``
      - the first-position flag after resets, and split streams
 
@@ -92,7 +96,7 @@ Coverage
 --------
 
 The sign-off's coverage check counts the lines and branches of the RTL that
-the twelve runs reach. In the whole sign-off of run r33 the runs cover
+the twelve runs reach. In the whole sign-off of run r35 the runs cover
 99.94% of the RTL's lines (1,786 of 1,787) and 99.72% of its branches (718
 of 720).
 
@@ -116,7 +120,7 @@ were run alone with ``signoff run --only mutants --seed N``:
    * - the sign-off's own
      - 28 of 30
      - 20 of 20
-     - r33, at both levels
+     - r35, at both levels
    * - seed 2, 3, 4, 5, 6
      - 29, 28, 28, 29, 29 of 30
      - 19, 19, 18, 19, 19 of 20
@@ -159,7 +163,7 @@ points below them, are the known weaknesses of the testbench:
        reads the match byte only in state 7 or above, where the mutant gives
        the same value. No output changes, but the sign-off's proof does not
        finish in its time, so the mutant counts as a survivor.
-   * - mutant ``mailbox_engine.sv:78``, bit 31 of the stream count snapshot
+   * - mutant ``mailbox_engine.sv:81``, bit 31 of the stream count snapshot
        stuck at 0
      - Setting the bit takes 2^31 streams, far beyond a bench run.
    * - mutant ``price_refresh.sv:322`` of the draw with seed 2, the bus 1
