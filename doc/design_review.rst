@@ -165,10 +165,11 @@ yet.
      - Every register and side effect lies in the ``reg_clk`` domain. The
        mailbox carries only values that can be sent again, held in flops
        without reset, and the engine serves no request for 32 cycles after its
-       reset.
+       reset. It takes CTRL only from the second transfer after its reset,
+       whose request is raised after the reset.
      - bench run ``reset_all`` (engine reset swept over 80 ``clk`` offsets of
-       a transfer, register reset over 8, both together; passes) and the
-       mailbox unit bench
+       a transfer, register reset over 8, both together, and CTRL.HOLD set
+       inside four long engine resets; passes) and the mailbox unit bench
 
    * - R16. With the late kit's ban applied before the freeze, as in runs r04
        and r06, the ECO changes no cell or wire. The frozen and ECO databases
@@ -180,8 +181,10 @@ yet.
        installed, and its outline is derived again at 52% from that netlist.
        The 40 ps margin covers the late RC alone. The ECO swaps and re-maps
        the banned instances and closes timing on the frozen routed database,
-       with standard cells free to move.
+       with standard cells other than the clock tree free to move.
      - run r33, the release run: SIGNOFF PASS of both levels with the
        release bars, the banned-cell check failing on the frozen database
        (32,711 banned instances) and passing on the ECO database, and the
-       frozen check counting the ECO's changes (runs r31 and r32)
+       frozen check counting the ECO's changes (runs r31 and r32). On the
+       present RTL the same checks pass on the layouts of runs r35 and r36
+       (32,956 banned instances in the frozen database)

@@ -188,12 +188,13 @@ a setting it reads change.
        repaired on the placement estimate with every banned cell barred
    * - ``eco_3_legal``
      - ``eco/legalize.tcl``
-     - legalized with standard cells free to move; macros, taps, pins,
-       outline and supply grid fixed
+     - legalized with standard cells free to move but for the 1,350 cells
+       that drive clock nets; macros, taps, pins, outline and supply grid
+       fixed
    * - ``eco_4_route``
      - ``eco/route.tcl``
      - global route, a second repair on its wires, legalization of what that
-       repair changed, then detailed route of every net on a cell that is
+       repair changed with the clock tree cells held again, then detailed route of every net on a cell that is
        new, resized, moved or rewired since the frozen database
    * - ``results/final``
      - ``eco/final.tcl``
@@ -254,11 +255,11 @@ points above the utilization at which the ECO routed with no violation
 Result
 ------
 
-On the frozen database of run r31 the stage took about 2 minutes on 8
-threads and the GDS merge about 1 minute (run r32). The figures below come
-from that run: the stage's own reports, ``make eco-checks``, and the whole
-sign-off of each level (``lze_engine`` in run r31, ``lze_engine_eco`` in run
-r32).
+On the frozen database of run r35 the stage took about 2.5 minutes on 8
+threads and the GDS merge about 1.5 minutes (run r36). The figures below
+come from that run: the stage's own reports, ``make eco-checks``, and the
+whole sign-off of each level (``lze_engine`` in run r35, ``lze_engine_eco``
+in run r36).
 
 .. list-table::
    :header-rows: 1
@@ -266,16 +267,15 @@ r32).
    * - Banned instances
      - Frozen
      - ECO
-   * - x1 SLVT, not compound (INVx1, FAx1, NAND2x1 and 19 more cells)
-     - 9,301
+   * - x1 SLVT, not compound
+     - 9,852
      - 0
-   * - AND-OR and OR-AND compounds of five or more inputs (AO32x1 10,251,
-       OA332x1 3,720 and 41 more cells)
-     - 23,410
+   * - AND-OR and OR-AND compounds of five or more inputs
+     - 23,104
      - 0
 
 Every x1 SLVT instance went to its LVT twin. The compounds were re-mapped
-into 51,891 allowed cells, 16,144 of them by the smallest re-map and 7,266
+into 50,884 allowed cells, 15,779 of them by the smallest re-map and 7,325
 by another with a late input nearer the output. The sign-off's frozen check
 counts the change against the frozen DEF:
 
@@ -285,15 +285,15 @@ counts the change against the frozen DEF:
    * - Frozen check figure
      - Count
    * - cells added
-     - 38,849
+     - 38,438
    * - cells removed
-     - 3,905
+     - 3,926
    * - cells resized
-     - 38,388
+     - 43,096
    * - cells moved
-     - 49,712
+     - 51,831
    * - nets routed again
-     - 135,172
+     - 137,963
 
 Ports, pins, pin order, outline and the supply layers V7 to M9 are
 unchanged in that check (8 of 8 items), and the frozen-layout check finds the
@@ -306,48 +306,51 @@ unchanged in that check (8 of 8 items), and the frozen-layout check finds the
      - Frozen, platform rules
      - ECO, late rules
    * - worst setup, sign-off (ps)
-     - +74.8
-     - +24.1
+     - +67.4
+     - +35.0
    * - worst hold at FF, sign-off (ps)
-     - +8.3
-     - +8.4
+     - +7.4
+     - +6.9
    * - ``clk`` setup at SS, flow's extracted timing (ps)
-     - +66.2
-     - +9.0
+     - +59.4
+     - +24.0
    * - ``clk`` setup at FF, flow's extracted timing (ps)
-     - +291.2
-     - +275.8
+     - +295.3
+     - +291.7
    * - ``clk`` hold at SS and FF, flow's extracted timing (ps)
-     - +11.9, +9.1
-     - +7.9, +8.7
+     - +11.8, +6.7
+     - +18.6, +7.8
    * - cell area, sign-off (um2)
-     - 16,840
-     - 20,355
+     - 16,988
+     - 20,611
    * - utilization, sign-off
-     - 63.2%
-     - 74.2%
+     - 63.7%
+     - 75.0%
    * - SLVT share
      - 17.6%
-     - 16.2%
+     - 22.1%
    * - power at TT (mW)
-     - 105.9
-     - 107.3
+     - 105.8
+     - 107.4
    * - IR drop, VDD and VSS
-     - 1.52%, 2.09%
-     - 1.56%, 2.07%
+     - 1.53%, 2.06%
+     - 1.54%, 2.07%
    * - ``clk`` skew and insertion delay at SS (ps)
-     - 26.9, 280.2
-     - 27.6, 286.3
+     - 28.2, 279.6
+     - 28.1, 284.2
 
-The worst setup path of the ECO in sign-off runs in the literal pricer, from
-``e_lit[29]`` to ``lp_addr[14]``. The late rules alone cost the frozen
-layout 9.8 ps on ``clk`` in the flow's timing (+66.2 to +56.4 ps), inside
-the 40 ps margin, and the swaps, re-maps and repairs cost the rest.
+The late rules alone cost the frozen layout 5.9 ps on ``clk`` in the flow's
+timing (+59.4 to +53.5 ps), inside the 40 ps margin, and the swaps, re-maps
+and repairs cost the rest.
 
-The ECO could not keep the frozen placement or wiring. Legalizing 38,849 new
-cells with every standard cell free moved 49,712 frozen cells, so nearly
-every net was routed again, and the clock trees' buffers moved with them.
-A repair that locks the frozen cells was not tried on this database, since
-its added cells would have had no room near their drivers at 74%
-utilization. The ECO keeps 24.1 ps of setup in sign-off, against the 74.8 ps
-of the frozen design.
+The ECO could not keep the frozen placement or wiring. Legalizing the new
+cells moved 51,831 frozen cells, so nearly every net was routed again.
+The 1,350 cells that drive clock nets stay where the frozen tree put them.
+With them free (run r35), the tree's buffers moved with the new cells and
+the skew of ``clk`` rose to 30.7 ps at SS, over the plan's 30 ps, and setup
+in the flow's timing was 14 ps lower. A repair that locks every frozen cell
+was not tried, since its added cells would have had no room near their
+drivers at 74% utilization. The ECO keeps 35.0 ps of setup in
+sign-off, against the 67.4 ps of the frozen design. Its repairs around the
+held tree raised the SLVT share from 17.5% (run r35, tree free) to 22.1%,
+under the 25% cap.

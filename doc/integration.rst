@@ -6,7 +6,7 @@ compression accelerator, delivered as a hard block on ASAP7. It takes match
 finder positions on the candidate stream, writes the coded byte stream, has a
 register port on its own clock, and carries two register stages of the DMA
 write path across the die on a third clock. The block is implemented flat with
-twelve register-file macros inside. Its die is 230.634 x 146.070 um (run r31),
+twelve register-file macros inside. Its die is 230.634 x 146.070 um,
 its 1,385 signal ports (744 inputs, 641 outputs) stand on the die edge on M4
 and M5, and its supply pins are straps on M9. Function, ports and registers
 are given in *Sarkinite-LZE interface*, the layout in *Sarkinite-LZE layout*.
@@ -20,9 +20,8 @@ Hand-off views
 file, the layer RC, the constraints or the scripts change. It then checks
 each set, and ``make test-handoff`` shows that check failing on a bad case
 (see `Checks`_). The views described here are those that ``make handoff``
-wrote for the layout of run r31 and its ECO database in run r32, except
-where a figure names an earlier run. The release run r33 wrote the same
-views byte for byte, but for the date fields of the GDS files.
+wrote for the frozen layout of run r35 and the ECO database of run r36,
+except where a figure names an earlier run.
 
 .. list-table::
    :header-rows: 1
@@ -38,8 +37,8 @@ views byte for byte, but for the date fields of the GDS files.
      - 
    * - ``lze_engine.v``
      - routed netlist of the top module; holds the fill and tap instances
-       (without connections; 382,930 and 5,746 in the frozen views and
-       260,032 and 5,746 in the ECO's, run r32) and no supply ports
+       (without connections; 377,621 and 5,746 in the frozen views and
+       250,773 and 5,746 in the ECO's) and no supply ports
      - copy of the database's netlist
      - 
    * - ``lze_engine.spef``
@@ -91,10 +90,10 @@ run record gives the run that made that 2.5 ps figure. The functional inputs
 keep their setup arcs in shift, and those into the register files are real,
 since the macros are not scanned and are written while the chains shift.
 
-In run r32 the twelve sessions that write the models of both databases
-took 5 to 10 s each. The two sets took 748 MB, most of it the GDS (173 MB,
-192 MB for the ECO database) and the SPEF (146 MB, 163 MB), with 2.7 and
-3.2 MB for the LEFs and 3.7 to 3.8 MB for each model.
+In runs r35 and r36 the twelve sessions that write the models of both
+databases took 8 to 16 s each. The frozen set takes 172 MB for the GDS,
+147 MB for the SPEF, 2.8 MB for the LEF and 3.7 to 3.9 MB for each model,
+and the ECO's 188 MB, 162 MB, 3.9 MB and 3.6 to 3.8 MB.
 
 Clocks
 ------
@@ -116,33 +115,33 @@ has its own tree of BUFx4, BUFx8 and BUFx12f cells inside the block (see
      - south
      - 1.111 ns
      - 17,821 (24 macro pins)
-     - 253.2 to 280.2
-     - 148.7 to 166.3
+     - 251.4 to 279.6
+     - 147.0 to 165.8
    * - ``pt_clk``
      - west
      - 1.000 ns
      - 1,092
-     - 238.2 to 254.4
-     - 146.2 to 154.2
+     - 259.3 to 272.4
+     - 158.7 to 165.4
    * - ``reg_clk``
      - south
      - 10 ns
      - 139
-     - 78.2 to 79.8
-     - 44.9 to 46.7
+     - 79.5 to 81.0
+     - 46.5 to 48.0
 
-These figures are from ``make clock-report`` on the routed layout of run r31.
+These figures are from ``make clock-report`` on the routed layout of run r35.
 Each sink's latency is taken midway between its early and late arrival, and
 counts the BUFx4 that ``func.sdc`` puts in front of the clock port. The skew of
-``clk`` is 26.9 ps at SS, within the block's own 30 ps target, and 17.7 ps at
-FF. On the ECO database it is 27.6 ps at SS and 19.2 ps at FF, with
-insertion delays of 258.6 to 286.3 ps at SS (run r32).
+``clk`` is 28.2 ps at SS, within the block's own 30 ps target, and 18.8 ps at
+FF. On the ECO database of run r36 it is 28.1 ps at SS and 18.9 ps at FF,
+with insertion delays of 256.1 to 284.2 ps at SS.
 
 The timing models give the top its view of the same trees as the minimum and
 maximum clock tree path of each clock pin. These start from an ideal edge at
 the port, without the driver, and take the early and late derates of 0.95 and
 1.05, so they differ from the report's figures in both ways. Values of the
-rising edge at zero input slew, from the frozen models of run r32:
+rising edge at zero input slew, from the frozen models of run r35:
 
 .. list-table::
    :header-rows: 1
@@ -152,22 +151,22 @@ rising edge at zero input slew, from the frozen models of run r32:
      - TT min, max (ps)
      - FF min, max (ps)
    * - ``clk``
-     - 222.3, 262.3
-     - 168.1, 196.6
-     - 136.6, 160.5
+     - 219.9, 262.7
+     - 165.0, 196.4
+     - 134.1, 159.5
    * - ``pt_clk``
-     - 209.2, 234.5
-     - 161.5, 179.7
-     - 134.3, 147.3
+     - 229.8, 252.8
+     - 176.8, 193.3
+     - 146.6, 158.7
    * - ``reg_clk``
-     - 56.6, 62.0
-     - 43.4, 47.8
-     - 35.8, 39.5
+     - 54.6, 60.9
+     - 43.0, 47.7
+     - 36.3, 40.3
 
 A top that clocks its own flops against the block must balance its tree to
 these latencies. The frozen ``clk`` model gives a minimum period at SS of
-1,044.8 ps, which is the 1,111 ps period less the +66.2 ps setup slack of
-the block's own extracted timing of run r31.
+1,051.6 ps, which is the 1,111 ps period less the +59.4 ps setup slack of
+the block's own extracted timing of run r35.
 
 Pins
 ----
@@ -204,21 +203,22 @@ pin file gives the exact centres.
 Supply
 ------
 
-``VDD`` and ``VSS`` are the block's M9 mesh. The LEF of run r32 gives 21
+``VDD`` and ``VSS`` are the block's M9 mesh. The LEF gives 21
 ``VDD`` and 21 ``VSS`` straps, each 1.6 um wide, over the height of the core
 (y from 2.151 to 143.919 um), in pairs 3.2 um apart on a pitch of 10.8 um.
 ASAP7 has no routing layer above M9, so the top joins them with M9 straps on
 the same tracks. M8 carries the block's horizontal mesh and no signal. The
 grid is described in *Sarkinite-LZE layout*, section Power grid.
 
-The static drop inside the block, fed at its M9 pins, was 1.52% (10.7 mV) on
-VDD and 2.09% (14.7 mV) on VSS in run r31, against the 2.5% per rail of the
-sign-off limit, both worst at the clock buffers of ``u_lit2``'s clock pins
-near the west edge. The drops of the top's grid and the block's add, so the
-top may lose at most 0.98% of the supply on VDD and 0.41% on VSS up to the
-block's pins. That budget is too small for a top grid on VSS, and the
-block's drop must come down before integration. The block drew 105.9 mW at
-TT on the sign-off workload in run r31.
+The static drop inside the block, fed at its M9 pins, is 1.53% (10.7 mV) on
+VDD and 2.06% (14.4 mV) on VSS in run r35, against the 2.5% per rail of the
+sign-off limit, both worst at the clock buffer of a register file's clock
+pin near the north edge (``macroclk13399``). The drops of the top's grid and
+the block's add, so the top may lose at most 0.97% of the supply on VDD and
+0.44% on VSS up to the block's pins. That budget is too small for a top grid
+on VSS, and the block's drop must come down before integration. The block
+draws 105.8 mW at TT on the sign-off workload (run r35), and the ECO
+database 107.4 mW (run r36).
 
 The sign-off command adds the locked macro power of its limits (2.0 mW per
 128x64 and 1.2 mW per 64x64 macro) on top of each macro's own Liberty
@@ -247,7 +247,7 @@ Resets and scan
      - 24 full-scan chains: 0 to 20 on ``clk``, 21 and 22 on ``pt_clk``, 23
        on ``reg_clk``, each port timed to its chain's clock. In shift every
        clock runs at 100 MHz with 4 ns outside the block on each port. The
-       longest chain holds 848 flops (run r31). Chains are inverting, as
+       longest chain holds 848 flops (run r35). Chains are inverting, as
        *Sarkinite-LZE layout*, section Scan, explains. In functional use the
        scan inputs must be driven to a steady level and the outputs are not
        read.
@@ -261,7 +261,7 @@ repaired and moved inside the frozen outline, while the macros, pins and
 supply grid stay. The pin file and the pin part of the LEF are equal byte
 for byte in both sets, and the LEF's obstructions differ. Its SPEF is
 extracted with the late kit's rules, and its models are written with the
-late kit's layer RC and that SPEF. Figures of the models of run r32:
+late kit's layer RC and that SPEF. Figures of the models of runs r35 and r36:
 
 .. list-table::
    :header-rows: 1
@@ -270,25 +270,25 @@ late kit's layer RC and that SPEF. Figures of the models of run r32:
      - Frozen
      - ECO
    * - ``clk`` minimum period, SS
-     - 1,044.8
-     - 1,102.0
+     - 1,051.6
+     - 1,087.0
    * - ``clk`` clock tree path, SS min, max
-     - 222.3, 262.3
-     - 226.8, 269.0
+     - 219.9, 262.7
+     - 223.5, 266.3
    * - ``clk`` clock tree path, FF min, max
-     - 136.6, 160.5
-     - 139.1, 165.0
+     - 134.1, 159.5
+     - 136.2, 161.7
    * - ``byte_valid`` clock to output, SS, earliest
-     - 364.2
-     - 370.6
+     - 365.5
+     - 374.0
    * - cell area in the model (um2)
-     - 20,050.2
-     - 23,565.7
+     - 20,199.1
+     - 23,821.6
 
-The ECO database keeps 9 ps of the 1,111 ps period at SS in the block's own
+The ECO database keeps 24 ps of the 1,111 ps period at SS in the block's own
 extracted timing. A top that reads the ECO models gets a block whose
-``clk`` paths are slower than the frozen one's and whose trees are 4 to 7 ps
-later, and must balance its own tree to the ECO's figures.
+``clk`` paths are slower than the frozen one's and whose trees are 2 to 4 ps later,
+and must balance its own tree to the ECO's figures.
 
 Caveats
 -------
@@ -308,9 +308,9 @@ Caveats
   ``reg_clk`` and ``clk``. The mailbox lies inside the block, and
   ``scan_out`` gets a plain clock-to-output arc, so the top must give
   ``scan_out`` its own bound.
-* The area in the models is the block's cell area (20,050.2 um2 in the
-  frozen models and 23,565.7 um2 in the ECO's, run r32), not its outline of
-  33,688.7 um2 (run r31), which the LEF gives.
+* The area in the models is the block's cell area (20,199.1 um2 in the
+  frozen models and 23,821.6 um2 in the ECO's), not its outline of
+  33,688.7 um2, which the LEF gives.
 * The abstract gives its pins no ``ANTENNAGATEAREA`` or
   ``ANTENNADIFFAREA``. The kit's cell abstracts carry no antenna areas, so
   there is no gate or diffusion area to sum behind a pin, and its technology
@@ -328,8 +328,8 @@ their formats do. Every port of the netlist's top module must appear exactly
 once, with the same direction, in the LEF, in each model and in the pin file,
 and none of those may hold a port that the netlist lacks. A line of the
 netlist header, LEF, Liberty or pin file that the check cannot read fails it.
-On the views of run r32 it passes on both sets, with 1,385 ports and six
-models in each.
+On the views of runs r35 and r36 it passes on both sets, with 1,385 ports
+and six models in each.
 ``make test-handoff`` runs it on ``tests/cases/handoff``, whose set lacks the
 GDS and the TT model, leaves a pin out of the LEF, gives an output as an
 input in the SS model, lists a pin twice in the FF model and has a bad line

@@ -715,6 +715,8 @@ under ``byte_keep`` while ``byte_valid`` is 1, ``reg_rdata`` while
 With idle inputs no data output becomes valid, so those rules are not
 exercised.
 
-In run r33 every own check that ``make signoff`` runs passed on the final
-layout and on the ECO database, and each of their failing cases failed as
-expected.
+In runs r35 and r36 every own check that ``make signoff`` runs passed on the
+final layout and on the ECO database, and each of their failing cases failed
+as expected. The frozen layout's scan shift check was run on its own in run
+r35, after the step in ``make signoff`` could not read the chain report of a
+build folder that had not copied it.

@@ -365,3 +365,38 @@ stage that gives the figure.
      - 0 router violations, drc passes
      - 13,403
      - ``r33-release-1.0.rst``
+   * - r34
+     - b8d24c7
+     - RTL mend (commit 5dcbf51), layout from synthesis at the frozen
+       outline, ECO, whole sign-off of ``lze_engine``; electrical fails on
+       one slew, and the run was stopped before the ECO sign-off
+     - +67.4 (sign-off)
+     - 0
+     - +7.7 at FF
+     - 0
+     - 0 router violations
+     - 13,537
+     - ``r34-hold-in-engine-reset.rst``
+   * - r35
+     - f9b89c6
+     - slew repaired after hold repair; ``make signoff`` of both levels,
+       both ``SIGNOFF OPEN`` on the power goal; the ECO's clock report
+       fails (30.7 ps of skew)
+     - +67.4 (frozen), +21.1 (ECO), sign-off
+     - 0
+     - +7.4 (frozen), +8.0 (ECO) at FF
+     - 0
+     - 0 router violations, drc passes
+     - 13,537
+     - ``r35-slew-after-hold.rst``
+   * - r36
+     - f975885
+     - ECO with the clock tree held in place: ECO database, its sign-off,
+       its own checks and the hand-off views of both databases
+     - +35.0 (ECO, sign-off)
+     - 0
+     - +6.9 (ECO) at FF
+     - 0
+     - 0 router violations, drc passes
+     - 13,537
+     - ``r36-eco-held-tree.rst``
