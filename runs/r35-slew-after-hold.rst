@@ -1,5 +1,5 @@
 r35: slew repaired after hold repair, whole sign-off of both levels
-=================================================================
+===================================================================
 
 Cause
 -----
