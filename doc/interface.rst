@@ -215,14 +215,34 @@ pb=0, no end marker) that decodes to the N literals of its beats. The first
 byte of every stream is 0. A stream that fits one window (32 positions or
 fewer) is fully determined by its beats, and equals the reference model's
 output byte for byte. A longer stream may differ from the model's in length,
-because prices may lag the coder by a window. A window whose first beat is
-offered at least 4,000 cycles after the previous window's last beat, while
-``byte_ready`` stays 1, is priced from the models of every earlier window, so a
-stream paced this way is fully determined by its beats. The previous window
-takes about 200 cycles to parse and at most 928 to code (16 matches of length 2
-at distances of slot 63, each 16 modeled bits and 26 direct bits), and the
-rebuild after it ends within 1,000 cycles. The rest is margin for the parse,
-whose time depends on the beats.
+because prices may lag the coder by a window. A longer stream is fully
+determined by its beats when it is paced as follows, while ``byte_ready``
+stays 1:
+
+* its first beat is offered only after the last byte of every earlier stream
+  since the last engine reset has been sent;
+* the first beat of its second window is offered at least 7,000 cycles after
+  the last beat of its first window is accepted;
+* the first beat of every later window is offered at least 4,000 cycles after
+  the last beat of the window before it is accepted.
+
+Each window after the first is then priced from the models of every earlier
+window of its stream. A window takes about 200 cycles to parse and at most 928
+to code (16 matches of length 2 at distances of slot 63, each 16 modeled bits
+and 26 direct bits), and the rebuild after it ends within 1,000 cycles while
+the coder is idle. For a later window the rest of the 4,000 cycles is margin
+for the parse of the window before it, whose time depends on the beats. The
+stream's first window also waits for what stands ahead of it. When the
+stream's first beat is offered, the previous stream may still have one rebuild
+running and one queued, which end within 2,000 cycles. The model init then
+writes 128 words, and the first window is parsed only after the rebuild from
+the new models, within a further 1,000 cycles. From the first window's last
+beat to the end of the rebuild after it, at most 5,100 cycles pass besides
+the first window's parse, which leaves the rest of the 7,000 cycles as margin
+for that parse. A stream whose first beat is offered earlier may stand behind
+up to three windows of earlier streams in the window buffer, each with its own
+init, parse, coding and rebuild, and then no pacing of its own beats bounds
+the lag.
 
 Pass-through
 ------------

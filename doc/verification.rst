@@ -635,9 +635,12 @@ points below them, are the known weaknesses of the testbench:
        without making the test wrong.
    * - the pacing after which a window is priced without lag
        (*Sarkinite-LZE interface*, section Streams)
-     - The 4,000-cycle bound is derived from the coder's slowest window and
-       the rebuild bound and is not run. The stepped streams wait for every
-       position to be coded and then 8,192 cycles.
+     - The rule (first beat after the last byte of every earlier stream,
+       7,000 cycles ahead of the second window, 4,000 ahead of each later
+       one) is derived from the coder's slowest window, the rebuild bound,
+       the rebuilds that an earlier stream may leave running and queued, and
+       the model init. No run paces a stream by it. The stepped streams wait
+       for every position to be coded and then 8,192 cycles.
    * - the allowed clock ratios (*Sarkinite-LZE interface*, section Resets)
      - Derived from the mailbox loop. The testbench and the mailbox unit
        bench run only at the rated clocks, so neither end of the range is
